@@ -1,0 +1,268 @@
+Paroquet-RX design plan
+=======================
+
+Paroquet-RX demodulates hopped 16-FSK bursts for a satellite IoT terminal
+chip, which carries two copies of the block. It stores each burst from the
+channelizer and runs up to eight turbo passes over it. Each pass derotates
+and transforms every symbol in LANES parallel FFT lanes, turns the tone
+bins into bit LLRs, runs two layered min-sum iterations on a rate-1/2
+quasi-cyclic code of 512 bits, and re-estimates each hop's phase and
+frequency from the decoder's soft symbols. The 256 decoded bits and a
+status word go to the frame processor.
+
+The block is hardened in IHP SG13G2 at 130 MHz (7.692 ns) at the slow
+corner (1.08 V, 125 C), as a 4:1 rectangle between the channelizer to the
+north and the frame processor to the south. This page is the
+specification of the whole block. The ports and registers are in
+``doc/interface.rst``, the units and their signals in ``doc/units.rst``,
+and each unit's arithmetic in its own page (``doc/lane.rst``,
+``doc/pass.rst``, ``doc/decoder.rst``, ``doc/io.rst``).
+
+Sizes
+-----
+
+==============================  ============================================
+Item                            Value
+==============================  ============================================
+Burst                           4,096 samples, 1,024 beats of four samples
+Symbol                          32 samples, one of 16 tones, 4 code bits
+Hop                             8 symbols, one block column of 32 code bits
+Code                            rate 1/2, 512 bits, 16 block columns of 32,
+                                8 layers of 32 checks, row weight 8
+LLRs, posteriors, bins          8-bit two's complement
+Check message                   6-bit magnitude and a sign
+Passes                          1 to 8, reset value 6, two iterations a pass
+LANES                           8 (any value from 2 to 8 elaborates)
+Core clock                      ``core_clk``, 7.692 ns
+Fabric clock                    ``fabric_clk``, 20 ns, asynchronous
+==============================  ============================================
+
+Levels
+------
+
+==================  ================  ===============================================
+Level               Module            Contents
+==================  ================  ===============================================
+top                 ``paroquet_rx``   all units, the 15 SRAMs, LANES lane instances
+partition           ``prx_fft_lane``  derotator, phase accumulator, 32-point FFT,
+                                      output of the 16 tone bins
+==================  ================  ===============================================
+
+The lane is the one unit that repeats and its data flow is local, so it is
+hardened once and placed LANES times in a row under the sample memories. It
+is instantiated with no parameter override and has no lane index input. The
+decoder stays in the top level, because its critical loop runs between the
+posterior macros and the 32 decoder lanes and must be placed freely.
+
+Clocks, resets and modes
+------------------------
+
+==============  ============  ==========  ==========  ================================
+Clock           Port          ``func``    ``shift``   Domain
+==============  ============  ==========  ==========  ================================
+``core_clk``    ``core_clk``  7.692 ns    40 ns       datapath, memories, lanes
+``fabric_clk``  ``fabric_clk`` 20 ns      40 ns       AHB-Lite slave and its registers
+==============  ============  ==========  ==========  ================================
+
+The two functional clocks are asynchronous. Setup uncertainty is 0.23 ns
+and hold uncertainty 0.05 ns in both modes, and on-chip variation is 5%
+early and late on cells and nets. In ``shift`` the tester drives both clock
+pins at 25 MHz with ``scan_en`` and ``scan_mode`` high. Chains never mix
+domains, so no lockup latch is needed.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer (``prx_reset_sync``) in its own domain, which ``scan_mode``
+bypasses. Configuration and status cross between the domains by a
+free-running request and acknowledge handshake over ``prx_sync``
+synchronizers, with holding registers that have no reset, so that a reset of
+one side never disturbs a word that the other side is capturing. The
+reset behaviour seen at the ports is specified in ``doc/interface.rst``.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``prx_clock_gate``, with
+``scan_en`` on the test pin. The lanes, the decoder datapath, the demapper
+and the re-estimator are each gated off outside their part of a pass.
+
+Data flow
+---------
+
+The input unit writes a burst into the free one of two sample buffers. When
+the burst is stored and the previous burst is finished, the control unit
+starts the passes. In each pass the sample store feeds the lanes round by
+round, one symbol per lane per round of 32 cycles, and the hop table gives
+each symbol's start phase and phase step. Lane ``k`` of round ``r`` takes
+symbol ``r * LANES + k``. The lanes remove the hop's phase and frequency
+estimate and transform the symbol, and the demapper turns the 16 bins and
+the a-priori into four LLRs. The first pass has zero estimates and detects
+tones noncoherently. Later passes demap coherently. The demapper writes
+each symbol's bins, and each hop's channel LLRs and initial posteriors, into
+the posterior array.
+
+The channel LLR of a bit is extrinsic: it is computed from the bins and the
+a-priori of the symbol's other three bits, never from the bit's own
+a-priori, and the initial posterior of a pass equals it. The a-priori of a
+bit is its previous final posterior minus its previous channel LLR. In each
+pass the decoder treats the stored check state as zero on the first visit
+of each layer, so a check message enters a posterior exactly once.
+
+The decoder runs two layered iterations. After every pass but the last, the
+re-estimator reads each hop's final posteriors and stored bins in hop order,
+correlates the decided tones' bins, and updates the hop's phase and
+frequency. The next pass starts as soon as hop 0 has its new estimate and
+never overtakes the re-estimator. After the last pass the output unit reads
+the hard decisions of block columns 0 to 7 and sends them with the status
+word.
+
+Memories
+--------
+
+==================  =================================  =====  ==========================
+Group               Macro                              Count  Contents
+==================  =================================  =====  ==========================
+Sample buffers      RM_IHPSG13_1P_512x64_c2_bm_bist    4      two bursts, four samples
+                                                              a word
+Posterior array     RM_IHPSG13_2P_256x32_c2_bm_bist    8      posteriors, channel LLRs,
+                                                              bins, 256-bit words
+Check state         RM_IHPSG13_2P_256x32_c2_bm_bist    3      24 bits a check, 96-bit
+                                                              words, 8 a layer
+==================  =================================  =====  ==========================
+
+Buffer 0 sits in macros 0 (west) and 2 (east), buffer 1 in macros 1 and 3.
+Within a buffer, even symbols are stored in the western macro and odd
+symbols in the eastern one, so each macro holds exactly 64 symbols at every
+LANES. Each macro serves at most four lanes at a time, one word a cycle.
+
+The posterior array has one read and one write a cycle. Its read port is
+shared by a fixed slot table in the lane phase and owned by the decoder
+during decoding (``doc/units.rst``). The two-port macro has no conflict
+handling, so the decoder's forward serves a read of a word that is being
+written. The slow-corner clock-to-output time is 6.4 ns for the
+single-port macro and 5.3 ns for the two-port macro, so every macro output is
+captured in a register inside its wrapper, at the macro's pins, before any
+logic.
+
+Pass schedule and budget
+------------------------
+
+The burst budget is ``7 * 4096 / LANES + 1200`` cycles from the last sample
+to the last output beat, 4,784 cycles at eight lanes. A pass at eight lanes
+needs:
+
+==============================  =========  =================================
+Step                            Cycles     Basis
+==============================  =========  =================================
+lane feed                       512        4,096 samples at eight a cycle
+lane and demapper latency       60         planned
+two decoder iterations          128 + 16   8 layers x 8 columns x 2, drain
+re-estimator lead (passes 2+)   20         hop 0 before the next pass
+output                          15         eight reads and nine beats
+==============================  =========  =================================
+
+Six passes then take ``6 x (512 + 60 + 144) + 5 x 20 + 15``, about 4,410
+cycles, which leaves about 370 cycles of margin at eight lanes. At four
+lanes the same sum is about 7,500 cycles against 8,368. The measured figure
+comes from the testbench's sustained workload (``FIGURE burst_cycles``).
+
+Decoder loop
+------------
+
+Each of the 32 decoder lanes holds one check row of the current layer, and
+one block column enters per cycle. The posterior word is read, captured at
+the macro pins, cyclically shifted by the circulant offset, and the old
+check message is subtracted. After the layer's last column, the new message
+is added back, the sum is saturated by ``prx_post_sat``, shifted back and
+written. Consecutive layers share block columns and there is no stall, so a
+posterior written in one cycle reaches the next layer's subtraction in the
+next cycle through a forward around the memory. The code, the layer orders,
+the depth and the arithmetic are in ``doc/decoder.rst``, and the schedule
+script checks every read against the writes before it.
+
+Posterior saturation is one function, today -128 to +127, used at the
+write-back adder and in every copy that the forward holds. Each use is its
+own instance of ``prx_post_sat`` with a resolved sum at its input, under
+every restructuring, and synthesis keeps it as a level of hierarchy, so the
+ECO finds its cells by name in all 32 lanes.
+
+Floorplan
+---------
+
+The core is sized from the area of the standard cells of every level plus
+the SRAMs, at a starting utilization of 57%. With the plan's estimate of
+1.8 mm2 of logic and 1.66 mm2 of macros (4 x 0.150 and 11 x 0.096 mm2 from
+the kit's LEF), the core is about 6.1 mm2, or 4.93 mm by 1.23 mm at 4:1. The
+outline is fixed at RTL freeze from the synthesized area.
+
+From north to south the core has five bands:
+
+=====================  ==========  ===============================================
+Band                   Height      Contents
+=====================  ==========  ===============================================
+sample macros          191 um      macros 0 to 3 in R0, flush with the north edge,
+                                   pins facing south, a 150 um gap between 1 and 2
+                                   for the sample pins and the input unit
+lane band              60 um       sample capture registers, sample bus, staging
+lane row               rest        LANES lanes, even lanes in the western half
+posterior macros 4-7   137 um      R0, pins facing south
+decoder band           260 um      32 decoder lanes and both shifters
+posterior macros 0-3   137 um      MX, flush with the south edge, pins facing north
+=====================  ==========  ===============================================
+
+Posterior macro ``m + 4`` sits above macro ``m``. The check-state macros,
+the demapper, the re-estimator and the hop table sit at the east end, where
+the bins and LLRs turn south from the lanes into the decoder band. The
+output unit and its pins sit on the south edge east of the posterior macros,
+and registers, control and the reset synchronizers at the west end beside
+their pins. Macros keep a halo of at least 20 um. Soft blockages fill only
+the narrow gaps between neighbouring macros of one row, and the bands that
+face macro pins hold the capture registers.
+
+Utilization is counted flat: standard cells of every level plus SRAMs over
+the core. The utilization script reports that figure with the top's own
+figure (lane outlines counted as macros) and each lane's density beside it.
+
+The known risk is the two 256-bit cyclic shifts, which span about 2.9 mm
+along the long axis, with the forward's select, shift and subtract in one
+cycle across them. Placements report that path first.
+
+Power and clock
+---------------
+
+The grid has Metal1 followpins, Metal5 horizontal and TopMetal1 vertical
+straps, and supply pins on TopMetal1, where the chip's TopMetal2 grid
+connects. TopMetal2 is not used. Macro grids cross the SRAMs' Metal4 supply
+pins with Metal5 straps. The lane routes signals on Metal1 to Metal4, and its
+supply straps and pins are vertical Metal5 on the top's TopMetal1 pitch,
+joined to its Metal1 rails by via stacks. The lanes are placed on that pitch,
+so the top's straps lie over them. The static IR-drop limit of 3% per rail is
+shared out as 2.4% for the top and 0.6% for the lane, since the drops of the
+two levels add.
+
+``core_clk`` enters on the west edge and runs along a trunk on the long axis
+to a branch for each band. The insertion delay at every register and macro
+clock pin, the lane's own tree included, is at most 3.0 ns at the slow
+corner. At the port registers the arrival is a target of 2.7 ns with a
+tolerance of 0.3 ns, agreed with the neighbours' trees (``doc/interface.rst``,
+Port timing). Every skew choice is written in the clock script.
+
+ECO provision
+-------------
+
+The ECO moves posterior saturation to +/-127 at the write-back adder and in
+the forward of all 32 decoder lanes. The base revision keeps today's rule,
+and both revisions ship. The ECO is a script on the routed base database
+that adds no flop, leaves macros, clock tree and scan chains as they are,
+and moves or resizes at most 300 existing cells. The RTL change is a patch
+in ``eco/`` that make applies to a copy, and the ECO netlist is proved
+equivalent to the patched RTL. The decoder band is placed at a density that
+leaves room for the new gates next to every ``prx_post_sat`` instance.
+
+Verification
+------------
+
+A bit-exact reference model (``model/``) with the encoder, the modulator, a
+channel with per-hop phase and frequency offsets and noise, and the
+receiver comes before the RTL, and writes the test vectors and expected
+blocks in ``tests/cases/``. The self-checking top-level testbench
+(``tb/``) is written from ``doc/interface.rst`` and is described in
+``doc/verification.rst``. Requirement 6 is checked by the trace comparison,
+which runs the sustained workload on the restructured RTL and on the
+unrestructured RTL at its recorded tag and counts mismatching port cycles.
