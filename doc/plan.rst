@@ -57,12 +57,12 @@ posterior macros and the 32 decoder lanes and must be placed freely.
 Clocks, resets and modes
 ------------------------
 
-==============  ============  ==========  ==========  ================================
-Clock           Port          ``func``    ``shift``   Domain
-==============  ============  ==========  ==========  ================================
-``core_clk``    ``core_clk``  7.692 ns    40 ns       datapath, memories, lanes
-``fabric_clk``  ``fabric_clk`` 20 ns      40 ns       AHB-Lite slave and its registers
-==============  ============  ==========  ==========  ================================
+================  ================  ==========  ==========  ================================
+Clock             Port              ``func``    ``shift``   Domain
+================  ================  ==========  ==========  ================================
+``core_clk``      ``core_clk``      7.692 ns    40 ns       datapath, memories, lanes
+``fabric_clk``    ``fabric_clk``    20 ns       40 ns       AHB-Lite slave and its registers
+================  ================  ==========  ==========  ================================
 
 The two functional clocks are asynchronous. Setup uncertainty is 0.23 ns
 and hold uncertainty 0.05 ns in both modes, and on-chip variation is 5%

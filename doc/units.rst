@@ -69,15 +69,15 @@ and bits ``16t+15`` to ``16t+8`` the Q part of tone ``t``.
 ``*_rd_en`` with an address; ``post_rd_data`` is broadcast to all and is
 valid two cycles later. The requesters never overlap, by construction:
 
-==================  =====================================================
-Read requester      When it may read
-==================  =====================================================
-``prx_ldpc``        while it is busy (decoding or parity sweep)
-``prx_reestimator`` lane-phase slots 0 to 8 of each round, and before a
-                    pass's lane phase
-``prx_demapper``    lane-phase slots 16 and 17 of each round
-``prx_output``      after the last pass's decode, before the next burst
-==================  =====================================================
+====================  =====================================================
+Read requester        When it may read
+====================  =====================================================
+``prx_ldpc``          while it is busy (decoding or parity sweep)
+``prx_reestimator``   lane-phase slots 0 to 8 of each round, and before a
+                      pass's lane phase
+``prx_demapper``      lane-phase slots 16 and 17 of each round
+``prx_output``        after the last pass's decode, before the next burst
+====================  =====================================================
 
 Writers are ``prx_ldpc`` (while busy) and ``prx_demapper`` (during the lane
 phase). The array asserts that at most one read and one write request are

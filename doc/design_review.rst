@@ -1,0 +1,87 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who worked concrete cases through it. A second reading of the plan
+and the requirements added cases S1 to S3. The table keeps each fault that
+held, its fix, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With row weight 8, a seven-cycle depth and writes in read order, a layer's write reaches the next layer only for three shared columns, but a dual- diagonal parity part shares at least four.
+     - high s l t
+     - Stored differences are addressed by column, o the write order is free. The code, the      i ayer orders and a depth of five are chosen    d ogether so that the schedule script passes.   l
+     - ``make schedule`` (the schedule script, with ts self-test on a bad order) and the ecoder unit test, which compares every ayer's posteriors with the model
+   * - R2
+     - Giving each macro the symbols of its lanes puts 65 symbols (520 words) in one macro at six lanes.
+     - high
+     - Even symbols go to the western macro and odd ones to the eastern, 64 each at every LANES.
+     - Elaboration assertion in ``prx_sample_store`` and ``make test-lanes6`` (a whole burst at six lanes)
+   * - R3
+     - Counting 1,024 beats as a burst keeps a 24-beat offset after one short burst, and a 500-beat offset after a core reset in mid-burst.
+     - high b d d
+     - A burst ends at TLAST or beat 1,024, short ursts are padded and flagged, long ones are   ` ropped to TLAST, and after a reset or a ropped run a burst starts at hop index 0.
+     - Bench runs ``test=malformed`` and `test=core_reset``
+   * - R4
+     - A write in the first fabric cycle after reset completes OKAY while the slave's flops are still in reset, so it is lost.
+     - high s s
+     - ``ahb_hreadyout`` is low from reset until the ynchronized reset releases and the first      r tatus copy arrives.                           r
+     - Bench run ``test=fabric_reset`` (write and ead-back in the first and second cycles, the elease moved across the fabric period)
+   * - R5
+     - Horizontal Metal5 pins over horizontal Metal1 rails never cross, so most lane rows have no supply path.
+     - high t
+     - The lane's straps and pins are vertical Metal5 on the top's TopMetal1 pitch, joined o the rails by via stacks.                    a
+     - The lane's sign-off grid and IR checks (0.6%) and the top's grid check with the lane's bstract
+   * - R6
+     - At eight lanes the re-estimator and the demapper both need the posterior read port in one hop.
+     - medium t
+     - A fixed slot table in each 32-cycle round: nine slots for the re-estimator and two for he demapper, fetched one hop ahead.           t
+     - Assertion in ``prx_post_array`` in every bench run, and ``scripts/slot_table.py`` at LANES 2 o 8
+   * - R7
+     - Seven-bit magnitudes need 800 bits of check state a layer, but three macros give 768 in eight cycles.
+     - medium
+     - Six-bit message magnitudes, 24 bits a check.
+     - Decoder unit test, which compares every check state word with the model
+   * - R8
+     - The free-running copy resets the counters with the fabric, lets a late write miss a burst and can mix a new PASSES with an old LLR_SCALE.
+     - medium c c
+     - CONFIG holds both fields in one word, the ounters are core state, and a bound in core   c ycles is stated with the order free inside.
+     - Bench run ``test=config_sweep`` and the ounter reads after each reset
+   * - R9
+     - The ECO adds gate delays on the saturated sum, and a carry-save merge of the forward could remove the instance that the ECO searches for.
+     - medium i R
+     - Every saturation stays a ``prx_post_sat`` nstance with a resolved sum, and the patched  f TL is placed as a timing probe.               r
+     - The ECO dry run, which reports instances ound, cells changed and the slack of both evisions
+   * - R10
+     - Sizing the core from flat cells while the top counts lanes by their outlines gives 66% instead of 57%.
+     - medium
+     - Utilization is defined flat and the script reports both figures side by side.
+     - The utilization script in CI on the placed top
+   * - R11
+     - Blockages over every channel also covered the band under the sample macros, leaving capture flops 0.8 mm from their pins.
+     - medium o o
+     - Blockages only in the gaps between macros of ne row; the bands facing macro pins stay      ( pen.                                          r
+     - The SRAM capture report at each placement distance from each output pin to its egister, and the read-path slack)
+   * - S1
+     - A check sends -4 to a bit whose channel LLR stays +10. With the a-priori added back and the check state cleared, pass 3 ends at -2, a wrong bit.
+     - high a
+     - The channel LLR of a bit excludes its own -priori, and the initial posterior equals     t it, so each message is counted once a pass.
+     - The demapper unit test's multi-pass case and he model's pass-over-pass test
+   * - S2
+     - A fabric reset falls while the core captures the holding register, so the core can capture 0000, 1110 or a metastable PASSES and never end its passes.
+     - high s t
+     - The holding registers have no reset, and a ide reloads its holding register only after   d he other side's handshake is seen idle.       s
+     - The register unit test with a fabric reset uring a capture, and the crossing check in ign-off
+   * - S3
+     - With only an upper bound on insertion delay, a 1.8 ns tree beside a 3.0 ns neighbour fails hold on the chip after a clean block sign-off.
+     - medium o t
+     - The arrival at the port registers is a target f 2.7 ns with 0.3 ns tolerance, agreed with   f he neighbours.
+     - The clock check script at both corners, which ails outside the band
