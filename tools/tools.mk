@@ -10,7 +10,15 @@ VERILATOR ?= verilator
 
 # Synthesis, place and route, equivalence
 SYNTH ?= gatesyn
-SYNTH_THREADS ?= 8
+SYNTH_THREADS ?= 4
 PNR ?= laypnr
 PNR_EXE ?= $(shell command -v laypnr)
 EQUIV ?= eqcheck
+
+# Synthesis by the team's script, and the line of its log that gives size and slack
+SYNTH_SCRIPT ?= $(SYNTH) tools/synth.tcl
+SYNTH_SUMMARY ?= grep -h "FLOW-040"
+
+# Place and route engine run on a script, for reports and utilities
+PNR_THREADS ?= 4
+PNR_BATCH ?= $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
