@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""Posterior read-port slot table check"""
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import lane  # noqa: E402
+
+ROUND = 32
+SYMBOLS = 128
+HOPS = 16
+SYMBOLS_PER_HOP = 8
+READ_LATENCY = 2
+REESTIMATOR_READS = 9
+DEMAPPER_READS = 2
+
+# The table as the slot counter's users decode it
+REESTIMATOR_SLOTS = tuple(range(0, 9))
+DEMAPPER_SLOTS = (16, 17)
+
+
+def parse_slots(text):
+    slots = []
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        slots.extend(range(int(first), int(last or first) + 1))
+    return tuple(slots)
+
+
+def simulate(lanes, reestimator_slots, demapper_slots, reestimator_latency, demapper_latency,
+             demapper_depth):
+    """One pass after the first, cycle by cycle. Returns a list of faults and the pass length."""
+    faults = []
+    if len(reestimator_slots) < REESTIMATOR_READS:
+        faults.append(f"re-estimator has {len(reestimator_slots)} slots a round, needs {REESTIMATOR_READS}")
+    if len(demapper_slots) < DEMAPPER_READS:
+        faults.append(f"demapper has {len(demapper_slots)} slots a round, needs {DEMAPPER_READS}")
+    if faults:
+        return faults, None
+    for slot in reestimator_slots + demapper_slots:
+        if not 0 <= slot < ROUND:
+            faults.append(f"slot {slot} is outside the round")
+    if faults:
+        return faults, None
+
+    requests = {}
+
+    def request(cycle, user):
+        requests.setdefault(cycle, []).append(user)
+
+    # Re-estimator: one hop a round in its slots, in hop order
+    hop_ready_cycle = []
+    bins_read_cycle = []
+    for hop in range(HOPS):
+        round_index = hop
+        read_cycles = [round_index * ROUND + slot for slot in reestimator_slots[:REESTIMATOR_READS]]
+        for cycle in read_cycles:
+            request(cycle, f"re-estimator hop {hop}")
+        bins_read_cycle.append(max(read_cycles))
+        hop_ready_cycle.append(max(read_cycles) + READ_LATENCY + reestimator_latency)
+
+    # Lanes: a round starts in slot 0 once every hop that it touches is ready
+    round_count = (SYMBOLS + lanes - 1) // lanes
+    first_bin_cycle = {}
+    last_bin_cycle = {}
+    cycle = 0
+    for round_index in range(round_count):
+        symbols = range(round_index * lanes, min(SYMBOLS, (round_index + 1) * lanes))
+        needed = max(symbol // SYMBOLS_PER_HOP for symbol in symbols)
+        start = max(cycle, hop_ready_cycle[needed] + 1)
+        start = -(-start // ROUND) * ROUND
+        if round_index > 0 and start > cycle:
+            faults.append(f"round {round_index} waits {start - cycle} cycles for hop {needed}")
+        for symbol in symbols:
+            first_bin_cycle[symbol] = start + lane.LATENCY
+            last_bin_cycle[symbol] = start + lane.LATENCY + lane.BIN_SPACING * (lane.TONES - 1)
+        cycle = start + ROUND
+
+    # Re-estimator reads each hop's old bins before the demapper writes new ones
+    for hop in range(HOPS):
+        first_write = min(last_bin_cycle[s] for s in range(8 * hop, 8 * hop + 8)) + demapper_latency
+        if bins_read_cycle[hop] >= first_write:
+            faults.append(f"hop {hop} bins rewritten in cycle {first_write} before the re-estimator "
+                          f"read them in cycle {bins_read_cycle[hop]}")
+
+    # Demapper: one hop a round in its slots, holding the a-priori of demapper_depth hops
+    hop_done_cycle = []
+    for hop in range(HOPS):
+        symbols = range(8 * hop, 8 * hop + 8)
+        hop_done_cycle.append(max(last_bin_cycle[s] for s in symbols) + demapper_latency)
+    fetch_round = 0
+    for hop in range(HOPS):
+        earliest = 0 if hop < demapper_depth else hop_done_cycle[hop - demapper_depth] + 1
+        fetch_round = max(fetch_round, -(-(earliest - demapper_slots[0]) // ROUND))
+        read_cycles = [fetch_round * ROUND + slot for slot in demapper_slots[:DEMAPPER_READS]]
+        for read_cycle in read_cycles:
+            request(read_cycle, f"demapper hop {hop}")
+        fetch_round += 1
+        needed_by = min(first_bin_cycle[s] for s in range(8 * hop, 8 * hop + 8))
+        if max(read_cycles) + READ_LATENCY > needed_by:
+            faults.append(f"demapper a-priori of hop {hop} arrives in cycle "
+                          f"{max(read_cycles) + READ_LATENCY}, needed in cycle {needed_by}")
+
+    # One requester a cycle
+    for read_cycle in sorted(requests):
+        users = requests[read_cycle]
+        if len(users) > 1:
+            faults.append(f"cycle {read_cycle}: " + " and ".join(users))
+
+    return faults, cycle
+
+
+def check(reestimator_slots, demapper_slots, reestimator_latency, demapper_latency, demapper_depth):
+    failed = 0
+    for lanes in range(2, 9):
+        faults, length = simulate(lanes, reestimator_slots, demapper_slots,
+                                  reestimator_latency, demapper_latency, demapper_depth)
+        if faults:
+            failed += 1
+            print(f"LANES {lanes}: FAIL")
+            for fault in faults[:8]:
+                print(f"  {fault}")
+            if len(faults) > 8:
+                print(f"  and {len(faults) - 8} more")
+        else:
+            print(f"LANES {lanes}: pass, lane feed of a later pass ends in cycle {length}")
+    print(f"{7 - failed} passed, {failed} failed")
+    return failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reestimator-slots", type=parse_slots, default=REESTIMATOR_SLOTS)
+    parser.add_argument("--demapper-slots", type=parse_slots, default=DEMAPPER_SLOTS)
+    parser.add_argument("--reestimator-latency", type=int, default=12,
+                        help="cycles from the last read data to hop_updated")
+    parser.add_argument("--demapper-latency", type=int, default=4,
+                        help="cycles from a symbol's last bin to its bin word write")
+    parser.add_argument("--demapper-depth", type=int, default=2,
+                        help="hops of a-priori that the demapper holds at once")
+    parser.add_argument("--self-test", action="store_true",
+                        help="also require that overlapping and short tables fail")
+    args = parser.parse_args()
+
+    print(f"slot table: re-estimator {list(args.reestimator_slots)}, demapper {list(args.demapper_slots)}")
+    good = check(args.reestimator_slots, args.demapper_slots,
+                 args.reestimator_latency, args.demapper_latency, args.demapper_depth)
+    if args.self_test:
+        for name, reestimator_slots, demapper_slots in (
+                ("overlapping", REESTIMATOR_SLOTS, (8, 9)),
+                ("short", tuple(range(0, 8)), DEMAPPER_SLOTS)):
+            print(f"self-test with the {name} table, which must fail")
+            if check(reestimator_slots, demapper_slots, args.reestimator_latency,
+                     args.demapper_latency, args.demapper_depth):
+                print(f"self-test: the {name} table passed")
+                good = False
+    sys.exit(0 if good else 1)
+
+
+if __name__ == "__main__":
+    main()
