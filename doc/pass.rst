@@ -1,0 +1,299 @@
+Demapper, re-estimator and hop table
+====================================
+
+Three units surround the decoder in every pass. The hop table holds the
+phase and frequency estimate of each of the 16 hops and gives the lanes the
+start phase and step of each symbol. The demapper turns the tone bins from
+the lanes and the decoder's a-priori into channel LLRs, and stores the bins
+for the re-estimator. The re-estimator correlates the decoder's decisions
+with the stored bins and corrects each hop's estimate before the next pass
+derotates it.
+
+The bit-exact models are ``model/demapper.py``, ``model/hop_table.py`` and
+``model/reestimator.py``. Where this page and a model disagree, the model
+is right and this page is corrected.
+
+Conventions
+-----------
+
+A symbol carries four code bits. Bit ``b`` of symbol ``j`` of a hop is
+position ``p = 4j + b`` of the hop's block column, and the symbol's tone is
+``t = 8*bit0 + 4*bit1 + 2*bit2 + bit3``. LLRs and posteriors are 8-bit two's
+complement, and a positive value means bit 0. Angles are 16-bit unsigned
+with 2^16 steps a turn. A frequency is 16-bit two's complement in turns a
+sample times 2^16, and it wraps like an angle, because a frequency of one
+turn a sample cannot be told from zero. Every right shift below is
+arithmetic, so it rounds towards minus infinity.
+
+Hop table
+---------
+
+The table holds ``theta`` and ``freq`` for each hop. Both are cleared to
+zero by ``burst_start``, so the first pass runs without correction. The
+derotator removes ``theta + freq * (32j + n)`` at sample ``n`` of symbol
+``j``, so a lookup of symbol ``8h + j`` returns:
+
+* ``phase_start = theta + 32 * j * freq`` modulo 2^16
+* ``phase_step = freq``
+
+A lookup is taken in the cycle in which ``phase_lookup`` is high, and both
+results are registered, so they are valid from the next cycle and held
+until the next lookup. Only ``freq[10:0]`` and ``theta[15:5]`` take part in
+the sum, which is 11 bits wide. The estimate port reads ``estimate_theta``
+and ``estimate_freq`` of ``estimate_hop`` in the same cycle. An update
+written with ``update_en`` is seen by the estimate port and by lookups from
+the next cycle. If ``burst_start`` and ``update_en`` meet, the clear wins.
+
+Demapper
+--------
+
+Arithmetic
+~~~~~~~~~~
+
+The first pass detects tones noncoherently, and later passes coherently.
+The metric of a tone with bin ``(I, Q)`` is
+
+* first pass: ``m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, from 0 to 192,
+* later passes: ``m = I``, from -128 to 127.
+
+``LLR_SCALE`` (``llr_scale``, unsigned, six fractional bits) is applied to
+each metric before the a-priori is added, so that both are in LLR units:
+
+``s = (m * llr_scale + 32) >> 6``
+
+The a-priori of a bit is ``A = sat8(P - L)``, where ``P`` is the previous
+pass's final posterior and ``L`` its channel LLR, both read from the
+posterior array. The difference is taken at 9 bits before saturation to
+-128 to 127. In the first pass ``A`` is zero, and the array is not read.
+
+For each bit ``b`` and tone ``t``, the candidate adds the a-priori of the
+three other bits of the symbol. A bit counts its ``A`` when it is 0 in the
+tone and nothing when it is 1, which differs from the symmetric form
+``+/- A/2`` only by a constant that cancels:
+
+``c(b, t) = s(t) + sum over b' != b of (bit b' of t == 0 ? A(b') : 0)``
+
+``L(b) = sat8(max over t with bit b = 0 of c(b, t) - max over t with bit b = 1 of c(b, t))``
+
+The candidates fit 12 bits (-894 to 1146), so no intermediate value
+saturates. A bit's own a-priori never enters its channel LLR. The LLR is
+extrinsic, and the initial posterior that the demapper writes for the pass
+equals it. If the own a-priori were included, the same check messages would
+be counted again in every pass. The model checks this case: a symbol whose
+channel LLR for bit 0 is +10 receives -4 from its checks in every pass, and
+its final posterior must be +6 after every pass.
+
+Pipeline
+~~~~~~~~
+
+Each lane has its own pipeline, which takes one bin a cycle in any tone
+order. It counts 16 bins a symbol, and the ``n``-th symbol of lane ``k`` in
+a pass is symbol ``n * LANES + k``.
+
+=====  ==============================================================
+Stage  Work
+=====  ==============================================================
+1      capture the bin, symbol index and first and last flags
+2      metric, a-priori of the symbol selected by its hop and position
+3      ``m * llr_scale`` and, for each bit, the other bits' a-priori sum
+4      candidates, with the rounding of ``s`` folded into one 18-bit add
+5      running maxima, eight a lane (one for each bit and value)
+6      ``L(b)`` into the hop's LLR buffer
+=====  ==============================================================
+
+A symbol's LLRs are in the LLR buffer six cycles after its last bin is on
+the lane outputs. Each lane assembles the bin word of its symbol and copies
+it to a holding register one cycle after the last bin, so the next symbol's
+bins can follow at once.
+
+Memory traffic
+~~~~~~~~~~~~~~
+
+The demapper reads the a-priori of one hop at a time, in slots 16
+(posterior word ``c``) and 17 (channel LLR word ``16 + c``) of a round
+while ``lane_phase`` is high. Both words are turned into 32 a-priori values
+and kept in one of three a-priori buffers, chosen by ``c mod 3``. Hop ``c``
+is fetched only after hop ``c - 3`` has been written, so a buffer is never
+refilled while a lane still needs it. With at most one fetch a round and a
+lane latency of at least 20 cycles, each hop's a-priori is in place before
+its first bin, at every LANES. An assertion in the RTL checks this.
+
+Writes go through the posterior array's write port in this order of
+priority:
+
+1. the bin word of a symbol (address ``32 + s``), lowest lane first,
+2. the channel LLR word of hop ``c`` (address ``16 + c``), once all eight
+   of its symbols have LLRs,
+3. the initial posterior word of hop ``c`` (address ``c``), with the same
+   data.
+
+Hops are written in order 0 to 15. Two LLR buffers, by hop parity, let a
+round span two hops. ``pass_written`` is pulsed in the cycle after the
+write of posterior word 15 is presented. A hop's words are written only
+after its a-priori was read, and the re-estimator has read a hop's bins
+before its round is fed, so no value is overwritten before its last use.
+
+At eight lanes a round brings eight symbols, so 10 of its 32 cycles carry a
+write. At any LANES a round needs at most LANES + 4 writes.
+
+Re-estimator
+------------
+
+After a pass whose decode is followed by another pass, the re-estimator
+corrects the hops in order 0 to 15, one hop a round. It is armed by
+``pass_start`` with ``first_pass`` low and starts a hop in a cycle with
+``round_slot`` 0, so the slot counter must advance by one every cycle while
+it runs.
+
+Decision and correlation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tone of symbol ``j`` is decided from the signs of the final posteriors
+``P(4j + b)``: a negative value gives bit 1, zero and positive give bit 0.
+The decided tone's bin of each symbol is summed over the first four and
+the last four symbols of the hop, which gives ``(I1, Q1)`` and ``(I2, Q2)``,
+11 bits each. The two sums are centred 128 samples apart.
+
+Each sum is turned into an angle by a vectoring CORDIC. The input is
+shifted left by 3 into 16-bit registers. If ``x < 0``, both coordinates are
+negated and the angle starts at 0x8000, otherwise at 0. Ten steps
+``i = 0`` to ``9`` follow. If ``y >= 0``, the step is
+``x += y >> i``, ``y -= x >> i``, ``z += T(i)``, otherwise the signs of the
+three terms are reversed, with both shifts taken from the values before the
+step. The arctangent table is
+
+====  ====  ====  ====  ===  ===  ===  ==  ==  ==
+T(0)  T(1)  T(2)  T(3)  T(4) T(5) T(6) T7 T8 T9
+====  ====  ====  ====  ===  ===  ===  ==  ==  ==
+8192  4836  2555  1297  651  326  163  81  41  20
+====  ====  ====  ====  ===  ===  ===  ==  ==  ==
+
+Update
+~~~~~~
+
+With ``a1`` and ``a2`` the two angles:
+
+* ``d = a2 - a1``, taken as two's complement (-32768 to 32767),
+* ``phase = a1 - (d >> 1)``, the residual phase at the hop's first sample,
+* ``step = (d + 64) >> 7``, the residual frequency (``d / 128``, rounded),
+* ``theta_new = theta + phase`` modulo 2^16,
+* ``freq_new = freq + step`` modulo 2^16.
+
+Both gains are 1. Each pass measures the residual left by the previous
+estimate, so a full correction converges in one pass when the decisions are
+right. The residual frequency that can be measured is below 1/256 turn a
+sample (256 steps), where ``d`` reaches half a turn. The phase offset of
+``a1`` to the hop's first sample is taken as 64 samples, not 63.5, which
+costs at most 0.7 degrees at the largest step.
+
+Schedule
+~~~~~~~~
+
+Step 0 is the cycle with ``round_slot`` 0 in which a hop starts. Read data
+is valid two steps after the read.
+
+=====  ================================================================
+Step   Work
+=====  ================================================================
+0      read posterior word ``h``
+1-8    read bin words ``32 + 8h + j``
+2      decide the eight tones
+3-10   select the decided bin and add it to the first or second sum
+7-17   CORDIC of the first sum (load, then ten steps)
+11-21  CORDIC of the second sum
+22     ``d``
+23     ``phase`` and ``step``
+24     new ``theta`` and ``freq`` from the estimate port
+25     ``update_en`` and ``hop_updated``
+=====  ================================================================
+
+``hop_updated`` for hop 0 is asserted 25 cycles after the first step, and
+each later hop 32 cycles after the one before. The reads use slots 0 to 8
+only.
+
+Clock gating
+------------
+
+Each unit gates its own clock with ``prx_clock_gate``, with ``scan_en`` as
+test enable:
+
+===================  ====================================================
+Unit                 Clock enabled
+===================  ====================================================
+``prx_hop_table``    ``burst_start``, ``phase_lookup`` or ``update_en``
+``prx_demapper``     from ``pass_start`` until ``pass_written`` has ended
+``prx_reestimator``  from ``pass_start`` until the last ``hop_updated``
+                     has ended
+===================  ====================================================
+
+Ports
+-----
+
+All three units have ``core_clk``, ``core_rst_n`` and ``scan_en``, and use
+the signals of the unit interfaces with their names there. The posterior
+array ports below are the units' own.
+
+``prx_demapper`` (parameter ``LANES``):
+
+=====================  =====  =====  ==========================================
+Port                   Dir    Width  Meaning
+=====================  =====  =====  ==========================================
+``pass_start``         in     1      clears the pass counters, enables the clock
+``first_pass``         in     1      noncoherent metric, zero a-priori
+``lane_phase``         in     1      a-priori fetches allowed
+``round_slot``         in     5      slot counter
+``llr_scale``          in     8      LLR_SCALE of the burst
+``bin_valid``          in     LANES  one bin on the lane's outputs
+``bin_tone``           in     4 x L  tone of the bin
+``bin_i``, ``bin_q``   in     8 x L  bin, two's complement
+``demap_rd_en``        out    1      read request
+``demap_rd_addr``      out    8      read address
+``post_rd_data``       in     256    read data, two cycles after the request
+``demap_wr_en``        out    1      write request
+``demap_wr_addr``      out    8      write address
+``demap_wr_data``      out    256    write data
+``pass_written``       out    1      pulse: all 16 hops are written
+=====================  =====  =====  ==========================================
+
+``prx_reestimator``:
+
+=====================  =====  =====  ==========================================
+Port                   Dir    Width  Meaning
+=====================  =====  =====  ==========================================
+``pass_start``         in     1      arms the unit when ``first_pass`` is low
+``first_pass``         in     1      no re-estimation in the first pass
+``round_slot``         in     5      slot counter
+``reest_rd_en``        out    1      read request
+``reest_rd_addr``      out    8      read address
+``post_rd_data``       in     256    read data, two cycles after the request
+``estimate_hop``       out    4      hop being corrected
+``estimate_theta``     in     16     its phase
+``estimate_freq``      in     16     its frequency
+``update_en``          out    1      pulse: write the new estimate
+``update_hop``         out    4      hop written
+``update_theta``       out    16     new phase
+``update_freq``        out    16     new frequency
+``hop_updated``        out    1      pulse: one hop is final for the pass
+=====================  =====  =====  ==========================================
+
+``prx_hop_table`` has ``burst_start`` and the lookup, estimate and update
+signals of the unit interfaces.
+
+Verification
+------------
+
+``make test-demapper`` and ``make test-reestimator`` run the models' own
+checks and then the unit testbenches in the simulator and in Verilator.
+The vectors in ``tests/cases/pass/`` are written by the models with
+``--vectors``.
+
+The demapper testbench drives the lane interface at LANES 8 and 6 with
+different bin orders, bin spacings and lane latencies, models the posterior
+array, and checks every write and every read slot. Between passes it loads
+the decoder's final posteriors from the vectors. It runs five passes, the
+first three of which contain the +10 and -4 case above.
+
+The re-estimator testbench includes the hop table and a posterior array
+model. It runs three passes of 16 hops, checks each update and the timing
+of ``hop_updated`` and of the reads, and after each pass looks up all 128
+symbols.
