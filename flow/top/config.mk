@@ -1,0 +1,83 @@
+# Paroquet-RX top level
+
+export DESIGN_NAME = paroquet_rx
+export DESIGN_NICKNAME = paroquet_rx
+export PLATFORM = ihp-sg13g2
+
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/paroquet_rx/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/paroquet_rx.sdc
+
+# SRAMs and the lane partition
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_VIEWS)/prx_fft_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(LANE_VIEWS)/prx_fft_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+  $(LANE_VIEWS)/prx_fft_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+  $(LANE_VIEWS)/prx_fft_lane_typ.lib
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
+  $(wildcard $(LANE_VIEWS)/prx_fft_lane.gds)
+export CORNERS = slow fast
+
+# Outline
+# The core is sized from the flat logic area (standard cells of every level)
+# and the SRAMs' area at the starting utilization, as a 4:1 rectangle. The
+# logic area is the plan's estimate until the outline is fixed at RTL freeze.
+export TOP_LOGIC_AREA_UM2 ?= 1800000
+export TOP_UTILIZATION ?= 0.57
+export TOP_ASPECT ?= 4
+export TOP_MARGIN_X ?= 9.60
+export TOP_MARGIN_Y ?= 11.34
+TOP_OUTLINE_ARGS = $(SYNTH_NETLIST_FILES) $(TOP_LOGIC_AREA_UM2) $(TOP_UTILIZATION) $(TOP_ASPECT) \
+  $(TOP_MARGIN_X) $(TOP_MARGIN_Y) $(SRAM_LEFS)
+export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die $(TOP_OUTLINE_ARGS))
+export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core $(TOP_OUTLINE_ARGS))
+
+# Floorplan bands, north to south, and gaps
+export TOP_HALO ?= 20
+export TOP_ROW_GAP ?= 50
+export TOP_SAMPLE_GAP ?= 150
+export TOP_CAPTURE_BAND ?= 60
+export TOP_DECODER_BAND ?= 260
+export TOP_WEST_BAND ?= 240
+export TOP_LANE_GAP ?= 10
+
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export MACRO_PLACE_HALO = $(TOP_HALO) $(TOP_HALO)
+
+# Power grid
+# A lane's own Metal5 straps repeat at TOP_STRAP_PITCH, VDD at
+# TOP_STRAP_OFFSET from its west edge and VSS half a pitch further.
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/lane_vias.tcl
+export TOP_STRAP_PITCH ?= 100.80
+export TOP_STRAP_OFFSET ?= 25.20
+export TOP_STRAP_WIDTH ?= 4.00
+export TOP_SRAM_M5_PITCH ?= 20.00
+export TOP_SRAM_M5_OFFSET ?= 5.00
+export TOP_SRAM_M5_WIDTH ?= 2.00
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export GPL_TIMING_DRIVEN ?= 0
+export GPL_ROUTABILITY_DRIVEN ?= 1
+
+# Clock tree and repair
+export HOLD_SLACK_MARGIN ?= 0.1
+export SETUP_SLACK_MARGIN ?= 0.0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,4 @@
+# Layout export
+
+read_db $::env(TOP_DB)
+write_def $::env(TOP_DEF)

@@ -1,0 +1,72 @@
+# Top-level layout flow
+
+TOP_WORK ?= $(BUILD)/top
+TOP_VARIANT ?= base
+TOP_NETLIST ?= $(BUILD)/synth/paroquet_rx/synth.v
+TOP_SDC ?= constraints/paroquet_rx.sdc
+TOP_LANE_VIEWS ?= $(BUILD)/lane/views
+TOP_CORES ?= 4
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/paroquet_rx/$(TOP_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/paroquet_rx/$(TOP_VARIANT)
+TOP_OUT = $(TOP_WORK)/$(TOP_VARIANT)
+
+# The flow runs from its own Makefile on the copied netlist, with the
+# synthesis targets marked as made so that it never resynthesizes.
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP_WORK)) \
+  FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
+  SDC_FILE=$(abspath $(TOP_SDC)) \
+  -o $(abspath $(TOP_RESULTS))/1_1_yosys_canonicalize.rtlil \
+  -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+
+TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
+  $(TOP_LANE_VIEWS)/prx_fft_lane.lef
+
+.PHONY: top-netlist top-floorplan top-place top-cts top-route check-floorplan \
+  top-utilization top-sram-capture top-picture
+
+# Copy the netlist and constraints in
+top-netlist:
+	@mkdir -p $(TOP_RESULTS) $(TOP_OUT)
+	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Run the flow to a stage and export its layout as DEF
+define top_stage
+top-$(1): top-netlist
+	$$(TOP_FLOW) $(1) > $$(TOP_OUT)/$(1).log 2>&1 || { tail -30 $$(TOP_OUT)/$(1).log; exit 1; }
+	TOP_DB=$$(TOP_RESULTS)/$(2).odb TOP_DEF=$$(TOP_OUT)/$(1).def \
+	  $$(PNR_EXE) -no_init -exit flow/top/export_def.tcl > $$(TOP_OUT)/$(1)_def.log 2>&1
+	@echo "top: $(1) written to $$(TOP_OUT)/$(1).def"
+endef
+$(eval $(call top_stage,floorplan,2_floorplan))
+$(eval $(call top_stage,place,3_place))
+$(eval $(call top_stage,cts,4_cts))
+$(eval $(call top_stage,route,5_route))
+
+TOP_STAGE ?= place
+TOP_DEF ?= $(TOP_OUT)/$(TOP_STAGE).def
+
+# Hold the layout to the floorplan
+check-floorplan:
+	TOP_DEF=$(TOP_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_FLOW_SETTINGS=flow/top/config.mk \
+	  TOP_STAGE=$(TOP_STAGE) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Report flat utilization with each lane's own density
+top-utilization:
+	TOP_DEF=$(TOP_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_LANE_DEF=$(TOP_LANE_DEF) \
+	  openroad -no_init -exit scripts/utilization.tcl | tee $(TOP_OUT)/utilization.rpt
+
+# Report each SRAM output's distance to its capture register and the read slack
+top-sram-capture:
+	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_REPORT=$(TOP_OUT)/sram_capture.rpt \
+	  $(PNR_EXE) -no_init -exit scripts/sram_capture.tcl
+
+# Draw the layout
+top-picture:
+	TOP_DEF=$(TOP_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_IMAGE=$(TOP_OUT)/$(TOP_STAGE).png \
+	  klayout -zz -r flow/top/picture.py
