@@ -1,6 +1,6 @@
 # FFT lane unit test
 
-LANE_BUILD := $(BUILD)/lane
+LANE_BUILD := $(BUILD)/lane/unit
 LANE_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 LANE_SIM_FILES := -f tests/unit/prx_fft_lane.f $(LANE_CELL_MODELS)/sg13g2_stdcell.v $(LANE_CELL_MODELS)/sg13g2_udp.v
 

@@ -8,7 +8,7 @@ from pathlib import Path
 
 import numpy as np
 
-LATENCY = 45
+LATENCY = 46
 BIN_SPACING = 2
 SYMBOL_SAMPLES = 32
 TONES = 16

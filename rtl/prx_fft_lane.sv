@@ -20,25 +20,25 @@ module prx_fft_lane (
 );
 
   logic               clk;
-  logic               derotated_first;
+  logic               derotated_start;
   logic signed [8:0]  derotated_re;
   logic signed [8:0]  derotated_im;
-  logic               stage1_first;
+  logic               stage1_start;
   logic signed [9:0]  stage1_re;
   logic signed [9:0]  stage1_im;
-  logic               stage2_first_next;
+  logic               stage2_start;
   logic signed [10:0] stage2_re;
   logic signed [10:0] stage2_im;
-  logic               twiddle32_first;
+  logic               twiddle32_start;
   logic signed [10:0] twiddle32_re;
   logic signed [10:0] twiddle32_im;
-  logic               stage3_first;
+  logic               stage3_start;
   logic signed [11:0] stage3_re;
   logic signed [11:0] stage3_im;
-  logic               stage4_first;
+  logic               stage4_start;
   logic signed [12:0] stage4_re;
   logic signed [12:0] stage4_im;
-  logic               twiddle8_first;
+  logic               twiddle8_start;
   logic signed [12:0] twiddle8_re;
   logic signed [12:0] twiddle8_im;
 
@@ -63,7 +63,7 @@ module prx_fft_lane (
     .sample_q     (sample_q),
     .phase_start  (phase_start),
     .phase_step   (phase_step),
-    .first_out    (derotated_first),
+    .start_out    (derotated_start),
     .out_re       (derotated_re),
     .out_im       (derotated_im)
   );
@@ -76,11 +76,10 @@ module prx_fft_lane (
   ) u_stage1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .first_in   (derotated_first),
+    .start_in   (derotated_start),
     .in_re      (derotated_re),
     .in_im      (derotated_im),
-    .first_next (),
-    .first_out  (stage1_first),
+    .start_out  (stage1_start),
     .out_re     (stage1_re),
     .out_im     (stage1_im)
   );
@@ -92,11 +91,10 @@ module prx_fft_lane (
   ) u_stage2 (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .first_in   (stage1_first),
+    .start_in   (stage1_start),
     .in_re      (stage1_re),
     .in_im      (stage1_im),
-    .first_next (stage2_first_next),
-    .first_out  (),
+    .start_out  (stage2_start),
     .out_re     (stage2_re),
     .out_im     (stage2_im)
   );
@@ -104,10 +102,10 @@ module prx_fft_lane (
   prx_lane_twiddle32 u_twiddle32 (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .first_next (stage2_first_next),
+    .start_in   (stage2_start),
     .in_re      (stage2_re),
     .in_im      (stage2_im),
-    .first_out  (twiddle32_first),
+    .start_out  (twiddle32_start),
     .out_re     (twiddle32_re),
     .out_im     (twiddle32_im)
   );
@@ -119,11 +117,10 @@ module prx_fft_lane (
   ) u_stage3 (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .first_in   (twiddle32_first),
+    .start_in   (twiddle32_start),
     .in_re      (twiddle32_re),
     .in_im      (twiddle32_im),
-    .first_next (),
-    .first_out  (stage3_first),
+    .start_out  (stage3_start),
     .out_re     (stage3_re),
     .out_im     (stage3_im)
   );
@@ -135,11 +132,10 @@ module prx_fft_lane (
   ) u_stage4 (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .first_in   (stage3_first),
+    .start_in   (stage3_start),
     .in_re      (stage3_re),
     .in_im      (stage3_im),
-    .first_next (),
-    .first_out  (stage4_first),
+    .start_out  (stage4_start),
     .out_re     (stage4_re),
     .out_im     (stage4_im)
   );
@@ -147,10 +143,10 @@ module prx_fft_lane (
   prx_lane_twiddle8 u_twiddle8 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .first_in  (stage4_first),
+    .start_in  (stage4_start),
     .in_re     (stage4_re),
     .in_im     (stage4_im),
-    .first_out (twiddle8_first),
+    .start_out (twiddle8_start),
     .out_re    (twiddle8_re),
     .out_im    (twiddle8_im)
   );
@@ -159,7 +155,7 @@ module prx_fft_lane (
   prx_lane_output u_output (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .first_in  (twiddle8_first),
+    .start_in  (twiddle8_start),
     .in_re     (twiddle8_re),
     .in_im     (twiddle8_im),
     .bin_valid (bin_valid),

@@ -7,21 +7,21 @@ module prx_lane_butterfly #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    first_in,
+  input  logic                    start_in,
   input  logic signed [WIDTH-1:0] in_re,
   input  logic signed [WIDTH-1:0] in_im,
-  output logic                    first_next,
-  output logic                    first_out,
+  output logic                    start_out,
   output logic signed [WIDTH:0]   out_re,
   output logic signed [WIDTH:0]   out_im
 );
 
   localparam int DEPTH = 1 << LOG_DEPTH;
 
-  logic [4:0]              count;
-  logic                    busy;
   logic [4:0]              position;
-  logic                    active;
+  logic                    busy;
+  logic [4:0]              next_position;
+  logic                    next_busy;
+  logic                    next_rotate;
   logic                    pair;
   logic                    rotate;
   logic signed [WIDTH:0]   delay_re [DEPTH];
@@ -35,29 +35,33 @@ module prx_lane_butterfly #(
   logic signed [WIDTH:0]   plus_im;
   logic signed [WIDTH:0]   minus_im;
 
-  // track the position of the incoming sample in its symbol
-  assign position = first_in ? 5'd0 : count;
-  assign active = first_in | busy;
-  assign pair = active & position[LOG_DEPTH];
-  assign first_next = active & (position == 5'(DEPTH));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= 5'd0;
-      busy <= 1'b0;
-      first_out <= 1'b0;
-    end else begin
-      count <= position + 5'd1;
-      busy <= active & (position != 5'd31);
-      first_out <= first_next;
-    end
-  end
+  // decide a cycle ahead where the next sample stands in its symbol
+  // start_in comes one cycle before sample 0, so that pair and rotate leave
+  // flops and only fan out to the multiplexers.
+  assign next_position = start_in ? 5'd0 : position + 5'd1;
+  assign next_busy = start_in | (busy & (position != 5'd31));
 
   // multiply the second input of a pair by -j where the stage folds it in
   if (ROTATE) begin : g_rotate
-    assign rotate = position[LOG_DEPTH + 1];
+    assign next_rotate = next_position[LOG_DEPTH + 1];
   end else begin : g_plain
-    assign rotate = 1'b0;
+    assign next_rotate = 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= 5'd0;
+      busy <= 1'b0;
+      pair <= 1'b0;
+      rotate <= 1'b0;
+      start_out <= 1'b0;
+    end else begin
+      position <= next_position;
+      busy <= next_busy;
+      pair <= next_busy & next_position[LOG_DEPTH];
+      rotate <= next_rotate;
+      start_out <= next_busy & (next_position == 5'(DEPTH));
+    end
   end
 
   // add and subtract against the delayed first half

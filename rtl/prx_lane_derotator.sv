@@ -9,7 +9,7 @@ module prx_lane_derotator (
   input  logic [7:0]        sample_q,
   input  logic [15:0]       phase_start,
   input  logic [15:0]       phase_step,
-  output logic              first_out,
+  output logic              start_out,
   output logic signed [8:0] out_re,
   output logic signed [8:0] out_im
 );
@@ -41,7 +41,7 @@ module prx_lane_derotator (
   logic [16:0]        round_im;
   logic [16:0]        sum_re;
   logic [16:0]        sum_im;
-  logic [3:0]         first_delay;
+  logic [2:0]         start_delay;
 
   // capture the sample and advance the phase
   always_ff @(posedge clk) begin
@@ -113,15 +113,15 @@ module prx_lane_derotator (
     out_im <= sum_im[16:8];
   end
 
-  // align the symbol start with the output
+  // announce sample 0 one cycle before it leaves
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_delay <= 4'd0;
+      start_delay <= 3'd0;
     end else begin
-      first_delay <= {first_delay[2:0], sample_first};
+      start_delay <= {start_delay[1:0], sample_first};
     end
   end
 
-  assign first_out = first_delay[3];
+  assign start_out = start_delay[2];
 
 endmodule

@@ -3,7 +3,7 @@
 module prx_lane_output (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               first_in,
+  input  logic               start_in,
   input  logic signed [12:0] in_re,
   input  logic signed [12:0] in_im,
   output logic               bin_valid,
@@ -12,10 +12,10 @@ module prx_lane_output (
   output logic [7:0]         bin_q
 );
 
-  logic [4:0]         count;
-  logic               busy;
   logic [4:0]         position;
-  logic               active;
+  logic               busy;
+  logic [4:0]         next_position;
+  logic               next_busy;
   logic               pair;
   logic               rotate;
   logic signed [12:0] held_re;
@@ -33,19 +33,21 @@ module prx_lane_output (
   logic signed [8:0]  scaled_re;
   logic signed [8:0]  scaled_im;
 
-  // track the position of the incoming sample in its symbol
-  assign position = first_in ? 5'd0 : count;
-  assign active = first_in | busy;
-  assign pair = active & position[0];
-  assign rotate = position[1];
+  // decide a cycle ahead where the next sample stands in its symbol
+  assign next_position = start_in ? 5'd0 : position + 5'd1;
+  assign next_busy = start_in | (busy & (position != 5'd31));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 5'd0;
+      position <= 5'd0;
       busy <= 1'b0;
+      pair <= 1'b0;
+      rotate <= 1'b0;
     end else begin
-      count <= position + 5'd1;
-      busy <= active & (position != 5'd31);
+      position <= next_position;
+      busy <= next_busy;
+      pair <= next_busy & next_position[0];
+      rotate <= next_position[1];
     end
   end
 

@@ -4,7 +4,7 @@
 
 module prx_fft_lane_tb;
 
-  localparam int LATENCY = 45;
+  localparam int LATENCY = 46;
   localparam int ENABLE_HOLD = LATENCY + 30;
   localparam int RECORD = 50;
   localparam int MAX_SYMBOLS = 1024;
