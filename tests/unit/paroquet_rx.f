@@ -1,0 +1,23 @@
+rtl/prx_clock_gate.sv
+rtl/prx_reset_sync.sv
+rtl/prx_sync.sv
+rtl/prx_sram_sp512x64.sv
+rtl/prx_sram_tp256x32.sv
+rtl/prx_lane_sine_table.sv
+rtl/prx_lane_derotator.sv
+rtl/prx_lane_butterfly.sv
+rtl/prx_lane_twiddle32_table.sv
+rtl/prx_lane_twiddle32.sv
+rtl/prx_lane_twiddle8.sv
+rtl/prx_lane_output.sv
+rtl/prx_fft_lane.sv
+rtl/prx_demap_lane.sv
+rtl/prx_demapper.sv
+rtl/prx_post_sat.sv
+rtl/prx_ldpc_code.sv
+rtl/prx_ldpc_rotate.sv
+rtl/prx_ldpc_lane.sv
+rtl/prx_ldpc.sv
+rtl/prx_post_array.sv
+rtl/prx_control.sv
+rtl/paroquet_rx.sv
