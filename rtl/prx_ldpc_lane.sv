@@ -1,0 +1,156 @@
+// Decoder lane, one check row
+
+module prx_ldpc_lane (
+  input  logic        clk,
+  input  logic        old_use,
+  input  logic [2:0]  old_slot,
+  input  logic [7:0]  posterior,
+  input  logic        store_enable,
+  input  logic [3:0]  store_entry,
+  input  logic        search_enable,
+  input  logic        search_first,
+  input  logic        search_last,
+  input  logic [2:0]  search_slot,
+  input  logic [3:0]  select_entry,
+  input  logic [2:0]  message_slot,
+  output logic [7:0]  updated,
+  input  logic        prefetch_load,
+  input  logic [23:0] prefetch_state,
+  input  logic        state_transfer,
+  output logic [23:0] final_state
+);
+
+  localparam logic [5:0] MAGNITUDE_MAX = 6'd62;
+
+  logic [23:0] prefetch;
+  logic [23:0] old_state;
+  logic [6:0]  old_message;
+  logic [6:0]  old_negated;
+  logic [8:0]  difference_next;
+  logic [8:0]  difference;
+  logic [8:0]  stored [0:15];
+  logic [8:0]  reduced;
+  logic [5:0]  magnitude;
+  logic [5:0]  minimum1;
+  logic [5:0]  minimum2;
+  logic [2:0]  index;
+  logic [7:0]  signs;
+  logic        product;
+  logic [5:0]  minimum1_next;
+  logic [5:0]  minimum2_next;
+  logic [2:0]  index_next;
+  logic [7:0]  signs_next;
+  logic        product_next;
+  logic [8:0]  selected;
+  logic [6:0]  new_message;
+  logic [8:0]  total;
+  logic [7:0]  saturated;
+
+  // Check message of one edge from a state word
+  // State bits: minimum 5:0, second minimum 11:6, index 14:12, edge signs 22:15, sign product 23
+  function automatic logic [6:0] check_message(input logic [23:0] state, input logic [2:0] slot);
+    logic [5:0] mag;
+    logic       sign;
+    mag = (state[14:12] == slot) ? state[11:6] : state[5:0];
+    sign = state[23] ^ state[15 + slot];
+    check_message = sign ? (7'd0 - {1'b0, mag}) : {1'b0, mag};
+  endfunction
+
+  // Hold the next layer's state and take it over at the layer boundary
+  always_ff @(posedge clk) begin
+    if (prefetch_load) begin
+      prefetch <= prefetch_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_transfer) begin
+      old_state <= prefetch;
+    end
+  end
+
+  // Negate the old message a cycle ahead of the subtraction
+  assign old_message = check_message(old_state, old_slot);
+
+  always_ff @(posedge clk) begin
+    old_negated <= old_use ? (7'd0 - old_message) : 7'd0;
+  end
+
+  // Subtract the old message at full width
+  assign difference_next = {posterior[7], posterior} + {{2{old_negated[6]}}, old_negated};
+
+  always_ff @(posedge clk) begin
+    difference <= difference_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_enable) begin
+      stored[store_entry] <= difference_next;
+    end
+  end
+
+  // Offset magnitude: min(|Q|, 63) - 1, floored at zero
+  // For negative Q the complement equals |Q| - 1, so no negation is needed.
+  assign reduced = difference[8] ? ~difference : (difference - 9'd1);
+  assign magnitude = reduced[8] ? 6'd0 : ((reduced[7:6] != 2'd0 || reduced[5:0] == 6'd63) ? MAGNITUDE_MAX : reduced[5:0]);
+
+  // Search the two smallest magnitudes over the layer
+  always_comb begin
+    minimum1_next = minimum1;
+    minimum2_next = minimum2;
+    index_next = index;
+    if (search_first) begin
+      minimum1_next = magnitude;
+      minimum2_next = MAGNITUDE_MAX;
+      index_next = 3'd0;
+    end else if (magnitude < minimum1) begin
+      minimum1_next = magnitude;
+      minimum2_next = minimum1;
+      index_next = search_slot;
+    end else if (magnitude < minimum2) begin
+      minimum2_next = magnitude;
+    end
+  end
+
+  always_comb begin
+    signs_next = signs;
+    signs_next[search_slot] = difference[8];
+  end
+
+  assign product_next = search_first ? difference[8] : (product ^ difference[8]);
+
+  always_ff @(posedge clk) begin
+    if (search_enable) begin
+      minimum1 <= minimum1_next;
+      minimum2 <= minimum2_next;
+      index <= index_next;
+      signs <= signs_next;
+      product <= product_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_last) begin
+      final_state <= {product_next, signs_next, index_next, minimum2_next, minimum1_next};
+    end
+  end
+
+  // Pick the stored difference of the column written next
+  always_ff @(posedge clk) begin
+    selected <= stored[select_entry];
+  end
+
+  // Add the new message back and saturate
+  assign new_message = check_message(final_state, message_slot);
+  assign total = selected + {{2{new_message[6]}}, new_message};
+
+  prx_post_sat u_sat (
+    .sum       (total),
+    .posterior (saturated)
+  );
+
+  always_ff @(posedge clk) begin
+    updated <= saturated;
+  end
+
+endmodule
