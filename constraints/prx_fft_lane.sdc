@@ -47,9 +47,9 @@ set sample_inputs [get_ports {lane_enable sample_valid sample_first sample_i[*] 
 set bin_outputs [get_ports {bin_valid bin_tone[*] bin_i[*] bin_q[*]}]
 
 # Drive and load the ports
-# LANE_VIEWS drops the drivers when the flow writes the timing views,
+# LANE_NO_DRIVERS drops the drivers when the flow writes the timing views,
 # because write_timing_model would count the driver into every arc.
-if {![info exists ::env(LANE_VIEWS)] || !$::env(LANE_VIEWS)} {
+if {![info exists ::env(LANE_NO_DRIVERS)] || !$::env(LANE_NO_DRIVERS)} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
