@@ -31,7 +31,7 @@ def parse_slots(text):
 
 
 def simulate(lanes, reestimator_slots, demapper_slots, reestimator_latency, demapper_latency,
-             demapper_depth):
+             demapper_depth, feed_delay):
     """One pass after the first, cycle by cycle. Returns a list of faults and the pass length."""
     faults = []
     if len(reestimator_slots) < REESTIMATOR_READS:
@@ -75,8 +75,8 @@ def simulate(lanes, reestimator_slots, demapper_slots, reestimator_latency, dema
         if round_index > 0 and start > cycle:
             faults.append(f"round {round_index} waits {start - cycle} cycles for hop {needed}")
         for symbol in symbols:
-            first_bin_cycle[symbol] = start + lane.LATENCY
-            last_bin_cycle[symbol] = start + lane.LATENCY + lane.BIN_SPACING * (lane.TONES - 1)
+            first_bin_cycle[symbol] = start + feed_delay + lane.LATENCY
+            last_bin_cycle[symbol] = first_bin_cycle[symbol] + lane.BIN_SPACING * (lane.TONES - 1)
         cycle = start + ROUND
 
     # Re-estimator reads each hop's old bins before the demapper writes new ones
@@ -113,11 +113,12 @@ def simulate(lanes, reestimator_slots, demapper_slots, reestimator_latency, dema
     return faults, cycle
 
 
-def check(reestimator_slots, demapper_slots, reestimator_latency, demapper_latency, demapper_depth):
+def check(reestimator_slots, demapper_slots, reestimator_latency, demapper_latency, demapper_depth,
+          feed_delay):
     failed = 0
     for lanes in range(2, 9):
         faults, length = simulate(lanes, reestimator_slots, demapper_slots,
-                                  reestimator_latency, demapper_latency, demapper_depth)
+                                  reestimator_latency, demapper_latency, demapper_depth, feed_delay)
         if faults:
             failed += 1
             print(f"LANES {lanes}: FAIL")
@@ -135,26 +136,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reestimator-slots", type=parse_slots, default=REESTIMATOR_SLOTS)
     parser.add_argument("--demapper-slots", type=parse_slots, default=DEMAPPER_SLOTS)
-    parser.add_argument("--reestimator-latency", type=int, default=12,
+    parser.add_argument("--reestimator-latency", type=int, default=15,
                         help="cycles from the last read data to hop_updated")
-    parser.add_argument("--demapper-latency", type=int, default=4,
-                        help="cycles from a symbol's last bin to its bin word write")
-    parser.add_argument("--demapper-depth", type=int, default=2,
+    parser.add_argument("--demapper-latency", type=int, default=8,
+                        help="cycles from a hop's last bin to its posterior word write")
+    parser.add_argument("--demapper-depth", type=int, default=3,
                         help="hops of a-priori that the demapper holds at once")
+    parser.add_argument("--feed-delay", type=int, default=0,
+                        help="cycles from round_start to the lanes' sample_first")
     parser.add_argument("--self-test", action="store_true",
                         help="also require that overlapping and short tables fail")
     args = parser.parse_args()
 
     print(f"slot table: re-estimator {list(args.reestimator_slots)}, demapper {list(args.demapper_slots)}")
     good = check(args.reestimator_slots, args.demapper_slots,
-                 args.reestimator_latency, args.demapper_latency, args.demapper_depth)
+                 args.reestimator_latency, args.demapper_latency, args.demapper_depth, args.feed_delay)
     if args.self_test:
         for name, reestimator_slots, demapper_slots in (
                 ("overlapping", REESTIMATOR_SLOTS, (8, 9)),
                 ("short", tuple(range(0, 8)), DEMAPPER_SLOTS)):
             print(f"self-test with the {name} table, which must fail")
             if check(reestimator_slots, demapper_slots, args.reestimator_latency,
-                     args.demapper_latency, args.demapper_depth):
+                     args.demapper_latency, args.demapper_depth, args.feed_delay):
                 print(f"self-test: the {name} table passed")
                 good = False
     sys.exit(0 if good else 1)
