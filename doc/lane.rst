@@ -194,8 +194,8 @@ cycle later. With a whole 11 by 10 product in one cycle, trial synthesis at
 the slow corner missed 7.692 ns by 0.33 ns. The split adds no rounding, so
 the results are those of the formulas above.
 
-Trial synthesis of the lane at the slow corner gives 7,509 cells, 1,332 of
-them flops, and 124,800 um2, with 0.73 ns of slack by the synthesis estimate
+Trial synthesis of the lane at the slow corner gives 7,441 cells, 1,330 of
+them flops, and 124,100 um2, with 0.59 ns of slack by the synthesis estimate
 of the layout. The delay lines hold about 650 of the flops, and the
 derotator and the stage 2 twiddle take about 2,000 and 2,400 cells.
 

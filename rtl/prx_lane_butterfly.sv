@@ -21,7 +21,6 @@ module prx_lane_butterfly #(
   logic                    busy;
   logic [4:0]              next_position;
   logic                    next_busy;
-  logic                    next_rotate;
   logic                    pair;
   logic                    rotate;
   logic signed [WIDTH:0]   delay_re [DEPTH];
@@ -41,27 +40,31 @@ module prx_lane_butterfly #(
   assign next_position = start_in ? 5'd0 : position + 5'd1;
   assign next_busy = start_in | (busy & (position != 5'd31));
 
-  // multiply the second input of a pair by -j where the stage folds it in
-  if (ROTATE) begin : g_rotate
-    assign next_rotate = next_position[LOG_DEPTH + 1];
-  end else begin : g_plain
-    assign next_rotate = 1'b0;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= 5'd0;
       busy <= 1'b0;
       pair <= 1'b0;
-      rotate <= 1'b0;
       start_out <= 1'b0;
     end else begin
       position <= next_position;
       busy <= next_busy;
       pair <= next_busy & next_position[LOG_DEPTH];
-      rotate <= next_rotate;
       start_out <= next_busy & (next_position == 5'(DEPTH));
     end
+  end
+
+  // multiply the second input of a pair by -j where the stage folds it in
+  if (ROTATE) begin : g_rotate
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rotate <= 1'b0;
+      end else begin
+        rotate <= next_position[LOG_DEPTH + 1];
+      end
+    end
+  end else begin : g_plain
+    assign rotate = 1'b0;
   end
 
   // add and subtract against the delayed first half
