@@ -28,11 +28,12 @@ module prx_ldpc (
 
   logic         read_valid;
   logic [7:0]   read_step;
-  logic [7:0]   read_step_next;
+  logic [7:0]   lookup_step;
+  logic [7:0]   last_step;
   logic         read_more;
   logic [4:0]   read_offset;
-  logic [3:0]   read_column_next;
-  logic [4:0]   read_offset_next;
+  logic [3:0]   lookup_column;
+  logic [4:0]   lookup_offset;
 
   logic         capture_valid;
   logic [7:0]   capture_step;
@@ -53,6 +54,12 @@ module prx_ldpc (
   logic [255:0] posterior_word;
   logic [255:0] lane_word;
 
+  logic         write_lookup_valid;
+  logic [4:0]   write_lookup_visit;
+  logic [2:0]   write_lookup_position;
+  logic [3:0]   write_lookup_column;
+  logic [2:0]   write_lookup_slot;
+  logic [4:0]   write_lookup_offset;
   logic         select_valid;
   logic [4:0]   select_visit;
   logic [2:0]   select_position;
@@ -73,7 +80,7 @@ module prx_ldpc (
 
   logic         check_rd_en;
   logic [7:0]   check_rd_addr;
-  logic [7:0]   check_step_next;
+  logic [7:0]   check_step;
   logic         check_pending;
   logic [2:0]   check_pending_word;
   logic         prefetch_valid;
@@ -123,34 +130,38 @@ module prx_ldpc (
     end
   end
 
-  // Column tables
-  assign read_step_next = accept ? 8'd0 : (read_step + 8'd1);
-  assign read_more = read_valid && (read_step != (sweep_enable ? SWEEP_LAST_STEP : DECODE_LAST_STEP));
-
+  // Column tables, looked up a cycle ahead of their use
   prx_ldpc_code u_code (
-    .read_layer     (read_step_next[5:3]),
-    .read_slot      (read_step_next[2:0]),
-    .read_column    (read_column_next),
-    .read_offset    (read_offset_next),
-    .write_layer    (select_visit[2:0]),
-    .write_position (select_position),
-    .write_column   (select_column),
-    .write_slot     (select_slot),
-    .write_offset   (select_offset)
+    .read_layer     (lookup_step[5:3]),
+    .read_slot      (lookup_step[2:0]),
+    .read_column    (lookup_column),
+    .read_offset    (lookup_offset),
+    .write_layer    (write_lookup_visit[2:0]),
+    .write_position (write_lookup_position),
+    .write_column   (write_lookup_column),
+    .write_slot     (write_lookup_slot),
+    .write_offset   (write_lookup_offset)
   );
 
   // Read one column a cycle, eight a layer, layers back to back
+  // lookup_step is the step of the next read and is back at zero after the
+  // last one, so that start only enables the registers below.
+  assign last_step = sweep_enable ? SWEEP_LAST_STEP : DECODE_LAST_STEP;
+  assign read_more = read_valid && (read_step != last_step);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_valid <= 1'b0;
       read_step <= 8'd0;
+      lookup_step <= 8'd0;
       read_offset <= 5'd0;
       post_rd_addr <= 8'd0;
     end else if (accept || read_more) begin
       read_valid <= 1'b1;
-      read_step <= read_step_next;
-      read_offset <= read_offset_next;
-      post_rd_addr <= {4'd0, read_column_next};
+      read_step <= lookup_step;
+      lookup_step <= (lookup_step == last_step) ? 8'd0 : (lookup_step + 8'd1);
+      read_offset <= lookup_offset;
+      post_rd_addr <= {4'd0, lookup_column};
     end else begin
       read_valid <= 1'b0;
     end
@@ -218,17 +229,35 @@ module prx_ldpc (
   // Step through each layer's writes after its last minimum search
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      write_lookup_valid <= 1'b0;
+      write_lookup_visit <= 5'd0;
+      write_lookup_position <= 3'd0;
+    end else if (capture_valid && !capture_step[7] && capture_step[2:0] == 3'd7) begin
+      write_lookup_valid <= 1'b1;
+      write_lookup_visit <= capture_step[7:3];
+      write_lookup_position <= 3'd0;
+    end else if (write_lookup_valid && write_lookup_position != 3'd7) begin
+      write_lookup_position <= write_lookup_position + 3'd1;
+    end else begin
+      write_lookup_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       select_valid <= 1'b0;
       select_visit <= 5'd0;
       select_position <= 3'd0;
-    end else if (subtract_valid && !subtract_step[7] && subtract_step[2:0] == 3'd7) begin
-      select_valid <= 1'b1;
-      select_visit <= subtract_step[7:3];
-      select_position <= 3'd0;
-    end else if (select_valid && select_position != 3'd7) begin
-      select_position <= select_position + 3'd1;
+      select_column <= 4'd0;
+      select_slot <= 3'd0;
+      select_offset <= 5'd0;
     end else begin
-      select_valid <= 1'b0;
+      select_valid <= write_lookup_valid;
+      select_visit <= write_lookup_visit;
+      select_position <= write_lookup_position;
+      select_column <= write_lookup_column;
+      select_slot <= write_lookup_slot;
+      select_offset <= write_lookup_offset;
     end
   end
 
@@ -261,7 +290,7 @@ module prx_ldpc (
   // Check state prefetch for the second iteration
   // Layer v's eight words are read from ten cycles before its first read,
   // so that every lane holds its old state from the first column on.
-  assign check_step_next = read_step_next + PREFETCH_LEAD;
+  assign check_step = lookup_step + PREFETCH_LEAD;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -272,8 +301,8 @@ module prx_ldpc (
       prefetch_valid <= 1'b0;
       prefetch_word <= 3'd0;
     end else begin
-      check_rd_en <= (accept || read_more) && (check_step_next[7:6] == 2'b01);
-      check_rd_addr <= {2'd0, check_step_next[5:0]};
+      check_rd_en <= (accept || read_more) && (check_step[7:6] == 2'b01);
+      check_rd_addr <= {2'd0, check_step[5:0]};
       check_pending <= check_rd_en;
       check_pending_word <= check_rd_addr[2:0];
       prefetch_valid <= check_pending;
