@@ -94,3 +94,8 @@ lane-views: $(LANE_RESULTS)/6_final.odb flow/lane/views.tcl
 	  $(PNR_BATCH) flow/lane/views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || { tail $(LANE_VIEWS)/$$corner.log; exit 1; }; \
 	done
 	@ls -l $(LANE_VIEWS)
+
+# Trace the scan chains of the routed lane
+.PHONY: lane-scan-check
+lane-scan-check: $(LANE_RESULTS)/6_final.odb
+	LANE_RESULTS=$(LANE_RESULTS) FLOW_COMMON=flow/common $(PNR_BATCH) flow/lane/scan_check.tcl

@@ -322,3 +322,124 @@ proc scan::remove_idle_tie {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# Trace every chain from its input port to its output port
+# Each chain must pass its flops through SCD and Q in one clock domain, and
+# every scan flop must lie on exactly one chain. Buffers, delay cells and
+# inverters that repair put on the way are passed, and inversions counted.
+# Returns the chain lengths.
+proc scan::trace_chains {chains} {
+  set block [ord::get_db_block]
+  set on_chain {}
+  set lengths {}
+  set faults 0
+  foreach chain $chains {
+    lassign $chain clock in_port out_port
+    set net [[$block findBTerm $in_port] getNet]
+    set count 0
+    set inversions 0
+    set ended 0
+    while {$net ne "NULL" && $count <= 100000} {
+      lassign [scan::chain_loads $net $out_port] loads inverted
+      incr inversions $inverted
+      if {[llength $loads] != 1} {
+        if {[llength $loads] > 1} {
+          puts "scan: chain from $in_port forks after $count flops"
+          incr faults
+        }
+        break
+      }
+      set load [lindex $loads 0]
+      if {$load eq "port"} {
+        set ended 1
+        break
+      }
+      set inst [$load getInst]
+      if {[dict exists $on_chain [$inst getName]]} {
+        puts "scan: [$inst getName] is on $in_port and on [dict get $on_chain [$inst getName]]"
+        incr faults
+        break
+      }
+      dict set on_chain [$inst getName] $in_port
+      set flop_clock [scan::clock_port [$inst findITerm CLK]]
+      if {$flop_clock ne $clock} {
+        puts "scan: [$inst getName] on $in_port is clocked by $flop_clock, not $clock"
+        incr faults
+      }
+      incr count
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {!$ended} {
+      puts "scan: chain from $in_port stops after $count flops before $out_port"
+      incr faults
+    }
+    puts "scan: $in_port to $out_port, $count flops, $inversions inverters"
+    lappend lengths $count
+  }
+  set missing 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $on_chain [$inst getName]]} {
+      incr missing
+    }
+  }
+  if {$missing} {
+    puts "scan: $missing scan flops are on no chain"
+    incr faults
+  }
+  if {$faults} {
+    error "scan: $faults faults in the chains"
+  }
+  puts "scan: chains traced, lengths $lengths"
+  return $lengths
+}
+
+# Find the output of a buffer, delay cell or inverter, else nothing
+proc scan::pass_through {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && ![string match sg13g2_inv_* $master]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Find the scan inputs and the output port that a net reaches
+# The search passes buffers, delay cells and inverters, as repair leaves
+# them. Returns the SCD pins (or "port") and the inverters on the way to
+# the last one found.
+proc scan::chain_loads {net out_port} {
+  set loads {}
+  set inverted 0
+  set frontier [list [list $net 0]]
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net parity
+      if {$out_port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+        lappend loads port
+        set inverted $parity
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend loads $iterm
+          set inverted $parity
+          continue
+        }
+        set output [scan::pass_through [$iterm getInst]]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          set step [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]
+          lappend next [list [$output getNet] [expr {$parity + $step}]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $loads $inverted]
+}
