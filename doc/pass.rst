@@ -98,11 +98,12 @@ Stage  Work
 3      ``m * llr_scale`` and, for each bit, the other bits' a-priori sum
 4      candidates, with the rounding of ``s`` folded into one 18-bit add
 5      running maxima, eight a lane (one for each bit and value)
-6      ``L(b)`` into the hop's LLR buffer
+6      ``L(b)``, saturated
+7      ``L(b)`` into the LLR buffer of the hop
 =====  ==============================================================
 
-A symbol's LLRs are in the LLR buffer six cycles after its last bin is on
-the lane outputs. Each lane assembles the bin word of its symbol and copies
+A symbol's LLRs are in the LLR buffer seven cycles after the cycle in which
+its last bin is on the lane outputs. Each lane assembles the bin word of its symbol and copies
 it to a holding register one cycle after the last bin, so the next symbol's
 bins can follow at once.
 
@@ -142,8 +143,9 @@ Re-estimator
 After a pass whose decode is followed by another pass, the re-estimator
 corrects the hops in order 0 to 15, one hop a round. It is armed by
 ``pass_start`` with ``first_pass`` low and starts a hop in a cycle with
-``round_slot`` 0, so the slot counter must advance by one every cycle while
-it runs.
+``round_slot`` 0. Hop 0 starts in the ``pass_start`` cycle itself, in which
+the slot counter is 0, and the counter must then advance by one every
+cycle.
 
 Decision and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,9 +209,9 @@ Step   Work
 25     ``update_en`` and ``hop_updated``
 =====  ================================================================
 
-``hop_updated`` for hop 0 is asserted 25 cycles after the first step, and
+``hop_updated`` for hop 0 is asserted 25 cycles after ``pass_start``, and
 each later hop 32 cycles after the one before. The reads use slots 0 to 8
-only.
+only, and an assertion in the RTL checks this.
 
 Clock gating
 ------------
