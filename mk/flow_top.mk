@@ -50,6 +50,10 @@ $(eval $(call top_stage,route,5_route))
 
 TOP_STAGE ?= place
 TOP_DEF ?= $(TOP_OUT)/$(TOP_STAGE).def
+TOP_LANE_DEF ?=
+TOP_LANE_AREA_UM2 ?= $(shell awk '/^area/ {print $$2}' $(BUILD)/synth/prx_fft_lane/area.rpt 2>/dev/null)
+TOP_LANE_CHAIN_FLOPS ?=
+export TOP_LANE_DEF TOP_LANE_AREA_UM2 TOP_LANE_CHAIN_FLOPS
 
 # Hold the layout to the floorplan
 check-floorplan:
@@ -58,8 +62,10 @@ check-floorplan:
 
 # Report flat utilization with each lane's own density
 top-utilization:
-	TOP_DEF=$(TOP_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_LANE_DEF=$(TOP_LANE_DEF) \
-	  openroad -no_init -exit scripts/utilization.tcl | tee $(TOP_OUT)/utilization.rpt
+	TOP_DEF=$(TOP_DEF) TOP_LEFS="$(TOP_LEFS)" \
+	  openroad -no_init -exit scripts/utilization.tcl > $(TOP_OUT)/utilization.log 2>&1 \
+	  || { tail $(TOP_OUT)/utilization.log; exit 1; }
+	@grep "^utilization:" $(TOP_OUT)/utilization.log | tee $(TOP_OUT)/utilization.rpt
 
 # Report each SRAM output's distance to its capture register and the read slack
 top-sram-capture:

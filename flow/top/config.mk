@@ -22,24 +22,10 @@ export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
   $(LANE_VIEWS)/prx_fft_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
-  $(LANE_VIEWS)/prx_fft_lane_typ.lib
+  $(wildcard $(LANE_VIEWS)/prx_fft_lane_typ.lib)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
   $(wildcard $(LANE_VIEWS)/prx_fft_lane.gds)
 export CORNERS = slow fast
-
-# Outline
-# The core is sized from the flat logic area (standard cells of every level)
-# and the SRAMs' area at the starting utilization, as a 4:1 rectangle. The
-# logic area is the plan's estimate until the outline is fixed at RTL freeze.
-export TOP_LOGIC_AREA_UM2 ?= 1800000
-export TOP_UTILIZATION ?= 0.57
-export TOP_ASPECT ?= 4
-export TOP_MARGIN_X ?= 9.60
-export TOP_MARGIN_Y ?= 11.34
-TOP_OUTLINE_ARGS = $(SYNTH_NETLIST_FILES) $(TOP_LOGIC_AREA_UM2) $(TOP_UTILIZATION) $(TOP_ASPECT) \
-  $(TOP_MARGIN_X) $(TOP_MARGIN_Y) $(SRAM_LEFS)
-export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die $(TOP_OUTLINE_ARGS))
-export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core $(TOP_OUTLINE_ARGS))
 
 # Floorplan bands, north to south, and gaps
 export TOP_HALO ?= 20
@@ -48,22 +34,38 @@ export TOP_SAMPLE_GAP ?= 150
 export TOP_CAPTURE_BAND ?= 60
 export TOP_DECODER_BAND ?= 260
 export TOP_WEST_BAND ?= 240
-export TOP_LANE_GAP ?= 10
+export TOP_LANE_GAP ?= 0
+
+# Outline
+# The core is sized from the flat logic area (standard cells of every level)
+# and the SRAMs' area at the starting utilization, as a 4:1 rectangle, but
+# never lower than its five bands. The logic area is the plan's estimate
+# until the outline is fixed at RTL freeze.
+export TOP_LOGIC_AREA_UM2 ?= 1800000
+export TOP_UTILIZATION ?= 0.57
+export TOP_ASPECT ?= 4
+export TOP_MARGIN_X ?= 9.60
+export TOP_MARGIN_Y ?= 11.34
+TOP_OUTLINE_ARGS = $(SYNTH_NETLIST_FILES) $(SRAM_LEFS) $(LANE_VIEWS)/prx_fft_lane.lef
+export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die $(TOP_OUTLINE_ARGS))
+export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core $(TOP_OUTLINE_ARGS))
 
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
-export MACRO_PLACE_HALO = $(TOP_HALO) $(TOP_HALO)
+# The halo is kept by cutting the rows, so the macro placer, which only
+# skips the fixed macros, is told to add no halo blockages of its own.
+export MACRO_PLACE_HALO = 0 0
 
 # Power grid
 # A lane's own Metal5 straps repeat at TOP_STRAP_PITCH, VDD at
 # TOP_STRAP_OFFSET from its west edge and VSS half a pitch further.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/lane_vias.tcl
-export TOP_STRAP_PITCH ?= 100.80
-export TOP_STRAP_OFFSET ?= 25.20
+export TOP_STRAP_PITCH ?= 90.72
+export TOP_STRAP_OFFSET ?= 22.68
 export TOP_STRAP_WIDTH ?= 4.00
 export TOP_SRAM_M5_PITCH ?= 20.00
 export TOP_SRAM_M5_OFFSET ?= 5.00

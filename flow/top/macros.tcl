@@ -19,6 +19,9 @@ foreach row [dict get $::floorplan macro_rows] {
   foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
     set west_box [$west getBBox]
     set east_box [$east getBBox]
+    if {[$east_box xMin] <= [$west_box xMax]} {
+      continue
+    }
     set y0 [expr {max([$west_box yMin], [$east_box yMin])}]
     set y1 [expr {min([$west_box yMax], [$east_box yMax])}]
     set blockage [odb::dbBlockage_create $block [$west_box xMax] $y0 [$east_box xMin] $y1]

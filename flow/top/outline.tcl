@@ -1,14 +1,19 @@
 # Top outline from area
 
 # Read the arguments
-# The first names the rectangle to print, die or core.
-lassign $argv rectangle netlist logic_area utilization aspect margin_x margin_y
-set lefs [lrange $argv 7 end]
-
+# The first names the rectangle to print, die or core. Sizes come from the
+# TOP_* settings in the environment.
+lassign $argv rectangle netlist
+set lefs [lrange $argv 2 end]
+set logic_area $::env(TOP_LOGIC_AREA_UM2)
+set utilization $::env(TOP_UTILIZATION)
+set aspect $::env(TOP_ASPECT)
+set margin_x $::env(TOP_MARGIN_X)
+set margin_y $::env(TOP_MARGIN_Y)
 set site_width 0.48
 set row_height 3.78
 
-# Read each SRAM's size from its LEF
+# Read each macro's size from its LEF
 set sizes {}
 foreach lef $lefs {
   set text [read [set channel [open $lef]]]
@@ -19,10 +24,15 @@ foreach lef $lefs {
 }
 
 # Count the SRAMs in the netlist
+# A lane's cells are part of the flat logic area, so its outline only sets
+# the height of the lane band.
 set text [read [set channel [open $netlist]]]
 close $channel
 set macro_area 0.0
 dict for {name size} $sizes {
+  if {$name eq "prx_fft_lane"} {
+    continue
+  }
   set count [llength [regexp -all -inline "\\m$name\\s" $text]]
   set macro_area [expr {$macro_area + $count * [lindex $size 0] * [lindex $size 1]}]
 }
@@ -30,7 +40,19 @@ dict for {name size} $sizes {
 # Size the core at the starting utilization, long side east to west
 set core_area [expr {($logic_area + $macro_area) / $utilization}]
 set height [expr {sqrt($core_area / $aspect)}]
-set rows [expr {int(round($height / $row_height))}]
+
+# Keep at least the height of the five bands
+# North to south: sample macros, capture band, lanes, two halos, posterior
+# macros, decoder band, posterior macros.
+set sample_h [lindex [dict get $sizes RM_IHPSG13_1P_512x64_c2_bm_bist] 1]
+set post_h [lindex [dict get $sizes RM_IHPSG13_2P_256x32_c2_bm_bist] 1]
+set lane_h [expr {[dict exists $sizes prx_fft_lane] ? [lindex [dict get $sizes prx_fft_lane] 1] : 0.0}]
+set bands [expr {$sample_h + $::env(TOP_CAPTURE_BAND) + $lane_h + 2 * $::env(TOP_HALO)
+  + 2 * $post_h + $::env(TOP_DECODER_BAND)}]
+set height [expr {max($height, $bands + 2 * $row_height)}]
+
+# Round to whole rows and sites
+set rows [expr {int(ceil($height / $row_height))}]
 set height [expr {$rows * $row_height}]
 set sites [expr {int(round($aspect * $height / $site_width))}]
 set width [expr {$sites * $site_width}]
