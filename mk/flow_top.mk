@@ -4,11 +4,12 @@ TOP_WORK ?= $(BUILD)/top
 TOP_VARIANT ?= base
 TOP_NETLIST ?= $(BUILD)/synth/paroquet_rx/synth.v
 TOP_SDC ?= constraints/paroquet_rx.sdc
-TOP_LANE_VIEWS ?= $(BUILD)/lane/views
+TOP_LANE_SOURCE ?= $(BUILD)/lane/views
 TOP_CORES ?= 4
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/paroquet_rx/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/paroquet_rx/$(TOP_VARIANT)
 TOP_OUT = $(TOP_WORK)/$(TOP_VARIANT)
+TOP_LANE_VIEWS = $(TOP_OUT)/lane_views
 
 # The flow runs from its own Makefile on the copied netlist, with the
 # synthesis targets marked as made so that it never resynthesizes.
@@ -26,12 +27,15 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
   $(TOP_LANE_VIEWS)/prx_fft_lane.lef
 
-.PHONY: top-netlist top-floorplan top-place top-cts top-route check-floorplan \
+.PHONY: top-netlist top-floorplan top-place top-cts top-route check-floorplan check-floorplan-selftest \
   top-utilization top-sram-capture top-picture
 
-# Copy the netlist and constraints in
+# Copy the netlist, constraints and lane views in
+# The lane's views are copied once for each run, so that every later check
+# reads the abstract that the layout was made with.
 top-netlist:
-	@mkdir -p $(TOP_RESULTS) $(TOP_OUT)
+	@mkdir -p $(TOP_RESULTS) $(TOP_OUT) $(TOP_LANE_VIEWS)
+	cp -p $(TOP_LANE_SOURCE)/prx_fft_lane.lef $(TOP_LANE_SOURCE)/prx_fft_lane_*.lib $(TOP_LANE_VIEWS)/
 	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -76,3 +80,16 @@ top-sram-capture:
 top-picture:
 	TOP_DEF=$(TOP_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_IMAGE=$(TOP_OUT)/$(TOP_STAGE).png \
 	  klayout -zz -r flow/top/picture.py
+
+# Show that the check fails on a bad layout
+# Posterior macro 0 is turned to face south and one sample pin is moved onto
+# the west edge, so at least two checks must fail.
+check-floorplan-selftest:
+	sed -e '/u_post_array.u_sram_0.u_macro RM_/s/) FS ;/) N ;/' \
+	  -e '/- s_axis_tdata\[5\] + NET/,/FIXED/s/FIXED ( [0-9]* [0-9]* )/FIXED ( 500 700000 )/' \
+	  $(TOP_DEF) > $(TOP_OUT)/selftest.def
+	@if $(MAKE) --no-print-directory check-floorplan TOP_DEF=$(TOP_OUT)/selftest.def \
+	    > $(TOP_OUT)/selftest.log 2>&1; then \
+	  echo "check_floorplan: the bad layout passed"; exit 1; fi
+	@grep "FAIL" $(TOP_OUT)/selftest.log
+	@echo "check_floorplan: the bad layout failed as it must"
