@@ -158,16 +158,17 @@ module prx_io_store_tb #(
     end
   end
 
+  // Drive at the falling edge so that both simulators agree
   task automatic write_burst(input int b, input int length);
     for (int beat = 0; beat < length; beat++) begin
-      sample_wr_en <= 1'b1;
-      sample_wr_buffer <= 1'(b);
-      sample_wr_beat <= 10'(beat);
-      sample_wr_data <= {sample_of(b, beat, 3), sample_of(b, beat, 2), sample_of(b, beat, 1), sample_of(b, beat, 0)};
-      @(posedge clk);
+      sample_wr_en = 1'b1;
+      sample_wr_buffer = 1'(b);
+      sample_wr_beat = 10'(beat);
+      sample_wr_data = {sample_of(b, beat, 3), sample_of(b, beat, 2), sample_of(b, beat, 1), sample_of(b, beat, 0)};
+      @(negedge clk);
     end
-    sample_wr_en <= 1'b0;
-    @(posedge clk);
+    sample_wr_en = 1'b0;
+    @(negedge clk);
   endtask
 
   // Run one pass and check that every lane got all of its symbols
@@ -175,8 +176,8 @@ module prx_io_store_tb #(
     int start_cycle;
     current_buffer = b;
     current_length = length;
-    read_buffer <= 1'(b);
-    read_length <= 11'(length);
+    read_buffer = 1'(b);
+    read_length = 11'(length);
     for (int k = 0; k < LANES; k++) begin
       lane_symbols[k] = 0;
       lane_samples[k] = 0;
@@ -185,17 +186,17 @@ module prx_io_store_tb #(
     enable_rise_cycle = -1;
     enable_fall_cycle = -1;
     fed_count = 0;
-    hops_ready <= paced ? 5'd1 : 5'd16;
-    @(posedge clk);
-    pass_start <= 1'b1;
+    hops_ready = paced ? 5'd1 : 5'd16;
+    @(negedge clk);
+    pass_start = 1'b1;
     start_cycle = cycle;
-    @(posedge clk);
-    pass_start <= 1'b0;
+    @(negedge clk);
+    pass_start = 1'b0;
     while (fed_count == 0) begin
-      @(posedge clk);
+      @(negedge clk);
       // Release one hop every 40 cycles to force waiting rounds
       if (paced && (cycle - start_cycle) % 40 == 0 && hops_ready < 16) begin
-        hops_ready <= hops_ready + 5'd1;
+        hops_ready = hops_ready + 5'd1;
       end
       if (cycle - start_cycle > 3000) begin
         $display("FAIL pass did not finish");
@@ -215,7 +216,7 @@ module prx_io_store_tb #(
       $display("FAIL lane_enable rose %0d cycles before the first sample", first_sample_cycle - enable_rise_cycle);
       errors++;
     end
-    repeat (EnableTail + 8) @(posedge clk);
+    repeat (EnableTail + 8) @(negedge clk);
     if (enable_fall_cycle - last_sample_cycle <= EnableTail || enable_fall_cycle - last_sample_cycle > EnableTail + 4) begin
       $display("FAIL lane_enable fell %0d cycles after the last sample", enable_fall_cycle - last_sample_cycle);
       errors++;
@@ -230,9 +231,9 @@ module prx_io_store_tb #(
     int cycles;
     inject = $test$plusargs("inject");
     $display("store test: LANES %0d", LANES);
-    repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge clk);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
 
     $display("writing a full burst to buffer 0 and a short burst of %0d beats to buffer 1", ShortLength);
     write_burst(0, 1024);

@@ -1,0 +1,2 @@
+rtl/prx_input.sv
+tests/unit/prx_io_input_tb.sv
