@@ -113,11 +113,15 @@ Memory traffic
 The demapper reads the a-priori of one hop at a time, in slots 16
 (posterior word ``c``) and 17 (channel LLR word ``16 + c``) of a round
 while ``lane_phase`` is high. Both words are turned into 32 a-priori values
-and kept in one of three a-priori buffers, chosen by ``c mod 3``. Hop ``c``
-is fetched only after hop ``c - 3`` has been written, so a buffer is never
-refilled while a lane still needs it. With at most one fetch a round and a
-lane latency of at least 20 cycles, each hop's a-priori is in place before
-its first bin, at every LANES. An assertion in the RTL checks this.
+and kept in one of three a-priori buffers, chosen by ``c mod 3``. Each lane
+takes its symbol's four values from the buffer with the symbol's first bin,
+so the buffer of hop ``c`` is free once the first bin of symbol ``8c + 7``
+has been taken. Hop ``c`` is fetched only after that has happened for hop
+``c - 3``. Symbols ``8c - 17`` and ``8c`` are at least two rounds apart at
+every LANES, so a free slot 16 always falls between the two, and each hop's
+a-priori is in place before its first bin at any lane latency from 20
+cycles up. Assertions in the RTL check that every symbol finds its hop's
+buffer filled and not yet refilled.
 
 Writes go through the posterior array's write port in this order of
 priority:
@@ -289,7 +293,7 @@ checks and then the unit testbenches in the simulator and in Verilator.
 The vectors in ``tests/cases/pass/`` are written by the models with
 ``--vectors``.
 
-The demapper testbench drives the lane interface at LANES 8 and 6 with
+The demapper testbench drives the lane interface at LANES 8, 7 and 6 with
 different bin orders, bin spacings and lane latencies, models the posterior
 array, and checks every write and every read slot. Between passes it loads
 the decoder's final posteriors from the vectors. It runs five passes, the

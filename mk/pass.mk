@@ -8,6 +8,7 @@ PASS_VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-SPEC
 # demapper runs: LANES, lane latency, bins every other cycle (1) or back to back (0)
 DEMAP_RUN_8 := -G LANES=8 -G LATENCY=46 -G SPREAD=1
 DEMAP_RUN_6 := -G LANES=6 -G LATENCY=70 -G SPREAD=0
+DEMAP_RUN_7 := -G LANES=7 -G LATENCY=46 -G SPREAD=1
 
 .PHONY: test-demapper test-reestimator pass-vectors
 test: test-demapper test-reestimator
@@ -25,6 +26,8 @@ test-demapper: pass-vectors
 	$(SIM) $(SIM_FLAGS) -f tests/unit/prx_demapper_tb.f $(PASS_CELLS) --top prx_demapper_tb $(DEMAP_RUN_8) --seed 1
 	@echo "test-demapper: four-state simulation, LANES 6"
 	$(SIM) $(SIM_FLAGS) -f tests/unit/prx_demapper_tb.f $(PASS_CELLS) --top prx_demapper_tb $(DEMAP_RUN_6) --seed 1
+	@echo "test-demapper: four-state simulation, LANES 7"
+	$(SIM) $(SIM_FLAGS) -f tests/unit/prx_demapper_tb.f $(PASS_CELLS) --top prx_demapper_tb $(DEMAP_RUN_7) --seed 1
 	@echo "test-demapper: Verilator, LANES 8"
 	$(VERILATOR) $(PASS_VERILATOR_FLAGS) -f tests/unit/prx_demapper_tb.f $(PASS_CELLS) $(subst -G ,-G,$(DEMAP_RUN_8)) \
 	  --top-module prx_demapper_tb -Mdir $(PASS_BUILD)/demapper_8 -o prx_demapper_tb > $(PASS_BUILD)/demapper_8.log

@@ -117,7 +117,7 @@ module prx_demap_lane #(
     symbol_1 <= symbol_next;
   end
 
-  assign apriori_request = valid_1;
+  assign apriori_request = valid_1 & first_1;
   assign apriori_symbol = symbol_1;
 
   // assemble the bin word by tone
@@ -150,7 +150,13 @@ module prx_demap_lane #(
     tone_2 <= tone_1;
     symbol_2 <= symbol_1;
     metric_2 <= metric;
-    apriori_2 <= apriori;
+  end
+
+  // take the symbol's a-priori once, with its first bin
+  always_ff @(posedge clk) begin
+    if (valid_1 && first_1) begin
+      apriori_2 <= apriori;
+    end
   end
 
   // hold the finished bin word until it is written

@@ -40,6 +40,8 @@ module prx_demapper #(
   logic [LANES-1:0][31:0]       llr_data;
 
   logic [4:0]                   fetch_hop;
+  logic [4:0]                   hops_started;
+  logic                         hop_started;
   logic [1:0]                   fetch_buffer;
   logic                         fetch_posterior;
   logic                         fetch_channel;
@@ -110,11 +112,28 @@ module prx_demapper #(
     assign apriori_word = apriori_buffer[buffer_of(apriori_symbol[k][6:3])];
     assign apriori[k] = apriori_word[32 * apriori_symbol[k][2:0] +: 32];
 
-    // a bin must never arrive before its hop's a-priori
+    // a symbol's a-priori must be in its buffer when its first bin arrives
+    logic [4:0] request_hop;
+    assign request_hop = {1'b0, apriori_symbol[k][6:3]};
+
     always_ff @(posedge clk) begin
       if (apriori_request[k]) begin
-        assert ({1'b0, apriori_symbol[k][6:3]} < fetch_hop);
+        assert (request_hop < fetch_hop);
+        assert (request_hop + 5'd3 > fetch_hop || (request_hop + 5'd3 == fetch_hop && !posterior_arrives && !channel_arrives));
       end
+    end
+  end
+
+  // a hop's buffer is free once the first bin of its last symbol is in
+  assign hop_started = |(apriori_request & last_of_hop(apriori_symbol));
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hops_started <= 5'd0;
+    end else if (pass_start) begin
+      hops_started <= 5'd0;
+    end else if (hop_started) begin
+      hops_started <= hops_started + 5'd1;
     end
   end
 
@@ -135,7 +154,7 @@ module prx_demapper #(
       posterior_arrives <= 1'b0;
       channel_arrives <= 1'b0;
     end else begin
-      fetch_posterior <= lane_phase && round_slot == 5'd15 && !fetch_hop[4] && fetch_hop < hops_written + 5'd3;
+      fetch_posterior <= lane_phase && round_slot == 5'd15 && !fetch_hop[4] && fetch_hop < hops_started + 5'd3;
       fetch_channel <= fetch_posterior;
       posterior_arrives <= fetch_channel;
       channel_arrives <= posterior_arrives;
@@ -265,6 +284,13 @@ module prx_demapper #(
       demap_wr_data <= llr_buffer[hops_written[0]];
     end
   end
+
+  // lanes whose symbol is the last of its hop
+  function automatic logic [LANES-1:0] last_of_hop(input logic [LANES-1:0][6:0] symbol);
+    for (int k = 0; k < LANES; k++) begin
+      last_of_hop[k] = symbol[k][2:0] == 3'd7;
+    end
+  endfunction
 
   // buffer of a hop's a-priori, hop modulo 3
   function automatic logic [1:0] buffer_of(input logic [3:0] hop);
