@@ -172,8 +172,8 @@ module paroquet_rx #(
 
   // Sample stream and buffers
   prx_input u_input (
-    .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tlast     (s_axis_tlast),
@@ -194,31 +194,28 @@ module paroquet_rx #(
   prx_sample_store #(
     .LANES (LANES)
   ) u_sample_store (
-    .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
-    .sample_wr_en     (sample_wr_en),
-    .sample_wr_buffer (sample_wr_buffer),
-    .sample_wr_beat   (sample_wr_beat),
-    .sample_wr_data   (sample_wr_data),
-    .burst_start      (burst_start),
-    .read_buffer      (read_buffer),
-    .read_length      (read_length),
-    .pass_start       (pass_start),
-    .lane_phase       (lane_phase),
-    .round_start      (round_start),
-    .hops_ready       (hops_ready),
-    .phase_lookup     (phase_lookup),
-    .phase_symbol     (phase_symbol),
-    .phase_start      (phase_start),
-    .phase_step       (phase_step),
-    .lane_enable      (lane_enable),
-    .sample_valid     (sample_valid),
-    .sample_first     (sample_first),
-    .sample_i         (sample_i),
-    .sample_q         (sample_q),
-    .lane_phase_start (lane_phase_start),
-    .lane_phase_step  (lane_phase_step),
-    .lanes_fed        (lanes_fed)
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .sample_wr_en      (sample_wr_en),
+    .sample_wr_buffer  (sample_wr_buffer),
+    .sample_wr_beat    (sample_wr_beat),
+    .sample_wr_data    (sample_wr_data),
+    .read_buffer       (read_buffer),
+    .read_length       (read_length),
+    .pass_start        (pass_start),
+    .hops_ready        (hops_ready),
+    .lanes_fed         (lanes_fed),
+    .phase_lookup      (phase_lookup),
+    .phase_symbol      (phase_symbol),
+    .phase_start       (phase_start),
+    .phase_step        (phase_step),
+    .lane_enable       (lane_enable),
+    .lane_sample_valid (sample_valid),
+    .lane_sample_first (sample_first),
+    .lane_sample_i     (sample_i),
+    .lane_sample_q     (sample_q),
+    .lane_phase_start  (lane_phase_start),
+    .lane_phase_step   (lane_phase_step)
   );
 
   prx_hop_table u_hop_table (

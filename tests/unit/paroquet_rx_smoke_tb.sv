@@ -52,6 +52,7 @@ module paroquet_rx_smoke_tb;
   int          worst_cycles;
   int          last_beat_cycle [MAX_WORDS];
   int          bursts_sent;
+  int          bursts_queued;
 
   paroquet_rx #(
     .LANES (LANES)
@@ -94,6 +95,14 @@ module paroquet_rx_smoke_tb;
     if (trace_handle != 0) begin
       $fwrite(trace_handle, "%0d %b %b %b %h %b %h %b %h\n", cycle, s_axis_tready, m_axis_tvalid,
               m_axis_tlast, m_axis_tdata, ahb_hreadyout, ahb_hrdata, ahb_hresp, scan_out);
+    end
+  end
+
+  // Note the cycle of each burst's TLAST beat
+  always @(posedge core_clk) begin
+    if (s_axis_tvalid && s_axis_tready && s_axis_tlast) begin
+      last_beat_cycle[bursts_sent] <= cycle;
+      bursts_sent <= bursts_sent + 1;
     end
   end
 
@@ -140,6 +149,7 @@ module paroquet_rx_smoke_tb;
     worst_cycles = 0;
     trace_handle = 0;
     bursts_sent = 0;
+    bursts_queued = 0;
     if (!$value$plusargs("beats=%s", beats_file) || !$value$plusargs("blocks_file=%s", blocks_file)
         || !$value$plusargs("blocks=%d", blocks)) begin
       $fatal(1, "FAIL: give +beats=, +blocks_file= and +blocks=");
@@ -183,10 +193,9 @@ module paroquet_rx_smoke_tb;
           @(posedge core_clk);
           while (!s_axis_tready) @(posedge core_clk);
           if (beats[i][68]) begin
-            last_beat_cycle[bursts_sent] = cycle - 1;
-            bursts_sent++;
+            bursts_queued++;
             s_axis_tvalid <= 1'b0;
-            while (cycle < start + bursts_sent * period) @(posedge core_clk);
+            while (cycle < start + bursts_queued * period) @(posedge core_clk);
           end
         end
         s_axis_tvalid <= 1'b0;

@@ -1,0 +1,52 @@
+# System model, slot table, smoke and trace comparison
+
+INTEG_BUILD := $(BUILD)/integ
+INTEG_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+INTEG_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+INTEG_SIM_FILES := +define+FUNCTIONAL \
+  $(INTEG_SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(INTEG_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(INTEG_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(INTEG_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(INTEG_CELL_MODELS)/sg13g2_stdcell.v $(INTEG_CELL_MODELS)/sg13g2_udp.v \
+  -f tests/unit/paroquet_rx.f tests/unit/paroquet_rx_smoke_tb.sv
+INTEG_CASES := tests/cases/top
+INTEG_SMOKE_CASES ?= passes_1 sustained malformed
+
+# Revision of the unrestructured decoder loop
+TRACE_REVISION ?= unrestructured
+
+.PHONY: test-integ slot-table top-vectors smoke trace-compare
+test: test-integ
+test-integ: slot-table top-vectors smoke
+
+slot-table:
+	$(PYTHON) scripts/slot_table.py --self-test
+
+# Regenerate the top-level vectors aside and require the committed ones to match
+top-vectors:
+	mkdir -p $(INTEG_BUILD)/vectors
+	$(PYTHON) model/gen_cases.py --out $(INTEG_BUILD)/vectors
+	diff -rq $(INTEG_BUILD)/vectors $(INTEG_CASES) -x README.rst
+
+# Play each case's line of cases.txt in both simulators
+smoke:
+	@test -n "$(PDK_ROOT)" || { echo "FAIL smoke: PDK_ROOT is not set"; exit 1; }
+	mkdir -p $(INTEG_BUILD)/smoke
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  $(INTEG_SIM_FILES) --top-module paroquet_rx_smoke_tb -Mdir $(INTEG_BUILD)/smoke/verilator \
+	  -o smoke -j $(NPROC) > $(INTEG_BUILD)/smoke/verilator.log
+	@for name in $(INTEG_SMOKE_CASES); do \
+	  set -- $$(grep "^$$name " $(INTEG_CASES)/cases.txt); \
+	  test -n "$$1" || { echo "FAIL smoke: no case $$name"; exit 1; }; \
+	  args="+beats=$(INTEG_CASES)/$$2.beats +blocks_file=$(INTEG_CASES)/$$1.blocks +blocks=$$5 +passes=$$3 +llr_scale=$$(($$4))"; \
+	  echo "smoke: $$name in Verilator"; \
+	  $(INTEG_BUILD)/smoke/verilator/smoke $$args || exit 1; \
+	  echo "smoke: $$name in the four-state simulator"; \
+	  $(SIM) $(SIM_FLAGS) $(INTEG_SIM_FILES) --top paroquet_rx_smoke_tb --seed 1 $$args \
+	    > $(INTEG_BUILD)/smoke/$$name.log 2>&1 || { tail -20 $(INTEG_BUILD)/smoke/$$name.log; exit 1; }; \
+	  grep -E "^(FIGURE|smoke:|[0-9]+ passed)" $(INTEG_BUILD)/smoke/$$name.log; \
+	done
+
+trace-compare:
+	scripts/trace_compare $(TRACE_REVISION) --work $(INTEG_BUILD)/trace
