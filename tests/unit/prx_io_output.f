@@ -1,0 +1,2 @@
+rtl/prx_output.sv
+tests/unit/prx_io_output_tb.sv
