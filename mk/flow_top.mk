@@ -28,7 +28,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(TOP_LANE_VIEWS)/prx_fft_lane.lef
 
 .PHONY: top-netlist top-floorplan top-place top-cts top-route check-floorplan check-floorplan-selftest \
-  top-utilization top-sram-capture top-picture
+  top-utilization top-sram-capture top-paths top-picture
 
 # Copy the netlist, constraints and lane views in
 # The lane's views are copied once for each run, so that every later check
@@ -72,9 +72,22 @@ top-utilization:
 	@grep "^utilization:" $(TOP_OUT)/utilization.log | tee $(TOP_OUT)/utilization.rpt
 
 # Report each SRAM output's distance to its capture register and the read slack
+TOP_CAPTURE_LIMIT_UM ?= 100
 top-sram-capture:
-	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_REPORT=$(TOP_OUT)/sram_capture.rpt \
-	  $(PNR_EXE) -no_init -exit scripts/sram_capture.tcl
+	TOP_STAGE_DB=3_place.odb TOP_STAGE_SDC=3_place.sdc TOP_CAPTURE_LIMIT_UM=$(TOP_CAPTURE_LIMIT_UM) \
+	  TOP_REPORT=$(abspath $(TOP_OUT))/sram_capture.rpt \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/sram_capture.tcl) RUN_LOG_NAME_STEM=sram_capture \
+	  > $(TOP_OUT)/sram_capture.log 2>&1 || { tail -30 $(TOP_OUT)/sram_capture.log; exit 1; }
+	@grep -A40 "^macro " $(TOP_OUT)/sram_capture.rpt
+
+# Report the decoder forward first, then the worst paths
+TOP_FORWARD_CELLS ?= u_ldpc.u_read_rotate.*
+top-paths:
+	TOP_STAGE_DB=3_place.odb TOP_STAGE_SDC=3_place.sdc TOP_FORWARD_CELLS="$(TOP_FORWARD_CELLS)" \
+	  TOP_REPORT=$(abspath $(TOP_OUT))/paths.rpt \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/report_paths.tcl) RUN_LOG_NAME_STEM=report_paths \
+	  > $(TOP_OUT)/paths.log 2>&1 || { tail -30 $(TOP_OUT)/paths.log; exit 1; }
+	@grep -m1 -B2 -A3 "slack" $(TOP_OUT)/paths.rpt
 
 # Draw the layout
 top-picture:

@@ -1,0 +1,29 @@
+# Top milestone paths
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TOP_STAGE_DB) $::env(TOP_STAGE_SDC)
+estimate_parasitics -placement
+set report $::env(TOP_REPORT)
+
+# Report the decoder forward first
+# The forward selects between the two last written words and the captured
+# read word, rotates the result by the circulant offset and subtracts the old
+# message, all in one cycle across the posterior rows.
+set rotate_cells [get_cells -quiet $::env(TOP_FORWARD_CELLS)]
+puts "report_paths: [llength $rotate_cells] cells in the forward's rotation"
+if {[llength $rotate_cells] == 0} {
+  error "report_paths: no cell matches $::env(TOP_FORWARD_CELLS)"
+}
+set rotate_pins [get_pins -of_objects $rotate_cells -filter "direction == output"]
+report_checks -through $rotate_pins -path_delay max -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report
+report_checks -through $rotate_pins -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -format end -digits 3 >> $report
+
+# Then the worst paths of the design
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+puts "report_paths: written to $report"
