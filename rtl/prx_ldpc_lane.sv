@@ -25,9 +25,11 @@ module prx_ldpc_lane (
   logic [23:0] prefetch;
   logic [23:0] old_state;
   logic [6:0]  old_message;
-  logic [6:0]  old_negated;
+  logic [8:0]  old_negated;
+  logic [8:0]  old_negated_less;
   logic [8:0]  difference_next;
   logic [8:0]  difference;
+  logic [8:0]  difference_less;
   logic [8:0]  stored [0:15];
   logic [8:0]  reduced;
   logic [5:0]  magnitude;
@@ -70,17 +72,21 @@ module prx_ldpc_lane (
   end
 
   // Negate the old message a cycle ahead of the subtraction
+  // The second copy, one less, gives Q - 1 for the magnitude from an adder
+  // in parallel, which keeps a decrement out of the minimum search.
   assign old_message = check_message(old_state, old_slot);
 
   always_ff @(posedge clk) begin
-    old_negated <= old_use ? (7'd0 - old_message) : 7'd0;
+    old_negated <= old_use ? (9'd0 - {{2{old_message[6]}}, old_message}) : 9'd0;
+    old_negated_less <= old_use ? (9'h1FF - {{2{old_message[6]}}, old_message}) : 9'h1FF;
   end
 
   // Subtract the old message at full width
-  assign difference_next = {posterior[7], posterior} + {{2{old_negated[6]}}, old_negated};
+  assign difference_next = {posterior[7], posterior} + old_negated;
 
   always_ff @(posedge clk) begin
     difference <= difference_next;
+    difference_less <= {posterior[7], posterior} + old_negated_less;
   end
 
   always_ff @(posedge clk) begin
@@ -91,7 +97,7 @@ module prx_ldpc_lane (
 
   // Offset magnitude: min(|Q|, 63) - 1, floored at zero
   // For negative Q the complement equals |Q| - 1, so no negation is needed.
-  assign reduced = difference[8] ? ~difference : (difference - 9'd1);
+  assign reduced = difference[8] ? ~difference : difference_less;
   assign magnitude = reduced[8] ? 6'd0 : ((reduced[7:6] != 2'd0 || reduced[5:0] == 6'd63) ? MAGNITUDE_MAX : reduced[5:0]);
 
   // Search the two smallest magnitudes over the layer

@@ -1,0 +1,363 @@
+Decoder
+=======
+
+``prx_ldpc`` decodes the 512-bit codeword that the posterior array holds,
+with two iterations of layered offset min-sum, and in the last pass checks
+every parity of the result. It has 32 decoder lanes, one for each check
+row of the current layer, and takes one block column of the posterior
+array a cycle. A layer of eight columns takes eight cycles, and layers
+follow each other without a stall. Posteriors written by one layer reach
+the next layer's subtraction through a forward around the posterior
+memory. The check state of every check lives in three two-port macros
+inside the unit.
+
+The bit-exact model is ``model/ldpc.py``. The RTL matches it on every
+posterior write, every check-state write and the parity result.
+
+Code
+----
+
+The code is quasi-cyclic with rate 1/2, 512 bits, 16 block columns of 32
+bits and 8 block rows of 32 checks. Block columns 0 to 7 carry the 256
+information bits, and codeword bit ``32c + p`` is position ``p`` of block
+column ``c``. Each entry of the base matrix below is a circulant offset,
+and -1 is a zero block. An offset ``o`` at block row ``r`` and column
+``c`` connects check ``i`` of that row (0 to 31) to position
+``(i + o) mod 32`` of column ``c``.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Row      0    1    2    3    4    5    6    7    8    9   10   11   12   13   14   15
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+0        5   20   15   28   24   -1   28   13    0   -1   -1   -1   -1   -1   -1   -1
+1       12   25    5    5   26   29   -1   -1    0    0   -1   -1   -1   -1   -1   -1
+2       -1   -1   19   25    3   19    9   16   -1    0    0   -1   -1   -1   -1   -1
+3       -1    1   -1   15   14    4    2   29   -1   -1    0    0   -1   -1   -1   -1
+4       26   21   -1   -1   30   22   30    6   -1   -1   -1    0    0   -1   -1   -1
+5       17    5   11   25   -1   20   -1   23   -1   -1   -1   -1    0    0   -1   -1
+6       21    6   13    5   -1   -1   20    7   -1   -1   -1   -1   -1    0    0   -1
+7       12   -1    3   -1   18   25   27   21   -1   -1   -1   -1   -1   -1    0    0
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Every row has weight 8. The parity part is dual-diagonal with identity
+circulants: row 0 uses parity column 8 and seven information columns, and
+row ``r`` of 1 to 7 uses parity columns ``7 + r`` and ``8 + r`` and six
+information columns. Information columns 0 to 6 have weight 6 and column 7
+has weight 7. The base matrix has no 4-cycle, so the girth is 6.
+
+The encoder works row by row. With ``s_r`` the XOR over the information
+columns of row ``r`` of each column rotated by its offset (bit ``i`` of
+the rotated column is bit ``(i + o) mod 32``), the parity columns are
+``p_8 = s_0`` and ``p_(8+r) = p_(7+r) XOR s_r`` for ``r`` from 1 to 7.
+
+Layers
+------
+
+The decoder takes the block rows in the order 0, 2, 4, 6, 1, 3, 5, 7, and
+layer ``L`` in this guide means the ``L``-th row of that order. Rows that
+follow each other in this order share no parity column, so neighbouring
+layers share at most five block columns, which is what a depth of five can
+serve (see `Forward`_). In the natural row order, rows 0 and 1 share six.
+
+Each layer has its own read order and write order. The eight differences
+of a layer are stored by read slot, so the write order is free of the read
+order. Columns shared with the next layer are written first, and columns
+shared with the previous layer are read last.
+
+=====  ===  =======================  =======================
+Layer  Row  Read order (slot 0 to 7)  Write order (0 to 7)
+=====  ===  =======================  =======================
+0      0    1 3 8 6 7 4 2 0          6 7 2 3 4 1 8 0
+1      2    9 10 5 6 7 2 3 4         5 7 4 6 2 3 9 10
+2      4    12 11 0 1 5 7 4 6        7 6 1 0 12 4 11 5
+3      6    3 14 13 2 7 6 1 0        0 2 3 1 7 6 14 13
+4      1    9 8 4 5 0 2 3 1          1 5 4 3 9 8 2 0
+5      3    6 11 10 7 1 5 4 3        1 3 5 7 6 4 10 11
+6      5    12 2 0 13 1 3 5 7        7 5 2 0 1 13 3 12
+7      7    14 4 15 6 7 5 2 0        6 7 4 2 0 14 5 15
+=====  ===  =======================  =======================
+
+A decoder start runs 16 layer visits, two iterations of layers 0 to 7. In
+a last pass eight more visits follow, the parity sweep, which read in the
+same order and write nothing. The table ``rtl/prx_ldpc_code.sv`` is
+generated from the model (``model/ldpc.py table``).
+
+Arithmetic
+----------
+
+All values are two's complement. A positive LLR means bit 0, and the hard
+decision is the sign bit of the posterior.
+
+=================  =====  ==============  ===================================================
+Value              Bits   Range           Rule
+=================  =====  ==============  ===================================================
+Posterior ``P``    8      -128 to 127     as read, rotated onto the lanes
+Old message        7      -62 to 62       from the check state, zero in the first iteration
+Difference ``Q``   9      -190 to 190     ``P`` minus the old message, not saturated
+Magnitude          6      0 to 62         ``min(|Q|, 63) - 1``, floored at 0
+Sum                9      -252 to 252     ``Q`` plus the new message
+New posterior      8      -128 to 127     the sum clamped by ``prx_post_sat``
+=================  =====  ==============  ===================================================
+
+The offset of the min-sum is 1. It is taken off each magnitude before the
+search rather than off the minimum afterwards, which gives the same
+messages, since ``max(min - 1, 0)`` equals the minimum of ``max(m - 1,
+0)``. For negative ``Q`` the one's complement of ``Q`` is ``|Q| - 1``
+already, so the magnitude needs no negation.
+
+The search runs over the layer in read order. Slot 0 sets the minimum to
+its magnitude, the second minimum to 62 and the index to 0. A later slot
+``k`` whose magnitude is strictly below the minimum moves the minimum to
+the second minimum and becomes the minimum with index ``k``; otherwise a
+magnitude strictly below the second minimum replaces it. Ties therefore
+keep the earlier slot. The sign of each edge is the sign bit of its ``Q``,
+and the sign product is the XOR of the eight.
+
+The message to the edge in slot ``k`` has the second minimum as magnitude
+when the index is ``k`` and the minimum otherwise. It is negative when the
+sign product XOR the sign of edge ``k`` is 1. The new posterior is
+``prx_post_sat(Q + message)``, and the old message of the next iteration
+is computed by the same rule from the stored state.
+
+In the first layer visit of each start the old message is taken as zero,
+so the macros are never cleared, and the state that a previous start left
+in them is never used.
+
+Check state
+-----------
+
+The state of one check is 24 bits. A 96-bit word holds four checks, so a
+layer's 32 checks take eight words, at addresses ``8L`` to ``8L + 7``.
+Word ``w`` of a layer holds lanes ``4w`` to ``4w + 3``, lane ``4w + i`` in
+bits ``24i + 23`` to ``24i``. Word bits ``32m + 31`` to ``32m`` sit in
+``u_check_sram_m``.
+
+==========  ====================================================
+Bits        Field
+==========  ====================================================
+5:0         minimum magnitude (after the offset)
+11:6        second minimum magnitude
+14:12       read slot of the minimum
+22:15       edge signs, bit ``15 + k`` for read slot ``k``
+23          sign product
+==========  ====================================================
+
+The state is written in the first iteration only, because the second
+iteration's state is never read. Every lane needs its old state from its
+first column on, so the eight words of a layer are read ten cycles ahead
+of the layer's first read, one a cycle, into a prefetch register in each
+lane. The lane takes the prefetched state over in the cycle of the layer's
+first read.
+
+Pipeline
+--------
+
+Cycles count from the cycle after ``start``. Visit ``v`` reads slot ``k``
+in cycle ``8v + k``, and its write in position ``j`` happens in cycle
+``8v + 12 + j``.
+
+===========================  ====================  ===============================================
+Stage                        Cycle                 Work
+===========================  ====================  ===============================================
+Read                         ``8v + k``            ``post_rd_en`` with the column of slot ``k``
+Macro and capture            ``8v + k + 1``        macro access, capture register in the array
+Subtract                     ``8v + k + 2``        forward select, rotate by the offset, ``P - R``
+Search                       ``8v + k + 3``        magnitude, minimum and second minimum, signs
+Select                       ``8v + 10 + j``       stored ``Q`` of the column written at ``j``
+Message and add              ``8v + 11 + j``       message, ``Q + R``, ``prx_post_sat``
+Rotate back and write        ``8v + 12 + j``       rotate by minus the offset, ``post_wr_en``
+===========================  ====================  ===============================================
+
+The depth ``D`` from a layer's last read (cycle ``8v + 7``) to its first
+write is 5 cycles, against the limit of 7. The old message for the
+subtraction is computed in the capture cycle from the lane's old state.
+The final state of a layer is latched in the search cycle of its slot 7
+and feeds the eight messages and the check-state writes. The differences
+of two layers are live at once, so each lane stores 16 of them, eight for
+odd and eight for even visits.
+
+Forward
+-------
+
+A read of a column must see the newest posterior of that column. The
+memory supplies it when the write happened at least one cycle before the
+read, because a read of the address being written in the same cycle
+returns undefined data. The forward supplies the writes of the read cycle
+and of the cycle after it, which are the last two writes before the
+subtraction. Write position ``j`` of layer ``L`` therefore reaches read
+slot ``k`` of layer ``L + 1`` only when ``k >= j + D - 2``, and read slot
+``k`` of layer ``L + 2`` when ``k >= j + D - 10``.
+
+The forward holds two entries, each the 256-bit word as written and its
+column. In the capture cycle the read's column is compared with the write
+of the current cycle and with the entry written a cycle before, and the
+two hit flags are registered. In the subtraction cycle the newer hit
+selects its entry, then the older hit, then the memory, and the result
+goes through the same read rotator as the memory data. The entries hold
+saturated posteriors, so the forward needs no saturation of its own.
+
+``scripts/ldpc_schedule.py`` checks the code and the orders. It rejects a
+4-cycle, a row that is not dual-diagonal, an encoded word that fails a
+parity, and any read of the 24 visits that neither the memory nor the
+forward can serve, against every earlier write of its column. This covers
+the 16 layer boundaries of two iterations, the boundary into the parity
+sweep and every pair of layers two apart. It also checks that no read
+needs a write older than the two that the forward holds. The pass
+boundary needs no forward: ``done`` follows the last write, and the next
+start reads at the earliest two cycles later. The script must fail on the
+orders in ``tests/cases/ldpc/bad_order.txt``, in which every layer is
+written in its read order, and ``make schedule`` fails if it does not.
+
+Parity sweep
+------------
+
+In a last pass the decoder reads all eight layers once more after the
+second iteration, with the old message at zero, so ``Q`` is the final
+posterior and the sign product of each check is its parity. One cycle
+after each sweep layer's search ends, its 32 parities are counted in four
+groups of eight, and in the next cycle added to the count of unsatisfied
+checks. The sweep writes nothing.
+
+Latency
+-------
+
+===================================  =========================
+Event                                Cycles after ``start``
+===================================  =========================
+First read                           1
+First write                          13
+Last write of the second iteration   140
+``done`` without the sweep           141
+``done`` with the parity sweep       198
+===================================  =========================
+
+The parity sweep therefore adds 57 cycles to the last pass.
+
+Interface
+---------
+
+=====================  =====  ===  ==========================================================
+Port                   Width  Dir  Meaning
+=====================  =====  ===  ==========================================================
+``core_clk``           1      in   core clock
+``core_rst_n``         1      in   synchronized core reset, active low
+``scan_en``            1      in   test enable of the datapath clock gate
+``start``              1      in   pulse: decode the posteriors now in the array
+``last_pass``          1      in   sampled with ``start``: run the parity sweep
+``busy``               1      out  high from the cycle after ``start`` to the cycle before ``done``
+``done``               1      out  pulse after the last write, and in a last pass the parity count
+``parity_fail``        1      out  any check unsatisfied, from ``done`` to the next ``start``
+``unsatisfied``        8      out  unsatisfied checks, saturating at 255, same validity
+``post_rd_en``         1      out  read request, data two cycles later
+``post_rd_addr``       8      out  read address, 0 to 15
+``post_rd_data``       256    in   read data, valid two cycles after ``post_rd_en``
+``post_wr_en``         1      out  write, at the end of the cycle
+``post_wr_addr``       8      out  write address, 0 to 15
+``post_wr_data``       256    out  write data
+=====================  =====  ===  ==========================================================
+
+A ``start`` is taken when ``busy`` is low, which includes the cycle of
+``done``. A ``start`` while ``busy`` is high is a protocol error and trips
+an assertion. The decoder reads and writes addresses 0 to 15 only, and
+only while ``busy`` is high. ``parity_fail`` and ``unsatisfied`` are
+cleared by ``start`` and stay 0 after a start without ``last_pass``. A
+core reset in the middle of a decode stops it at once, and ``start`` is
+taken in the first cycle after the reset ends. The posterior columns then
+hold a mix of old and new values, so the pass must be rerun from the
+demapper.
+
+The datapath runs on a clock gated by ``busy`` through ``prx_clock_gate``
+(``u_clock_gate``). Control registers, the tables and the check-state
+macros run on ``core_clk``.
+
+Timing
+------
+
+The loop has three stages that cross the decoder band.
+
+The subtraction stage is the known risk. It starts at the capture
+registers at the posterior macros, selects between the memory and the two
+forward entries with registered hit flags, rotates 256 bits by the offset
+in five byte stages, and adds the registered old message at 9 bits. The
+rotator spans the band between the two macro rows, about 2.9 mm, so the
+wires rather than the 16 or so gate levels set this path. The column
+compare, the old message and the rotation amount are all prepared a cycle
+earlier to keep them out of it. A second adder beside the subtraction
+forms ``Q - 1`` from a precomputed ``-R - 1``, so that the minimum search
+in the next cycle needs no decrement.
+
+The write stage runs from the lanes' posterior registers through the
+write rotator and the array's write select to the macro inputs. The
+message and add stage stays inside each lane: message select, conditional
+negation, a 9-bit add and ``prx_post_sat``. The ECO adds two or three gate
+delays to ``prx_post_sat``, and this stage must keep that slack.
+
+Trial synthesis of ``prx_ldpc`` alone at the slow corner, with 1.5 ns of
+input delay on ``post_rd_data`` and 1.0 ns of output delay, gave the
+figures below. They rest on the synthesis wire estimate, not on a
+placement.
+
+=======================================  ================================  ==========  ======  =========
+RTL                                      Worst path                        Slack (ns)  Cells   Registers
+=======================================  ================================  ==========  ======  =========
+first version                            ``start`` through the read table  -0.92       45,174  9,580
+tables looked up a cycle ahead           minimum search                    -0.11       43,975  9,609
+``Q - 1`` from a second adder (current)  read table to ``post_rd_addr``    -1.27       45,965  10,249
+=======================================  ================================  ==========  ======  =========
+
+The read table path of the current RTL runs about 26 gate levels from
+``lookup_step`` through the 64-entry table, which the second run had
+synthesized far shallower. It is control only, and the remedy is one more
+register stage: the table is then looked up two steps ahead, and the
+first read of a start takes its column and offset from constants. The
+subtraction stage was not among the worst paths in any run, so the
+placement must be seen before it is restructured.
+
+If the placed design misses on the subtraction stage, the remedies, in
+order, are the order of the column positions along the band, a crossbar in
+place of the logarithmic stages for the long rotations, moving the
+rotation past the subtraction, and a carry-save form of the forward's
+select and subtract. Each keeps the cycle behaviour at the ports.
+
+Saturation instances
+--------------------
+
+Every posterior saturation is an instance of ``prx_post_sat``, with the
+9-bit resolved sum at its input. Today there are 32, one a lane, named
+``g_lane[i].u_lane.u_sat`` for ``i`` from 0 to 31. Synthesis keeps the
+module as a level of hierarchy, so the ECO to symmetric saturation
+(-127 to 127) finds its cells by these names. A restructuring that
+forwards an unsaturated sum must give each such copy its own
+``prx_post_sat`` instance (``u_forward_sat``).
+
+Verification
+------------
+
+``make schedule`` runs the schedule check and its self-test on the bad
+order. ``make test-ldpc`` regenerates the code table and the cases aside
+and requires the committed ones to match, then runs
+``tests/unit/prx_ldpc_tb.sv`` in the four-state simulator and in
+Verilator. The testbench has a posterior memory that returns unknown data
+(a fixed garbage pattern in two-state simulation) on a read of the address
+being written and outside the two-cycle read window. It compares every
+posterior write and check-state write with the model in order, then the
+final posteriors, the parity result and the latency.
+
+=================  ========  =====  =========  ===========================================
+Case               Eb/N0 dB  Scale  Last pass  Purpose
+=================  ========  =====  =========  ===========================================
+``clean``          5.0       2      yes        converges, no unsatisfied check
+``moderate``       2.5       2      yes        partial convergence
+``weak``           1.5       2      yes        many unsatisfied checks
+``failing``        0.0       2      yes        decoder far from a codeword
+``saturating``     3.0       24     yes        channel LLRs and sums at -128 and 127
+``middle_pass``    2.0       2      no         no parity sweep
+=================  ========  =====  =========  ===========================================
+
+The channel is BPSK in Gaussian noise with LLRs of ``2y / sigma^2`` times
+the scale, rounded and clamped to -128 to 127. The cases run back to back,
+each started in the cycle of the previous ``done``, then again after a gap
+with stale state in the check-state macros, and once after a core reset in
+the middle of a decode. Note that the ``saturating`` case decodes worse
+than its channel: once most posteriors sit at the limits, the 6-bit
+messages carry no reliability, so the demapper's scale should keep typical
+LLRs well inside the range.
