@@ -63,18 +63,18 @@ of a layer are stored by read slot, so the write order is free of the read
 order. Columns shared with the next layer are written first, and columns
 shared with the previous layer are read last.
 
-=====  ===  =======================  =======================
+=====  ===  ========================  ====================
 Layer  Row  Read order (slot 0 to 7)  Write order (0 to 7)
-=====  ===  =======================  =======================
-0      0    1 3 8 6 7 4 2 0          6 7 2 3 4 1 8 0
-1      2    9 10 5 6 7 2 3 4         5 7 4 6 2 3 9 10
-2      4    12 11 0 1 5 7 4 6        7 6 1 0 12 4 11 5
-3      6    3 14 13 2 7 6 1 0        0 2 3 1 7 6 14 13
-4      1    9 8 4 5 0 2 3 1          1 5 4 3 9 8 2 0
-5      3    6 11 10 7 1 5 4 3        1 3 5 7 6 4 10 11
-6      5    12 2 0 13 1 3 5 7        7 5 2 0 1 13 3 12
-7      7    14 4 15 6 7 5 2 0        6 7 4 2 0 14 5 15
-=====  ===  =======================  =======================
+=====  ===  ========================  ====================
+0      0    1 3 8 6 7 4 2 0           6 7 2 3 4 1 8 0
+1      2    9 10 5 6 7 2 3 4          5 7 4 6 2 3 9 10
+2      4    12 11 0 1 5 7 4 6         7 6 1 0 12 4 11 5
+3      6    3 14 13 2 7 6 1 0         0 2 3 1 7 6 14 13
+4      1    9 8 4 5 0 2 3 1           1 5 4 3 9 8 2 0
+5      3    6 11 10 7 1 5 4 3         1 3 5 7 6 4 10 11
+6      5    12 2 0 13 1 3 5 7         7 5 2 0 1 13 3 12
+7      7    14 4 15 6 7 5 2 0         6 7 4 2 0 14 5 15
+=====  ===  ========================  ====================
 
 A decoder start runs 16 layer visits, two iterations of layers 0 to 7. In
 a last pass eight more visits follow, the parity sweep, which read in the
