@@ -11,7 +11,13 @@ INTEG_SIM_FILES := +define+FUNCTIONAL \
   $(INTEG_CELL_MODELS)/sg13g2_stdcell.v $(INTEG_CELL_MODELS)/sg13g2_udp.v \
   -f tests/unit/paroquet_rx.f tests/unit/paroquet_rx_smoke_tb.sv
 INTEG_CASES := tests/cases/top
-INTEG_SMOKE_CASES ?= passes_1 sustained malformed
+
+# Smoke runs as name=plusargs, with commas for spaces
+INTEG_SMOKE_RUNS ?= \
+  sustained=+bursts=4 \
+  passes_1=+bursts=1,+passes=1 \
+  scale_ends=+bursts=2,+passes=8,+llr_scale=255 \
+  malformed=+beats=$(INTEG_CASES)/malformed.beats,+blocks_file=$(INTEG_CASES)/malformed.blocks,+blocks=6
 
 # Revision of the unrestructured decoder loop
 TRACE_REVISION ?= unrestructured
@@ -29,24 +35,25 @@ top-vectors:
 	$(PYTHON) model/gen_cases.py --out $(INTEG_BUILD)/vectors
 	diff -rq $(INTEG_BUILD)/vectors $(INTEG_CASES) -x README.rst
 
-# Play each case's line of cases.txt in both simulators
+# Play each run in both simulators
 smoke:
 	@test -n "$(PDK_ROOT)" || { echo "FAIL smoke: PDK_ROOT is not set"; exit 1; }
 	mkdir -p $(INTEG_BUILD)/smoke
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  $(INTEG_SIM_FILES) --top-module paroquet_rx_smoke_tb -Mdir $(INTEG_BUILD)/smoke/verilator \
 	  -o smoke -j $(NPROC) > $(INTEG_BUILD)/smoke/verilator.log
-	@for name in $(INTEG_SMOKE_CASES); do \
-	  set -- $$(grep "^$$name " $(INTEG_CASES)/cases.txt); \
-	  test -n "$$1" || { echo "FAIL smoke: no case $$name"; exit 1; }; \
-	  args="+beats=$(INTEG_CASES)/$$2.beats +blocks_file=$(INTEG_CASES)/$$1.blocks +blocks=$$5 +passes=$$3 +llr_scale=$$(($$4))"; \
+	@for run in $(INTEG_SMOKE_RUNS); do \
+	  name=$${run%%=*}; args=$$(echo $${run#*=} | tr , ' '); \
 	  echo "smoke: $$name in Verilator"; \
-	  $(INTEG_BUILD)/smoke/verilator/smoke $$args || exit 1; \
+	  $(INTEG_BUILD)/smoke/verilator/smoke $$args > $(INTEG_BUILD)/smoke/$$name.verilator.log 2>&1 \
+	    || { tail -20 $(INTEG_BUILD)/smoke/$$name.verilator.log; exit 1; }; \
+	  grep -E "^(FIGURE|smoke:)" $(INTEG_BUILD)/smoke/$$name.verilator.log; \
 	  echo "smoke: $$name in the four-state simulator"; \
 	  $(SIM) $(SIM_FLAGS) $(INTEG_SIM_FILES) --top paroquet_rx_smoke_tb --seed 1 $$args \
 	    > $(INTEG_BUILD)/smoke/$$name.log 2>&1 || { tail -20 $(INTEG_BUILD)/smoke/$$name.log; exit 1; }; \
-	  grep -E "^(FIGURE|smoke:|[0-9]+ passed)" $(INTEG_BUILD)/smoke/$$name.log; \
+	  grep -E "^(FIGURE|smoke:)" $(INTEG_BUILD)/smoke/$$name.log; \
 	done
+	@echo "smoke: every run passed"
 
 trace-compare:
 	scripts/trace_compare $(TRACE_REVISION) --work $(INTEG_BUILD)/trace

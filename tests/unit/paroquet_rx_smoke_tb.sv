@@ -34,12 +34,19 @@ module paroquet_rx_smoke_tb;
   logic        ahb_hresp;
   logic [31:0] scan_out;
 
+  localparam int VECTORS = 4;
+  localparam int RECORDS = 64;
+  localparam int RECORD_WORDS = 14;
+
   logic [71:0] beats [MAX_BEATS];
   logic [31:0] expected [MAX_WORDS];
+  logic [63:0] samples [VECTORS * 1024];
+  logic [31:0] records [RECORDS * RECORD_WORDS];
 
   string       beats_file;
   string       blocks_file;
   string       trace_file;
+  string       folder;
   int          blocks;
   int          passes;
   int          llr_scale;
@@ -150,19 +157,47 @@ module paroquet_rx_smoke_tb;
     trace_handle = 0;
     bursts_sent = 0;
     bursts_queued = 0;
-    if (!$value$plusargs("beats=%s", beats_file) || !$value$plusargs("blocks_file=%s", blocks_file)
-        || !$value$plusargs("blocks=%d", blocks)) begin
-      $fatal(1, "FAIL: give +beats=, +blocks_file= and +blocks=");
-    end
     if (!$value$plusargs("passes=%d", passes)) passes = 6;
     if (!$value$plusargs("llr_scale=%d", llr_scale)) llr_scale = 64;
     if (!$value$plusargs("period=%d", period)) period = BUDGET;
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/top";
     if ($value$plusargs("trace=%s", trace_file)) trace_handle = $fopen(trace_file, "w");
+
     // Mark unused entries, because a two-state simulator reads X as zero
     for (int i = 0; i < MAX_BEATS; i++) beats[i] = {1'b1, 71'd0};
     for (int i = 0; i < MAX_WORDS; i++) expected[i] = 'x;
-    $readmemh(beats_file, beats);
-    $readmemh(blocks_file, expected);
+    for (int i = 0; i < RECORDS * RECORD_WORDS; i++) records[i] = '1;
+
+    // Take a stream and its blocks, or good bursts of the vectors and their records
+    if ($value$plusargs("beats=%s", beats_file) && $value$plusargs("blocks_file=%s", blocks_file)
+        && $value$plusargs("blocks=%d", blocks)) begin
+      $readmemh(beats_file, beats);
+      $readmemh(blocks_file, expected);
+    end else if ($value$plusargs("bursts=%d", blocks)) begin
+      beats_file = {folder, "/samples.hex"};
+      $readmemh(beats_file, samples);
+      $readmemh({folder, "/blocks.hex"}, records);
+      for (int burst = 0; burst < blocks; burst++) begin
+        int record;
+        record = -1;
+        for (int r = 0; r < RECORDS; r++) begin
+          if (records[r * RECORD_WORDS] == 32'(burst % VECTORS) && records[r * RECORD_WORDS + 1] == 32'(passes)
+              && records[r * RECORD_WORDS + 2] == 32'(llr_scale) && records[r * RECORD_WORDS + 3] == 32'd1024) begin
+            record = r;
+          end
+        end
+        if (record < 0) $fatal(1, "FAIL: no record for vector %0d", burst % VECTORS);
+        for (int beat = 0; beat < 1024; beat++) begin
+          beats[burst * 1024 + beat] = {3'b000, beat == 1023, 4'(beat / 64), samples[(burst % VECTORS) * 1024 + beat]};
+        end
+        for (int word = 0; word < 8; word++) begin
+          expected[burst * 9 + word] = records[record * RECORD_WORDS + 4 + word];
+        end
+        expected[burst * 9 + 8] = {16'(burst), records[record * RECORD_WORDS + 12][15:7], 3'b000, 4'(passes)};
+      end
+    end else begin
+      $fatal(1, "FAIL: give +bursts=, or +beats=, +blocks_file= and +blocks=");
+    end
     beat_count = 0;
     while (beat_count < MAX_BEATS && beats[beat_count][71] !== 1'b1) beat_count++;
     $display("smoke: %0d beats from %s, %0d blocks expected, passes %0d, LLR_SCALE %0d",
