@@ -21,10 +21,11 @@ lassign $total label cells flops unreset area
 set scan_area [expr {$area + $flops * 3.84 * 3.78 + $unreset * 1.92 * 3.78}]
 
 # Fix the width on the strap pitch and find the rows
-# The die is four strap pitches of 90.72 um wide. The core keeps two sites
-# clear on each side and one row at the top and bottom.
-set pitch 90.72
-set die_width [expr {4 * $pitch}]
+# The die is eight strap pitches of 45.36 um wide, a multiple of both the
+# site width and the row height. The core keeps two sites clear on each side
+# and one row at the top and bottom.
+set pitch 45.36
+set die_width [expr {8 * $pitch}]
 set site 0.48
 set row 3.78
 set core_x0 [expr {2 * $site}]
