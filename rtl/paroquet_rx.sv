@@ -60,9 +60,7 @@ module paroquet_rx #(
   logic                   last_pass;
   logic                   lane_phase;
   logic [4:0]             round_slot;
-  logic                   round_start;
   logic [4:0]             hops_ready;
-  logic [3:0]             passes;
   logic [7:0]             llr_scale;
   logic                   lanes_fed;
   logic                   hop_updated;
@@ -110,7 +108,6 @@ module paroquet_rx #(
   logic [7:0]             output_rd_addr;
 
   logic                   decode_start;
-  logic                   decode_busy;
   logic                   decode_done;
   logic                   parity_fail;
   logic [7:0]             unsatisfied;
@@ -162,8 +159,6 @@ module paroquet_rx #(
     .config_llr_scale    (config_llr_scale),
     .core_busy           (core_busy),
     .buffers_full        (buffers_full),
-    .passes              (passes),
-    .llr_scale           (llr_scale),
     .event_burst_done    (event_burst_done),
     .event_parity_fail   (event_parity_fail),
     .event_framing_error (event_framing_error),
@@ -316,7 +311,7 @@ module paroquet_rx #(
     .scan_en      (scan_en),
     .start        (decode_start),
     .last_pass    (last_pass),
-    .busy         (decode_busy),
+    .busy         (),
     .done         (decode_done),
     .parity_fail  (parity_fail),
     .unsatisfied  (unsatisfied),
@@ -350,19 +345,19 @@ module paroquet_rx #(
 
   // Block stream
   prx_output u_output (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
-    .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tready  (m_axis_tready),
-    .output_free    (output_free),
-    .result_start   (result_start),
-    .status_word    (status_word),
-    .result_done    (result_done),
-    .output_rd_en   (output_rd_en),
-    .output_rd_addr (output_rd_addr),
-    .post_rd_data   (post_rd_data)
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .result_start  (result_start),
+    .status_word   (status_word),
+    .result_done   (result_done),
+    .output_free   (output_free),
+    .post_rd_en    (output_rd_en),
+    .post_rd_addr  (output_rd_addr),
+    .post_rd_data  (post_rd_data),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready)
   );
 
   // Burst and pass control
@@ -386,9 +381,7 @@ module paroquet_rx #(
     .last_pass           (last_pass),
     .lane_phase          (lane_phase),
     .round_slot          (round_slot),
-    .round_start         (round_start),
     .hops_ready          (hops_ready),
-    .passes              (passes),
     .llr_scale           (llr_scale),
     .lanes_fed           (lanes_fed),
     .hop_updated         (hop_updated),

@@ -26,9 +26,7 @@ module prx_control (
   output logic        last_pass,
   output logic        lane_phase,
   output logic [4:0]  round_slot,
-  output logic        round_start,
   output logic [4:0]  hops_ready,
-  output logic [3:0]  passes,
   output logic [7:0]  llr_scale,
   input  logic        lanes_fed,
   input  logic        hop_updated,
@@ -74,6 +72,7 @@ module prx_control (
   logic [2:0]  flags;
   logic [2:0]  pass_index;
   logic [15:0] sequence_number;
+  logic [3:0]  passes;
   logic        start_burst;
   logic        release_buffer;
   logic        result_parity;
@@ -213,8 +212,6 @@ module prx_control (
       end
     end
   end
-
-  assign round_start = lane_phase && (round_slot == 5'd0);
 
   // Count the hops with a final estimate
   // Pass 1 runs on the zero estimates that the burst start leaves, so all

@@ -3,6 +3,8 @@ rtl/prx_reset_sync.sv
 rtl/prx_sync.sv
 rtl/prx_sram_sp512x64.sv
 rtl/prx_sram_tp256x32.sv
+rtl/prx_regs.sv
+rtl/prx_input.sv
 rtl/prx_sample_store.sv
 rtl/prx_hop_table.sv
 rtl/prx_lane_sine_table.sv
@@ -23,5 +25,6 @@ rtl/prx_ldpc.sv
 rtl/prx_reest_cordic.sv
 rtl/prx_reestimator.sv
 rtl/prx_post_array.sv
+rtl/prx_output.sv
 rtl/prx_control.sv
 rtl/paroquet_rx.sv
