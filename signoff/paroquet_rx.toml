@@ -1,0 +1,35 @@
+include = "signoff/paroquet_rx.limits.toml"
+design = "designs/paroquet_rx.json"
+patience = 3
+
+[files]
+synth = "build/synth/paroquet_rx/synth.v"
+def = "build/top/results/ihp-sg13g2/paroquet_rx/base/6_final.def"
+gds = "build/top/results/ihp-sg13g2/paroquet_rx/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/paroquet_rx.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/paroquet_rx.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "prx_fft_lane"
+lef = "build/lane/views/prx_fft_lane.lef"
+gds = "build/lane/results/ihp-sg13g2/prx_fft_lane/base/6_final.gds"
+lib = { slow = "build/lane/views/prx_fft_lane_slow.lib", typical = "build/lane/views/prx_fft_lane_typ.lib", fast = "build/lane/views/prx_fft_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has the ports alone"

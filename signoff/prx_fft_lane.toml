@@ -1,0 +1,22 @@
+include = "signoff/prx_fft_lane.limits.toml"
+design = "designs/prx_fft_lane.json"
+
+[files]
+synth = "build/synth/prx_fft_lane/synth.v"
+def = "build/lane/results/ihp-sg13g2/prx_fft_lane/base/6_final.def"
+gds = "build/lane/results/ihp-sg13g2/prx_fft_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prx_fft_lane.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prx_fft_lane.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has the ports alone"
