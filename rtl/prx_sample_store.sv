@@ -2,8 +2,8 @@
 
 module prx_sample_store #(
   parameter int LANES = 8,
-  parameter int ENABLE_LEAD = 2,
-  parameter int ENABLE_TAIL = 64
+  parameter int ENABLE_LEAD = 1,
+  parameter int ENABLE_TAIL = 44
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

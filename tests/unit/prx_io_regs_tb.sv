@@ -264,7 +264,7 @@ module prx_io_regs_tb;
     expect_read(12'h008, 32'h0);
     expect_read(12'h000, 32'h0000_4006);
 
-    $display("PASSES saturation for every value");
+    $display("saturation of PASSES for every value");
     for (int p = 0; p < 16; p++) begin
       ahb_write(12'h000, {16'd0, 8'h40, 4'd0, 4'(p)});
       expect_read(12'h000, {16'd0, 8'h40, 4'd0, saturate(4'(p))});

@@ -4,8 +4,11 @@ module prx_io_store_tb #(
   parameter int LANES = 8
 );
 
-  localparam int EnableLead = 2;
-  localparam int EnableTail = 64;
+  // The lane needs its enable from its first sample to 46 cycles after its
+  // last, and the store lowers it two cycles after its tail count.
+  localparam int EnableLead = 1;
+  localparam int EnableTail = 44;
+  localparam int LaneDrain = 46;
   localparam int ShortLength = 700;
 
   logic                    clk = 1'b0;
@@ -217,7 +220,7 @@ module prx_io_store_tb #(
       errors++;
     end
     repeat (EnableTail + 8) @(negedge clk);
-    if (enable_fall_cycle - last_sample_cycle <= EnableTail || enable_fall_cycle - last_sample_cycle > EnableTail + 4) begin
+    if (enable_fall_cycle - last_sample_cycle < LaneDrain || enable_fall_cycle - last_sample_cycle > LaneDrain + 4) begin
       $display("FAIL lane_enable fell %0d cycles after the last sample", enable_fall_cycle - last_sample_cycle);
       errors++;
     end
