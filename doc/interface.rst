@@ -59,7 +59,10 @@ the hop index, which is the beat index divided by 64 and is constant over
 the 64 beats of a hop. The last beat carries ``s_axis_tlast``.
 
 The block holds two burst buffers. ``s_axis_tready`` is high while a buffer
-is free and the core is out of reset. A beat is accepted in a cycle where
+is free and the core is out of reset. After an early TLAST, one more beat can
+be accepted in the next cycle before TREADY falls, even when no buffer is
+free; it is held in the input register and becomes the first beat of the
+next burst, so it is never lost. A beat is accepted in a cycle where
 ``s_axis_tvalid`` and ``s_axis_tready`` are both high. The source may hold
 TVALID low for any number of cycles.
 
@@ -144,8 +147,8 @@ they address.
 Offset   Register         Access  Fields
 =======  ===============  ======  ===============================================
 0x000    CONFIG           RW      3:0 PASSES (reset 6), 15:8 LLR_SCALE (reset 0x40)
-0x004    STATUS           RO      0 BUSY, 1 FULL, 11:8 PASSES in use,
-                                  23:16 LLR_SCALE in use
+0x004    STATUS           RO      0 BUSY, 1 FULL, 11:8 PASSES copy,
+                                  23:16 LLR_SCALE copy
 0x008    BURSTS           RO      15:0 blocks completed
 0x00C    PARITY_FAILS     RO      15:0 blocks with the PARITY flag
 0x010    FRAMING_ERRORS   RO      15:0 blocks with SHORT, LONG or HOP
@@ -156,7 +159,9 @@ Offset   Register         Access  Fields
 A write of PASSES outside 1 to 8 is saturated into the range (0 gives 1,
 9 to 15 give 8). LLR_SCALE is unsigned with six fractional bits, so 0x40 is
 1.0. One write of CONFIG changes both fields together. BUSY is high while a
-burst is processed, FULL while neither sample buffer is free. The counters
+burst is processed, FULL while neither sample buffer is free. The two copy
+fields show the configuration that the core holds now, which the next burst
+to start will use. The counters
 count up by one for each event and wrap at 2^16. Unused bits read as zero.
 
 Configuration and status crossing
@@ -170,14 +175,14 @@ copy that it holds when a burst's processing starts, for that whole burst.
 A CONFIG write whose data phase ends at least 32 core cycles before a
 burst's processing starts is used by that burst. A write closer to the
 start is used by that burst or by the next one, and which of the two is
-free. The bound follows from one handshake round, which takes at most three
-core cycles and three fabric cycles of synchronization in each direction
-plus two copy cycles, so a round is at most 4 x 7.7 + 4 x 20 + 20 ns, about
-130 ns, and a write waits at most one round in progress and one full round
-(about 260 ns, or 34 core cycles). The 32 cycles are counted from the later
-of the write and the last beat, since the core starts at most 4 cycles after
-the last beat. Verification must use 40 cycles as the certain bound and
-accept either outcome inside it.
+free. The bound follows from one round of the toggle handshake: a write
+waits at most for the round in progress, and a round takes at most eight
+core cycles and four fabric cycles of synchronization and copying, so a
+written value reaches the core's copy within 141.5 ns, or 19 core cycles.
+Control samples the copy one cycle later, and processing starts at most 4
+cycles after the last beat, which leaves margin inside 32 cycles. The
+derivation is in ``doc/io.rst``. Verification uses 40 cycles as the certain
+bound and accepts either outcome inside it.
 
 A read of STATUS or a counter returns a copy that is at most one round old,
 so an event is visible in the counters at most 300 ns after it happens.
