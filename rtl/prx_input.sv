@@ -123,12 +123,12 @@ module prx_input (
 
   // Look one beat ahead for tready
   // A registered tready cannot see the beat on the pins, so it falls while
-  // the beat that may arrive now could be beat 1023, and while the beat that
-  // arrives next would have to start a burst with no buffer free.
+  // the beat that arrives next would have to start a burst with no buffer
+  // free. A beat taken in the cycle after beat 1023 waits in the capture
+  // register until a buffer is handed over.
   assign next_needs_buffer = (mode_next == START) | (mode_next == HUNT);
   assign ready_next = ~(beat_valid & ~consume)
-                    & ~(next_needs_buffer & ~(buffer_ready & ~burst_end))
-                    & ~((mode_next == FILL) & (beat_index_next == 10'd1023) & s_axis_tready);
+                    & ~(next_needs_buffer & ~(buffer_ready & ~burst_end));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
