@@ -2,9 +2,10 @@
 
 `timescale 1ns/1ps
 
-module paroquet_rx_smoke_tb;
+module paroquet_rx_smoke_tb #(
+  parameter int LANES = 8
+);
 
-  localparam int LANES = 8;
   localparam int BUDGET = 7 * 4096 / LANES + 1200;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_WORDS = 1024;
