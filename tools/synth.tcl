@@ -61,7 +61,7 @@ if {[llength $gates]} {
 }
 
 # Build
-synthesize -effort medium
+synthesize -effort medium -stages $output_dir/stages
 
 # Write the netlist and reports
 write_netlist $output_dir/synth.v

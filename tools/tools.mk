@@ -22,3 +22,4 @@ SYNTH_SUMMARY ?= grep -h "FLOW-040"
 # Place and route engine run on a script, for reports and utilities
 PNR_THREADS ?= 4
 PNR_BATCH ?= $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
+include tools/equiv.mk
