@@ -84,12 +84,28 @@ module prx_bench #(
   real core_period;
   bit bench_ready;
 
-  // Reference vectors
-  localparam int MAX_VECTORS = 8;
+  // Reference vectors: four good bursts with records of their blocks, and
+  // the model's malformed stream with its blocks
+  localparam int INPUT_VECTORS = 0;
+  localparam int INPUT_MALFORMED = 1;
+  localparam int VECTORS = 4;
   localparam int MAX_RECORDS = 64;
   localparam int RECORD_WORDS = 14;
-  logic [63:0] sample_memory [MAX_VECTORS * BURST_BEATS];
-  logic [31:0] expected_memory [MAX_RECORDS * RECORD_WORDS];
+  localparam int MALFORMED_LIMIT = 8192;
+  localparam int MALFORMED_BURSTS = 6;
+  localparam int MALFORMED_DROPPED = 36;
+  localparam logic [68:0] NO_BEAT = '1;
+  localparam int JUNK = 16'hFFFF;
+
+  logic [63:0] sample_memory [VECTORS * BURST_BEATS];
+  logic [31:0] record_memory [MAX_RECORDS * RECORD_WORDS];
+  logic [68:0] malformed_beats [MALFORMED_LIMIT];
+  logic [31:0] malformed_blocks [MALFORMED_BURSTS * BLOCK_BEATS];
+  int record_count;
+  int malformed_length;
+  int malformed_first [MALFORMED_BURSTS];
+  int malformed_last [MALFORMED_BURSTS];
+  int malformed_number [MALFORMED_LIMIT];
 
   // Random numbers of the bench's own, the same in every simulator
   function automatic int unsigned random_next();
@@ -173,31 +189,178 @@ module prx_bench #(
   // ---------------------------------------------------------------------
   // Reference vectors
 
-  function automatic logic [63:0] sample_beat(int vector, int beat);
-    return sample_memory[vector * BURST_BEATS + beat];
+  // A vector's beats carry their hop index and TLAST on beat 1,023
+  function automatic logic [68:0] input_beat(int input_id, int index);
+    int beat;
+    if (input_id == INPUT_MALFORMED) begin
+      return malformed_beats[index];
+    end
+    beat = index % BURST_BEATS;
+    return {beat == BURST_BEATS - 1, 4'(beat / 64), sample_memory[index]};
   endfunction
 
-  function automatic int find_expected(int vector, int passes, int scale, int length);
-    for (int record = 0; record < MAX_RECORDS; record++) begin
-      if (expected_memory[record * RECORD_WORDS] === 32'(vector)
-          && expected_memory[record * RECORD_WORDS + 1] === 32'(passes)
-          && expected_memory[record * RECORD_WORDS + 2] === 32'(scale)
-          && expected_memory[record * RECORD_WORDS + 3] === 32'(length)) begin
-        return record;
+  // Burst number within its input of a beat that is stored, JUNK for a dropped one
+  function automatic int input_burst(int input_id, int index);
+    if (input_id == INPUT_MALFORMED) begin
+      return malformed_number[index];
+    end
+    return index / BURST_BEATS;
+  endfunction
+
+  // Reference block of a burst under one configuration; false where the model gives none
+  function automatic bit reference_block(int input_id, int number, int passes, int scale, int length,
+                                         output logic [31:0] words [BLOCK_BEATS]);
+    if (input_id == INPUT_MALFORMED) begin
+      if (passes != 6 || scale != 8'h40) begin
+        return 1'b0;
+      end
+      for (int word = 0; word < BLOCK_BEATS; word++) begin
+        words[word] = malformed_blocks[number * BLOCK_BEATS + word];
+      end
+      return 1'b1;
+    end
+    for (int record = 0; record < record_count; record++) begin
+      if (record_memory[record * RECORD_WORDS] == 32'(number)
+          && record_memory[record * RECORD_WORDS + 1] == 32'(passes)
+          && record_memory[record * RECORD_WORDS + 2] == 32'(scale)
+          && record_memory[record * RECORD_WORDS + 3] == 32'(length)) begin
+        for (int word = 0; word < BLOCK_BEATS; word++) begin
+          words[word] = record_memory[record * RECORD_WORDS + 4 + word];
+        end
+        return 1'b1;
       end
     end
-    return -1;
+    return 1'b0;
+  endfunction
+
+  // Framing rules of the interface specification, one accepted beat at a time
+  localparam int FRAME_TO_HOP0 = 0;
+  localparam int FRAME_TO_TLAST = 1;
+  localparam int FRAME_BETWEEN = 2;
+  localparam int FRAME_IN_BURST = 3;
+
+  function automatic void frame_step(inout int state, inout int beat, inout logic [2:0] flags,
+                                     input logic [3:0] user, input logic last,
+                                     output bit stored, output bit starts, output bit closes);
+    stored = 1'b0;
+    starts = 1'b0;
+    closes = 1'b0;
+    if (state == FRAME_TO_TLAST) begin
+      if (last) begin
+        state = FRAME_TO_HOP0;
+      end
+      return;
+    end
+    if (state == FRAME_TO_HOP0 && user != 4'd0) begin
+      return;
+    end
+    if (state != FRAME_IN_BURST) begin
+      state = FRAME_IN_BURST;
+      beat = 0;
+      flags = 3'b000;
+      starts = 1'b1;
+    end
+    stored = 1'b1;
+    if (user != 4'(beat / 64)) begin
+      flags[2] = 1'b1;
+    end
+    if (last && beat < BURST_BEATS - 1) begin
+      flags[0] = 1'b1;
+      closes = 1'b1;
+      state = FRAME_BETWEEN;
+    end else if (beat == BURST_BEATS - 1) begin
+      closes = 1'b1;
+      if (!last) begin
+        flags[1] = 1'b1;
+        state = FRAME_TO_TLAST;
+      end else begin
+        state = FRAME_BETWEEN;
+      end
+    end else begin
+      beat++;
+    end
   endfunction
 
   task automatic load_vectors();
     string folder;
+    int state;
+    int beat;
+    int number;
+    int dropped;
+    logic [2:0] flags;
+    bit stored;
+    bit starts;
+    bit closes;
     folder = "tests/cases/top";
     void'($value$plusargs("vectors=%s", folder));
+    for (int index = 0; index < MALFORMED_LIMIT; index++) begin
+      malformed_beats[index] = NO_BEAT;
+    end
     for (int index = 0; index < MAX_RECORDS * RECORD_WORDS; index++) begin
-      expected_memory[index] = '1;
+      record_memory[index] = '1;
+    end
+    for (int index = 0; index < MALFORMED_BURSTS * BLOCK_BEATS; index++) begin
+      malformed_blocks[index] = 32'd0;
     end
     $readmemh({folder, "/samples.hex"}, sample_memory);
-    $readmemh({folder, "/blocks.hex"}, expected_memory);
+    $readmemh({folder, "/blocks.hex"}, record_memory);
+    $readmemh({folder, "/malformed.beats"}, malformed_beats);
+    $readmemh({folder, "/malformed.blocks"}, malformed_blocks);
+
+    // Count the records and check each status word's PASSES
+    record_count = 0;
+    while (record_count < MAX_RECORDS && record_memory[record_count * RECORD_WORDS] !== '1) begin
+      if (record_memory[record_count * RECORD_WORDS + 12][3:0] !== record_memory[record_count * RECORD_WORDS + 1][3:0]) begin
+        fail($sformatf("record %0d has status %08x for PASSES %0d", record_count,
+                       record_memory[record_count * RECORD_WORDS + 12], record_memory[record_count * RECORD_WORDS + 1]));
+      end
+      record_count++;
+    end
+    if (record_count == 0) begin
+      fail("no reference records were read");
+    end
+    for (int block = 0; block < MALFORMED_BURSTS; block++) begin
+      if (malformed_blocks[block * BLOCK_BEATS + 8][3:0] !== 4'd6) begin
+        fail($sformatf("malformed block %0d did not load", block));
+      end
+    end
+
+    // Frame the malformed stream as the specification does, and hold it to the model
+    malformed_length = 0;
+    while (malformed_length < MALFORMED_LIMIT && malformed_beats[malformed_length] !== NO_BEAT) begin
+      malformed_length++;
+    end
+    state = FRAME_TO_HOP0;
+    beat = 0;
+    flags = 3'b000;
+    number = 0;
+    dropped = 0;
+    for (int index = 0; index < malformed_length; index++) begin
+      frame_step(state, beat, flags, malformed_beats[index][67:64], malformed_beats[index][68], stored, starts, closes);
+      malformed_number[index] = stored ? number : JUNK;
+      if (!stored) begin
+        dropped++;
+      end
+      if (starts && number < MALFORMED_BURSTS) begin
+        malformed_first[number] = index;
+      end
+      if (closes) begin
+        if (number < MALFORMED_BURSTS) begin
+          malformed_last[number] = index;
+          if (malformed_blocks[number * BLOCK_BEATS + 8][6:4] !== flags) begin
+            fail($sformatf("malformed burst %0d: bench framing gives flags %b, the model %b", number, flags,
+                           malformed_blocks[number * BLOCK_BEATS + 8][6:4]));
+          end
+        end
+        number++;
+      end
+    end
+    if (number != MALFORMED_BURSTS || dropped != MALFORMED_DROPPED) begin
+      fail($sformatf("malformed stream frames as %0d bursts and %0d dropped beats, the model gives %0d and %0d",
+                     number, dropped, MALFORMED_BURSTS, MALFORMED_DROPPED));
+    end
+    $display("vectors from %s: %0d records, malformed stream of %0d beats in %0d bursts",
+             folder, record_count, malformed_length, number);
   endtask
 
   // ---------------------------------------------------------------------
@@ -205,7 +368,8 @@ module prx_bench #(
 
   localparam int MAX_BURSTS = 256;
   int burst_count;
-  int burst_vector [MAX_BURSTS];
+  int burst_input [MAX_BURSTS];
+  int burst_number [MAX_BURSTS];
   int burst_length [MAX_BURSTS];
   logic [2:0] burst_flags [MAX_BURSTS];
   int burst_last_cycle [MAX_BURSTS];
@@ -215,6 +379,10 @@ module prx_bench #(
   int last_close_cycle;
   bit receiving;
   int sink_count;
+  int frame_state;
+  int frame_beat;
+  logic [2:0] frame_flags;
+  int frame_tag;
 
   // ---------------------------------------------------------------------
   // Sample stream source
@@ -223,8 +391,6 @@ module prx_bench #(
     logic [63:0] data;
     logic [3:0]  user;
     logic        last;
-    logic        dropped;
-    logic        closes;
     logic [15:0] tag;
   } beat_t;
 
@@ -248,25 +414,46 @@ module prx_bench #(
     beats_accepted = 0;
     dropped_total = 0;
     burst_count = 0;
+    frame_state = FRAME_TO_HOP0;
+    frame_beat = 0;
+    frame_flags = 3'b000;
+    frame_tag = JUNK;
     bursts_closed = 0;
     last_close_cycle = -NEVER;
     receiving = 1'b0;
   end
 
+  // Frame each accepted beat, and open a scoreboard entry when a burst closes
   function automatic void source_accept(beat_t beat);
+    bit stored;
+    bit starts;
+    bit closes;
     beats_accepted++;
-    if (beat.dropped) begin
+    frame_step(frame_state, frame_beat, frame_flags, beat.user, beat.last, stored, starts, closes);
+    if (!stored) begin
       dropped_total++;
       add_event(KIND_DROPPED, core_cycle, core_cycle);
-    end else if (beat.closes) begin
-      burst_last_cycle[beat.tag] = core_cycle;
-      burst_timed[beat.tag] = source_timed;
-      expect_queue.push_back(int'(beat.tag));
+      return;
+    end
+    if (starts) begin
+      frame_tag = int'(beat.tag);
+    end else if (int'(beat.tag) != frame_tag) begin
+      frame_tag = JUNK;
+    end
+    receiving = !closes;
+    if (closes) begin
+      int tag;
+      tag = burst_count % MAX_BURSTS;
+      burst_count++;
+      burst_input[tag] = (frame_tag == JUNK) ? -1 : frame_tag / BURST_BEATS;
+      burst_number[tag] = frame_tag % BURST_BEATS;
+      burst_length[tag] = frame_beat + 1;
+      burst_flags[tag] = frame_flags;
+      burst_last_cycle[tag] = core_cycle;
+      burst_timed[tag] = source_timed;
+      expect_queue.push_back(tag);
       bursts_closed++;
       last_close_cycle = core_cycle;
-      receiving = 1'b0;
-    end else begin
-      receiving = 1'b1;
     end
   endfunction
 
@@ -293,54 +480,67 @@ module prx_bench #(
     end
   end
 
-  function automatic beat_t make_beat(logic [63:0] data, logic [3:0] user, logic last,
-                                      logic dropped, logic closes, int tag);
+  function automatic beat_t make_beat(logic [68:0] word, int tag);
     beat_t beat;
-    beat.data = data;
-    beat.user = user;
-    beat.last = last;
-    beat.dropped = dropped;
-    beat.closes = closes;
+    beat.data = word[63:0];
+    beat.user = word[67:64];
+    beat.last = word[68];
     beat.tag = 16'(tag);
     return beat;
   endfunction
 
-  // Queue one burst of a vector. A length under 1,024 ends it early with
-  // TLAST, extra beats run it past 1,024, and a hop in error carries the
-  // next hop's index on its beats.
-  function automatic int queue_burst(int vector, int length = BURST_BEATS,
-                                     int extra_beats = 0, int wrong_hop = -1, bit hold_last = 1'b0);
-    int tag;
-    int sent;
-    tag = burst_count;
-    burst_count++;
-    burst_vector[tag] = vector;
-    burst_length[tag] = length;
-    burst_flags[tag] = {wrong_hop >= 0, extra_beats > 0, length < BURST_BEATS};
-    burst_last_cycle[tag] = -1;
-    burst_timed[tag] = 1'b0;
-    sent = length + extra_beats;
-    for (int beat = 0; beat < sent; beat++) begin
-      logic [3:0] hop;
-      logic [63:0] data;
-      hop = 4'((beat / 64) % 16);
-      if (beat / 64 == wrong_hop) begin
-        hop = hop + 4'd1;
+  function automatic int beat_tag(int input_id, int index);
+    int number;
+    number = input_burst(input_id, index);
+    return (number == JUNK) ? JUNK : input_id * BURST_BEATS + number;
+  endfunction
+
+  // Queue beats of an input stream as the model wrote them
+  function automatic void queue_stream(int input_id, int first, int count);
+    for (int index = first; index < first + count; index++) begin
+      source_queue.push_back(make_beat(input_beat(input_id, index), beat_tag(input_id, index)));
+    end
+  endfunction
+
+  // Queue one burst of an input. The variants move hops by one index
+  // (bit h of wrong_hops for hop h), or run past beat 1,023 with extra
+  // beats whose hop index wraps to 0; the last beat may be held back.
+  function automatic void queue_burst(int input_id, int number, int wrong_hops = 0,
+                                      int extra_beats = 0, bit hold_last = 1'b0, int length = BURST_BEATS);
+    int first;
+    int count;
+    if (input_id == INPUT_MALFORMED) begin
+      first = malformed_first[number];
+      count = malformed_last[number] - first + 1;
+    end else begin
+      first = number * BURST_BEATS;
+      count = length;
+    end
+    for (int index = first; index < first + count; index++) begin
+      logic [68:0] word;
+      word = input_beat(input_id, index);
+      if (wrong_hops[(index - first) / 64]) begin
+        word[67:64] = word[67:64] + 4'd1;
       end
-      data = (beat < BURST_BEATS) ? sample_beat(vector, beat) : {random_next(), random_next()};
-      if (hold_last && beat == sent - 1) begin
-        held_beat = make_beat(data, hop, 1'b1, 1'b0, 1'b1, tag);
+      if (input_id == INPUT_VECTORS && index == first + count - 1) begin
+        word[68] = extra_beats == 0;
+      end
+      if (hold_last && extra_beats == 0 && index == first + count - 1) begin
+        held_beat = make_beat(word, beat_tag(input_id, index));
       end else begin
-        source_queue.push_back(make_beat(data, hop, beat == sent - 1, beat >= length, beat == length - 1, tag));
+        source_queue.push_back(make_beat(word, beat_tag(input_id, index)));
       end
     end
-    return tag;
+    for (int extra = 0; extra < extra_beats; extra++) begin
+      source_queue.push_back(make_beat({extra == extra_beats - 1, 4'((count + extra) / 64 % 16),
+                                        random_next(), random_next()}, JUNK));
+    end
   endfunction
 
   // Queue beats that the framing rules drop, none of them with hop index 0
   function automatic void queue_junk(int count, int hop, int last_at = -1);
     for (int beat = 0; beat < count; beat++) begin
-      source_queue.push_back(make_beat({random_next(), random_next()}, 4'(hop), beat == last_at, 1'b1, 1'b0, 0));
+      source_queue.push_back(make_beat({beat == last_at, 4'(hop), random_next(), random_next()}, JUNK));
     end
   endfunction
 
@@ -351,18 +551,6 @@ module prx_bench #(
       @(posedge core_clk);
     end
   endtask
-
-  // Beats still queued after a core reset are dropped up to the next burst start
-  function automatic void source_drop_until_burst();
-    for (int index = 0; index < source_queue.size(); index++) begin
-      if (source_queue[index].user == 4'd0 && !source_queue[index].dropped
-          && (index == 0 || source_queue[index - 1].closes || source_queue[index - 1].dropped)) begin
-        break;
-      end
-      source_queue[index].dropped = 1'b1;
-      source_queue[index].closes = 1'b0;
-    end
-  endfunction
 
   // ---------------------------------------------------------------------
   // Block stream sink and its protocol checks
@@ -887,7 +1075,8 @@ module prx_bench #(
     int tag;
     int start_low;
     int start_high;
-    int record;
+    bit found;
+    logic [31:0] reference [BLOCK_BEATS];
     bit matched;
     bit any_record;
     logic [31:0] expected [BLOCK_BEATS];
@@ -917,15 +1106,15 @@ module prx_bench #(
       int valid_until;
       valid_until = (entry + 1 < history_cycle.size()) ? history_cycle[entry + 1] : NEVER;
       if (history_cycle[entry] <= start_high && valid_until > start_low - CONFIG_BOUND) begin
-        record = find_expected(burst_vector[tag], int'(history_passes[entry]), int'(history_scale[entry]),
-                               burst_length[tag]);
+        found = burst_input[tag] >= 0
+                && reference_block(burst_input[tag], burst_number[tag], int'(history_passes[entry]),
+                                   int'(history_scale[entry]), burst_length[tag], reference);
         described = {described, $sformatf(" passes %0d scale 0x%02x", history_passes[entry], history_scale[entry])};
-        if (record >= 0) begin
+        if (found) begin
           for (int word = 0; word < 8; word++) begin
-            expected[word] = expected_memory[record * RECORD_WORDS + 4 + word];
+            expected[word] = reference[word];
           end
-          expected[8] = {16'(blocks_since_reset), expected_memory[record * RECORD_WORDS + 12][15:7],
-                         burst_flags[tag], history_passes[entry]};
+          expected[8] = {16'(blocks_since_reset), reference[8][15:7], burst_flags[tag], history_passes[entry]};
           if (!any_record) begin
             first_expected = expected;
           end
@@ -945,19 +1134,19 @@ module prx_bench #(
     end
 
     if (!any_record) begin
-      fail($sformatf("no reference block for vector %0d length %0d at%s",
-                     burst_vector[tag], burst_length[tag], described));
+      fail($sformatf("no reference block for input %0d burst %0d length %0d at%s",
+                     burst_input[tag], burst_number[tag], burst_length[tag], described));
     end else if (!matched) begin
-      fail($sformatf("block %0d (vector %0d, length %0d, flags %b) matches no allowed configuration:%s",
-                     blocks_received - 1, burst_vector[tag], burst_length[tag], burst_flags[tag], described));
+      fail($sformatf("block %0d (input %0d burst %0d, flags %b) matches no allowed configuration:%s",
+                     blocks_received - 1, burst_input[tag], burst_number[tag], burst_flags[tag], described));
       for (int word = 0; word < BLOCK_BEATS; word++) begin
         if (sink_words[word] !== first_expected[word]) begin
           $display("  beat %0d expected %08x seen %08x", word, first_expected[word], sink_words[word]);
         end
       end
     end else begin
-      $display("block %0d: vector %0d length %0d flags %b sequence %0d, passes %0d scale 0x%02x, %0d cycles after its last beat",
-               blocks_received - 1, burst_vector[tag], burst_length[tag], burst_flags[tag], blocks_since_reset,
+      $display("block %0d: input %0d burst %0d flags %b sequence %0d, passes %0d scale 0x%02x, %0d cycles after its last beat",
+               blocks_received - 1, burst_input[tag], burst_number[tag], burst_flags[tag], blocks_since_reset,
                sink_words[8][3:0], history_scale[history_used],
                done_cycle - burst_last_cycle[tag]);
     end
@@ -1021,6 +1210,7 @@ module prx_bench #(
     end
     expect_queue.delete();
     receiving = 1'b0;
+    frame_state = FRAME_TO_HOP0;
     blocks_since_reset = 0;
     previous_first_cycle = -NEVER;
     $display("core reset asserted at cycle %0d", core_cycle);
@@ -1164,19 +1354,17 @@ module prx_bench #(
 
   // Sustained workload: a burst every budget period at one beat a cycle
   task automatic run_workload();
-    int bursts;
     int first;
-    bursts = 4;
-    watchdog_cycles = (bursts + 2) * BUDGET_CYCLES;
+    watchdog_cycles = 6 * BUDGET_CYCLES;
     power_up();
     source_timed = 1'b1;
     first = core_cycle + 10;
-    for (int burst = 0; burst < bursts; burst++) begin
+    for (int burst = 0; burst < 4; burst++) begin
       wait_until_cycle(first + burst * BUDGET_CYCLES);
       $display("burst %0d starts at cycle %0d", burst, core_cycle);
-      void'(queue_burst(burst % 4));
+      queue_burst(INPUT_VECTORS, burst);
     end
-    wait_blocks(bursts);
+    wait_blocks(4);
     read_counters();
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE burst_cycles %0d", max_burst_cycles);
@@ -1187,10 +1375,10 @@ module prx_bench #(
   task automatic run_core_reset_input();
     watchdog_cycles = 7 * BUDGET_CYCLES;
     power_up();
-    void'(queue_burst(3));
+    queue_burst(INPUT_VECTORS, 0);
     wait_blocks(1);
     read_counters();
-    void'(queue_burst(0));
+    queue_burst(INPUT_VECTORS, 3);
     wait_accepted(BURST_BEATS + 500);
 
     // Offer hop 0 of a fresh burst from the first cycle after the release
@@ -1198,9 +1386,9 @@ module prx_bench #(
     #(core_period * 0.3);
     core_reset_assert();
     source_flush();
-    void'(queue_burst(1));
-    void'(queue_burst(2));
-    void'(queue_burst(3));
+    for (int burst = 0; burst < 3; burst++) begin
+      queue_burst(INPUT_VECTORS, burst);
+    end
     repeat (5) @(posedge core_clk);
 
     // Read the counters in the first fabric cycle after the release
@@ -1226,8 +1414,8 @@ module prx_bench #(
     watchdog_cycles = 7 * BUDGET_CYCLES;
     power_up();
     sink_ready_percent = 50;
-    void'(queue_burst(0));
-    void'(queue_burst(1));
+    queue_burst(INPUT_VECTORS, 0);
+    queue_burst(INPUT_VECTORS, 1);
     wait_sink_beats(4);
     while (m_axis_tvalid !== 1'b1) begin
       @(posedge core_clk);
@@ -1238,9 +1426,9 @@ module prx_bench #(
     core_reset_assert();
     source_flush();
     queue_junk(37, 5, 20);
-    void'(queue_burst(2));
-    void'(queue_burst(3));
-    void'(queue_burst(0));
+    queue_burst(INPUT_VECTORS, 2);
+    queue_burst(INPUT_VECTORS, 3);
+    queue_burst(INPUT_VECTORS, 0);
     repeat (3) @(posedge core_clk);
     ahb_hold = 1'b1;
     void'(ahb_issue(1'b0, ADDR_BURSTS, 32'd0));
@@ -1259,10 +1447,9 @@ module prx_bench #(
 
   // Fabric reset alone, with the release moved across the fabric period
   task automatic run_fabric_reset();
-    int tag;
     watchdog_cycles = 5 * BUDGET_CYCLES;
     power_up();
-    tag = queue_burst(0);
+    queue_burst(INPUT_VECTORS, 0);
     wait_source_empty();
     wait_cycles(60);
     for (int step = 0; step < 9; step++) begin
@@ -1285,7 +1472,7 @@ module prx_bench #(
     end
 
     // A fabric reset during the next burst's input restores the reset values
-    void'(queue_burst(1));
+    queue_burst(INPUT_VECTORS, 1);
     wait_accepted(BURST_BEATS + 300);
     @(posedge fabric_clk);
     #7.7;
@@ -1301,7 +1488,7 @@ module prx_bench #(
     // The core keeps its copy until a round after the reset, then the reset values
     write_config(5, 8'h40);
     wait_cycles(100);
-    void'(queue_burst(0));
+    queue_burst(INPUT_VECTORS, 2);
     wait_accepted(3 * BURST_BEATS - 200);
     @(posedge fabric_clk);
     #4.2;
@@ -1321,9 +1508,9 @@ module prx_bench #(
     source_gap_percent = 30;
     sink_hold = 1'b1;
     for (int burst = 0; burst < 4; burst++) begin
-      void'(queue_burst(burst));
+      queue_burst(INPUT_VECTORS, burst);
     end
-    wait_until_cycle(3 * BUDGET_CYCLES);
+    wait_until_cycle(2 * BUDGET_CYCLES + 500);
     read_counters();
     sink_hold = 1'b0;
     sink_ready_percent = 40;
@@ -1331,29 +1518,30 @@ module prx_bench #(
     read_counters();
   endtask
 
-  // A burst closed early by TLAST, then good bursts without flags
+  // A burst closed early by TLAST, then three good bursts without flags
   task automatic run_framing_short();
     watchdog_cycles = 6 * BUDGET_CYCLES;
     power_up();
-    void'(queue_burst(0, 1000));
-    void'(queue_burst(1));
-    void'(queue_burst(2));
-    void'(queue_burst(3));
+    queue_burst(INPUT_VECTORS, 0, 0, 0, 1'b0, 1000);
+    for (int burst = 1; burst < 4; burst++) begin
+      queue_burst(INPUT_VECTORS, burst);
+    end
     wait_blocks(4);
     read_counters();
   endtask
 
-  // A burst past 1,024 beats, junk, wrong hop indices
-  task automatic run_framing_long();
-    watchdog_cycles = 7 * BUDGET_CYCLES;
+  // The model's malformed stream, then a burst whose first hop carries
+  // index 1 and last hop index 0, a long burst whose extra beats carry hop
+  // 0, junk, and a good burst
+  task automatic run_malformed();
+    watchdog_cycles = 11 * BUDGET_CYCLES;
     power_up();
-    void'(queue_burst(0, BURST_BEATS, 40));
+    queue_stream(INPUT_MALFORMED, 0, malformed_length);
+    queue_burst(INPUT_VECTORS, 1, 16'h8001);
+    queue_burst(INPUT_VECTORS, 0, 0, 40);
     queue_junk(20, 5, 7);
-    void'(queue_burst(1));
-    void'(queue_burst(2, BURST_BEATS, 0, 2));
-    void'(queue_burst(3, BURST_BEATS, 0, 0));
-    void'(queue_burst(1, BURST_BEATS, 0, 15));
-    wait_blocks(5);
+    queue_burst(INPUT_VECTORS, 2);
+    wait_blocks(MALFORMED_BURSTS + 3);
     read_counters();
   endtask
 
@@ -1369,7 +1557,7 @@ module prx_bench #(
     for (int step = 0; step < steps; step++) begin
       int delay;
       delay = 44 - step;
-      void'(queue_burst(2, BURST_BEATS, 0, -1, 1'b1));
+      queue_burst(INPUT_VECTORS, 2, 0, 0, 1'b1);
       wait_source_empty();
       wait_blocks(step);
       wait_cycles(10);
@@ -1391,40 +1579,53 @@ module prx_bench #(
     read_counters();
   endtask
 
-  // Every pass count at both ends of LLR_SCALE, with saturated writes
+  // Every pass count and both ends of LLR_SCALE, with saturated writes, and
+  // writes of both fields at once close to a burst start
   task automatic run_passes();
     logic [31:0] value;
-    watchdog_cycles = 12 * BUDGET_CYCLES;
+    int blocks;
+    watchdog_cycles = 14 * BUDGET_CYCLES;
     power_up();
-    ahb_write(ADDR_CONFIG, 32'h0000_FF00);
-    void'(queue_burst(0));
-    wait_blocks(1);
-    ahb_write(ADDR_CONFIG, 32'h0000_000F);
-    void'(queue_burst(1));
-    wait_source_empty();
-    wait_cycles(1000);
-    void'(ahb_issue(1'b0, ADDR_STATUS, 32'd0));
-    ahb_drain();
-    wait_blocks(2);
-    ahb_write(ADDR_CONFIG, 32'h0000_4003);
-    void'(queue_burst(2));
-    wait_source_empty();
-    wait_cycles(100);
-    ahb_write(ADDR_CONFIG, 32'h0000_4004);
-    void'(queue_burst(3));
-    wait_blocks(3);
-    wait_source_empty();
-    wait_cycles(100);
-    ahb_write(ADDR_CONFIG, 32'h0000_4005);
-    void'(queue_burst(0));
-    wait_blocks(4);
-    wait_source_empty();
-    wait_cycles(100);
-    ahb_write(ADDR_CONFIG, 32'h0000_4007);
-    void'(queue_burst(1));
-    wait_blocks(6);
-    ahb_write(ADDR_CONFIG, 32'h0000_4009);
-    ahb_read(ADDR_CONFIG, value);
+    blocks = 0;
+    for (int setting = 0; setting < 11; setting++) begin
+      logic [31:0] written;
+      case (setting)
+        0: written = 32'h0000_4000;
+        1: written = 32'h0000_FF00;
+        2: written = 32'h0000_000F;
+        3: written = 32'h0000_4002;
+        4: written = 32'h0000_2002;
+        5: written = 32'h0000_4003;
+        6: written = 32'h0000_0001;
+        7: written = 32'h0000_4004;
+        8: written = 32'h0000_4005;
+        9: written = 32'h0000_4007;
+        default: written = 32'h0000_4009;
+      endcase
+      queue_burst(INPUT_VECTORS, setting % VECTORS, 0, 0, 1'b1);
+      if (setting % 2 == 0) begin
+        ahb_write(ADDR_CONFIG, written);
+      end
+      wait_source_empty();
+      wait_blocks(blocks);
+      wait_cycles(60);
+
+      // Odd settings land inside the bound, so either configuration is right
+      if (setting % 2 == 1) begin
+        ahb_write(ADDR_CONFIG, written);
+        wait_cycles(20);
+      end
+      source_queue.push_back(held_beat);
+      wait_source_empty();
+      ahb_read(ADDR_CONFIG, value);
+      blocks++;
+
+      // Read STATUS well inside the burst
+      wait_cycles(300);
+      void'(ahb_issue(1'b0, ADDR_STATUS, 32'd0));
+      ahb_drain();
+    end
+    wait_blocks(blocks);
     read_counters();
   endtask
 
@@ -1486,7 +1687,7 @@ module prx_bench #(
     // Counters and status over one burst
     write_config(6, 8'h40);
     wait_cycles(60);
-    void'(queue_burst(3));
+    queue_burst(INPUT_VECTORS, 3);
     wait_source_empty();
     for (int read = 0; read < 40; read++) begin
       void'(ahb_issue(1'b0, ADDR_STATUS, 32'd0));
@@ -1536,7 +1737,7 @@ module prx_bench #(
       "fabric_reset": run_fabric_reset();
       "backpressure": run_backpressure();
       "framing_short": run_framing_short();
-      "framing_long": run_framing_long();
+      "malformed": run_malformed();
       "config_sweep": run_config_sweep();
       "passes": run_passes();
       "registers": run_registers();
