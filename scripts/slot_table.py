@@ -30,16 +30,14 @@ def parse_slots(text):
     return tuple(slots)
 
 
-def simulate(lanes, reestimator_slots, demapper_slots, reestimator_latency, demapper_latency,
-             demapper_depth, feed_delay):
-    """One pass after the first, cycle by cycle. Returns a list of faults and the pass length."""
+def simulate(lanes, table, timing, alignment):
+    """One pass after the first, cycle by cycle from pass_start. Returns the faults and the feed length."""
+    reestimator_slots, demapper_slots = table
     faults = []
     if len(reestimator_slots) < REESTIMATOR_READS:
         faults.append(f"re-estimator has {len(reestimator_slots)} slots a round, needs {REESTIMATOR_READS}")
     if len(demapper_slots) < DEMAPPER_READS:
         faults.append(f"demapper has {len(demapper_slots)} slots a round, needs {DEMAPPER_READS}")
-    if faults:
-        return faults, None
     for slot in reestimator_slots + demapper_slots:
         if not 0 <= slot < ROUND:
             faults.append(f"slot {slot} is outside the round")
@@ -51,50 +49,51 @@ def simulate(lanes, reestimator_slots, demapper_slots, reestimator_latency, dema
     def request(cycle, user):
         requests.setdefault(cycle, []).append(user)
 
-    # Re-estimator: one hop a round in its slots, in hop order
+    # Re-estimator: one hop a round from pass_start, in its slots and in hop order
     hop_ready_cycle = []
     bins_read_cycle = []
     for hop in range(HOPS):
-        round_index = hop
-        read_cycles = [round_index * ROUND + slot for slot in reestimator_slots[:REESTIMATOR_READS]]
+        read_cycles = [hop * ROUND + slot for slot in reestimator_slots[:REESTIMATOR_READS]]
         for cycle in read_cycles:
             request(cycle, f"re-estimator hop {hop}")
         bins_read_cycle.append(max(read_cycles))
-        hop_ready_cycle.append(max(read_cycles) + READ_LATENCY + reestimator_latency)
+        hop_ready_cycle.append(hop * ROUND + timing.reestimator_latency)
 
-    # Lanes: a round starts in slot 0 once every hop that it touches is ready
+    # Lanes: a round starts once every hop that it touches is ready, on the
+    # sample store's own 32-cycle timer, which stands at any alignment to the slots
     round_count = (SYMBOLS + lanes - 1) // lanes
     first_bin_cycle = {}
     last_bin_cycle = {}
-    cycle = 0
+    cycle = alignment
     for round_index in range(round_count):
         symbols = range(round_index * lanes, min(SYMBOLS, (round_index + 1) * lanes))
         needed = max(symbol // SYMBOLS_PER_HOP for symbol in symbols)
-        start = max(cycle, hop_ready_cycle[needed] + 1)
-        start = -(-start // ROUND) * ROUND
+        start = cycle
+        while start <= hop_ready_cycle[needed]:
+            start += ROUND
         if round_index > 0 and start > cycle:
             faults.append(f"round {round_index} waits {start - cycle} cycles for hop {needed}")
         for symbol in symbols:
-            first_bin_cycle[symbol] = start + feed_delay + lane.LATENCY
+            first_bin_cycle[symbol] = start + timing.feed_delay + lane.LATENCY
             last_bin_cycle[symbol] = first_bin_cycle[symbol] + lane.BIN_SPACING * (lane.TONES - 1)
         cycle = start + ROUND
 
     # Re-estimator reads each hop's old bins before the demapper writes new ones
     for hop in range(HOPS):
-        first_write = min(last_bin_cycle[s] for s in range(8 * hop, 8 * hop + 8)) + demapper_latency
+        first_write = min(last_bin_cycle[s] for s in range(8 * hop, 8 * hop + 8)) + 1
         if bins_read_cycle[hop] >= first_write:
             faults.append(f"hop {hop} bins rewritten in cycle {first_write} before the re-estimator "
                           f"read them in cycle {bins_read_cycle[hop]}")
 
-    # Demapper: one hop a round in its slots, holding the a-priori of demapper_depth hops
-    hop_done_cycle = []
-    for hop in range(HOPS):
-        symbols = range(8 * hop, 8 * hop + 8)
-        hop_done_cycle.append(max(last_bin_cycle[s] for s in symbols) + demapper_latency)
+    # Demapper: one hop a round in its slots, into one of its a-priori buffers,
+    # each freed when the last symbol of its hop has started
     fetch_round = 0
     for hop in range(HOPS):
-        earliest = 0 if hop < demapper_depth else hop_done_cycle[hop - demapper_depth] + 1
-        fetch_round = max(fetch_round, -(-(earliest - demapper_slots[0]) // ROUND))
+        earliest = 0
+        if hop >= timing.demapper_buffers:
+            earliest = first_bin_cycle[8 * (hop - timing.demapper_buffers) + 7] + 1
+        while fetch_round * ROUND + demapper_slots[0] < earliest:
+            fetch_round += 1
         read_cycles = [fetch_round * ROUND + slot for slot in demapper_slots[:DEMAPPER_READS]]
         for read_cycle in read_cycles:
             request(read_cycle, f"demapper hop {hop}")
@@ -113,21 +112,27 @@ def simulate(lanes, reestimator_slots, demapper_slots, reestimator_latency, dema
     return faults, cycle
 
 
-def check(reestimator_slots, demapper_slots, reestimator_latency, demapper_latency, demapper_depth,
-          feed_delay):
+def check(table, timing):
     failed = 0
     for lanes in range(2, 9):
-        faults, length = simulate(lanes, reestimator_slots, demapper_slots,
-                                  reestimator_latency, demapper_latency, demapper_depth, feed_delay)
-        if faults:
+        worst = None
+        longest = 0
+        for alignment in range(ROUND):
+            faults, length = simulate(lanes, table, timing, alignment)
+            if faults and worst is None:
+                worst = (alignment, faults)
+            if length:
+                longest = max(longest, length)
+        if worst:
             failed += 1
-            print(f"LANES {lanes}: FAIL")
-            for fault in faults[:8]:
+            alignment, faults = worst
+            print(f"LANES {lanes}: FAIL with the lane rounds at slot {alignment}")
+            for fault in faults[:6]:
                 print(f"  {fault}")
-            if len(faults) > 8:
-                print(f"  and {len(faults) - 8} more")
+            if len(faults) > 6:
+                print(f"  and {len(faults) - 6} more")
         else:
-            print(f"LANES {lanes}: pass, lane feed of a later pass ends in cycle {length}")
+            print(f"LANES {lanes}: pass at all 32 alignments, lane feed of a later pass ends by cycle {longest}")
     print(f"{7 - failed} passed, {failed} failed")
     return failed == 0
 
@@ -136,28 +141,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reestimator-slots", type=parse_slots, default=REESTIMATOR_SLOTS)
     parser.add_argument("--demapper-slots", type=parse_slots, default=DEMAPPER_SLOTS)
-    parser.add_argument("--reestimator-latency", type=int, default=15,
-                        help="cycles from the last read data to hop_updated")
-    parser.add_argument("--demapper-latency", type=int, default=8,
-                        help="cycles from a hop's last bin to its posterior word write")
-    parser.add_argument("--demapper-depth", type=int, default=3,
+    parser.add_argument("--reestimator-latency", type=int, default=25,
+                        help="cycles from a hop's first read to its hop_updated")
+    parser.add_argument("--demapper-buffers", type=int, default=3,
                         help="hops of a-priori that the demapper holds at once")
-    parser.add_argument("--feed-delay", type=int, default=0,
-                        help="cycles from round_start to the lanes' sample_first")
+    parser.add_argument("--feed-delay", type=int, default=2,
+                        help="cycles from a round's start to the lanes' sample_first")
     parser.add_argument("--self-test", action="store_true",
                         help="also require that overlapping and short tables fail")
-    args = parser.parse_args()
+    timing = parser.parse_args()
 
-    print(f"slot table: re-estimator {list(args.reestimator_slots)}, demapper {list(args.demapper_slots)}")
-    good = check(args.reestimator_slots, args.demapper_slots,
-                 args.reestimator_latency, args.demapper_latency, args.demapper_depth, args.feed_delay)
-    if args.self_test:
-        for name, reestimator_slots, demapper_slots in (
-                ("overlapping", REESTIMATOR_SLOTS, (8, 9)),
-                ("short", tuple(range(0, 8)), DEMAPPER_SLOTS)):
+    table = (timing.reestimator_slots, timing.demapper_slots)
+    print(f"slot table: re-estimator {list(table[0])}, demapper {list(table[1])}")
+    good = check(table, timing)
+    if timing.self_test:
+        for name, bad_table in (("overlapping", (REESTIMATOR_SLOTS, (8, 9))),
+                                ("short", (tuple(range(0, 8)), DEMAPPER_SLOTS))):
             print(f"self-test with the {name} table, which must fail")
-            if check(reestimator_slots, demapper_slots, args.reestimator_latency,
-                     args.demapper_latency, args.demapper_depth, args.feed_delay):
+            if check(bad_table, timing):
                 print(f"self-test: the {name} table passed")
                 good = False
     sys.exit(0 if good else 1)
