@@ -6,6 +6,7 @@ LANE_LOGS = $(LANE_WORK)/logs/ihp-sg13g2/prx_fft_lane/base
 LANE_REPORTS = $(LANE_WORK)/reports/ihp-sg13g2/prx_fft_lane/base
 LANE_STAMPS = $(LANE_WORK)/stamps
 LANE_DENSITY ?= 0.67
+LANE_PITCHES ?= 8
 SYNTH_DIR ?= $(BUILD)/synth
 LANE_SYNTH = $(SYNTH_DIR)/prx_fft_lane
 NUM_CORES ?= 4
@@ -25,9 +26,11 @@ LANE_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: lane-inputs lane-floorplan lane-place lane-cts lane-route lane-final lane-views
 
 # Size the die from the synthesized area
-$(LANE_WORK)/die.mk: $(LANE_SYNTH)/units.rpt flow/lane/die.tcl
+$(LANE_WORK)/die.mk: $(LANE_SYNTH)/units.rpt flow/lane/die.tcl FORCE
 	@mkdir -p $(@D)
-	tclsh flow/lane/die.tcl $< $@ $(LANE_DENSITY)
+	tclsh flow/lane/die.tcl $< $@.new $(LANE_DENSITY) $(LANE_PITCHES)
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
 
 # Hand the netlist and constraints to the flow when their content changes
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH)/synth.v

@@ -59,8 +59,10 @@ $(SYNTH_DIR)/paroquet_rx/synth.v: $(SYNTH_DIR)/paroquet_rx/inputs.md5
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 
 # Count cells and area by unit
+# The top's table needs the lane's abstract, since the lane is a black box.
+$(SYNTH_DIR)/paroquet_rx/units.rpt: UNIT_BLOCK_LEFS = $(BUILD)/lane/views/prx_fft_lane.lef
 $(SYNTH_DIR)/%/units.rpt: $(SYNTH_DIR)/%/synth.v flow/common/cells_by_unit.tcl
-	UNIT_NETLIST=$< UNIT_TOP=$* UNIT_LIBERTY="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
+	UNIT_NETLIST=$< UNIT_TOP=$* UNIT_LIBERTY="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" UNIT_BLOCK_LEFS="$(UNIT_BLOCK_LEFS)" \
 	$(PNR_BATCH) flow/common/cells_by_unit.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 	@mv $(@D)/units.new $@
 	@cat $@

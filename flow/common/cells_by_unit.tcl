@@ -10,6 +10,12 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef [glob -nocomplain $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef] {
   read_lef $lef
 }
+foreach lef $::env(UNIT_BLOCK_LEFS) {
+  if {![file exists $lef]} {
+    error "units: $lef is missing; write the block's views first"
+  }
+  read_lef $lef
+}
 foreach liberty $::env(UNIT_LIBERTY) {
   read_liberty $liberty
 }

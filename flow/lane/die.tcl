@@ -1,7 +1,7 @@
 # Lane die from the synthesized area
 
 # Read the synthesized total from the cells-by-unit table
-lassign $argv units_report output density
+lassign $argv units_report output density pitches
 set total ""
 set channel [open $units_report]
 while {[gets $channel line] >= 0} {
@@ -21,11 +21,11 @@ lassign $total label cells flops unreset area
 set scan_area [expr {$area + $flops * 3.84 * 3.78 + $unreset * 1.92 * 3.78}]
 
 # Fix the width on the strap pitch and find the rows
-# The die is eight strap pitches of 45.36 um wide, a multiple of both the
-# site width and the row height. The core keeps two sites clear on each side
-# and one row at the top and bottom.
+# The die is a whole number of strap pitches of 45.36 um wide, a multiple of
+# both the site width and the row height. The core keeps two sites clear on
+# each side and one row at the top and bottom.
 set pitch 45.36
-set die_width [expr {8 * $pitch}]
+set die_width [expr {$pitches * $pitch}]
 set site 0.48
 set row 3.78
 set core_x0 [expr {2 * $site}]
