@@ -32,8 +32,10 @@ module prx_ldpc (
   logic [7:0]   last_step;
   logic         read_more;
   logic [4:0]   read_offset;
-  logic [3:0]   lookup_column;
-  logic [4:0]   lookup_offset;
+  logic [2:0]   next_layer;
+  logic [7:0][8:0] read_row;
+  logic [7:0][8:0] first_read_row;
+  logic [7:0][8:0] read_entries;
 
   logic         capture_valid;
   logic [7:0]   capture_step;
@@ -54,12 +56,11 @@ module prx_ldpc (
   logic [255:0] posterior_word;
   logic [255:0] lane_word;
 
+  logic [7:0][11:0] write_row;
+  logic [7:0][11:0] write_entries;
   logic         write_lookup_valid;
   logic [4:0]   write_lookup_visit;
   logic [2:0]   write_lookup_position;
-  logic [3:0]   write_lookup_column;
-  logic [2:0]   write_lookup_slot;
-  logic [4:0]   write_lookup_offset;
   logic         select_valid;
   logic [4:0]   select_visit;
   logic [2:0]   select_position;
@@ -130,22 +131,22 @@ module prx_ldpc (
     end
   end
 
-  // Column tables, looked up a cycle ahead of their use
+  // Column tables, one row a layer
+  // Each row is registered before a slot or position is picked from it,
+  // because synthesis flattens a 64-entry table into some 25 gate levels.
+  assign next_layer = lookup_step[5:3] + 3'd1;
+
   prx_ldpc_code u_code (
-    .read_layer     (lookup_step[5:3]),
-    .read_slot      (lookup_step[2:0]),
-    .read_column    (lookup_column),
-    .read_offset    (lookup_offset),
-    .write_layer    (write_lookup_visit[2:0]),
-    .write_position (write_lookup_position),
-    .write_column   (write_lookup_column),
-    .write_slot     (write_lookup_slot),
-    .write_offset   (write_lookup_offset)
+    .read_layer     (next_layer),
+    .read_row       (read_row),
+    .first_read_row (first_read_row),
+    .write_layer    (capture_step[5:3]),
+    .write_row      (write_row)
   );
 
   // Read one column a cycle, eight a layer, layers back to back
-  // lookup_step is the step of the next read and is back at zero after the
-  // last one, so that start only enables the registers below.
+  // lookup_step is the step of the next read. The first read of a start and
+  // the row of its first layer are constants, so that start reaches no table.
   assign last_step = sweep_enable ? SWEEP_LAST_STEP : DECODE_LAST_STEP;
   assign read_more = read_valid && (read_step != last_step);
 
@@ -156,14 +157,31 @@ module prx_ldpc (
       lookup_step <= 8'd0;
       read_offset <= 5'd0;
       post_rd_addr <= 8'd0;
-    end else if (accept || read_more) begin
+    end else if (accept) begin
+      read_valid <= 1'b1;
+      read_step <= 8'd0;
+      lookup_step <= 8'd1;
+      read_offset <= first_read_row[0][4:0];
+      post_rd_addr <= {4'd0, first_read_row[0][8:5]};
+    end else if (read_more) begin
       read_valid <= 1'b1;
       read_step <= lookup_step;
-      lookup_step <= (lookup_step == last_step) ? 8'd0 : (lookup_step + 8'd1);
-      read_offset <= lookup_offset;
-      post_rd_addr <= {4'd0, lookup_column};
+      lookup_step <= lookup_step + 8'd1;
+      read_offset <= read_entries[lookup_step[2:0]][4:0];
+      post_rd_addr <= {4'd0, read_entries[lookup_step[2:0]][8:5]};
     end else begin
       read_valid <= 1'b0;
+    end
+  end
+
+  // Load the next layer's row with the last read of a layer
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_entries <= '0;
+    end else if (accept) begin
+      read_entries <= first_read_row;
+    end else if (read_more && lookup_step[2:0] == 3'd7) begin
+      read_entries <= read_row;
     end
   end
 
@@ -232,10 +250,12 @@ module prx_ldpc (
       write_lookup_valid <= 1'b0;
       write_lookup_visit <= 5'd0;
       write_lookup_position <= 3'd0;
+      write_entries <= '0;
     end else if (capture_valid && !capture_step[7] && capture_step[2:0] == 3'd7) begin
       write_lookup_valid <= 1'b1;
       write_lookup_visit <= capture_step[7:3];
       write_lookup_position <= 3'd0;
+      write_entries <= write_row;
     end else if (write_lookup_valid && write_lookup_position != 3'd7) begin
       write_lookup_position <= write_lookup_position + 3'd1;
     end else begin
@@ -255,9 +275,9 @@ module prx_ldpc (
       select_valid <= write_lookup_valid;
       select_visit <= write_lookup_visit;
       select_position <= write_lookup_position;
-      select_column <= write_lookup_column;
-      select_slot <= write_lookup_slot;
-      select_offset <= write_lookup_offset;
+      select_column <= write_entries[write_lookup_position][11:8];
+      select_slot <= write_entries[write_lookup_position][7:5];
+      select_offset <= write_entries[write_lookup_position][4:0];
     end
   end
 
@@ -289,7 +309,8 @@ module prx_ldpc (
 
   // Check state prefetch for the second iteration
   // Layer v's eight words are read from ten cycles before its first read,
-  // so that every lane holds its old state from the first column on.
+  // so that every lane holds its old state from the first column on. No word
+  // is due with the first read of a start.
   assign check_step = lookup_step + PREFETCH_LEAD;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -301,7 +322,7 @@ module prx_ldpc (
       prefetch_valid <= 1'b0;
       prefetch_word <= 3'd0;
     end else begin
-      check_rd_en <= (accept || read_more) && (check_step[7:6] == 2'b01);
+      check_rd_en <= read_more && (check_step[7:6] == 2'b01);
       check_rd_addr <= {2'd0, check_step[5:0]};
       check_pending <= check_rd_en;
       check_pending_word <= check_rd_addr[2:0];
