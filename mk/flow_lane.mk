@@ -91,7 +91,7 @@ lane-final: lane-inputs
 LANE_VIEWS = $(LANE_WORK)/views
 lane-views: $(LANE_RESULTS)/6_final.odb flow/lane/views.tcl
 	@mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  LANE_CORNER=$$corner LANE_RESULTS=$(LANE_RESULTS) LANE_VIEWS=$(LANE_VIEWS) \
 	  LANE_SDC=constraints/prx_fft_lane.sdc SIGNOFF_SDC=$(SIGNOFF_SDC) \
 	  $(PNR_BATCH) flow/lane/views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || { tail $(LANE_VIEWS)/$$corner.log; exit 1; }; \

@@ -6,6 +6,7 @@ set views $::env(LANE_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set liberty [dict get {
   slow sg13g2_stdcell_slow_1p08V_125C.lib
+  typ sg13g2_stdcell_typ_1p20V_25C.lib
   fast sg13g2_stdcell_fast_1p32V_m40C.lib
 } $corner]
 puts "views: $corner corner from $results"
