@@ -3,12 +3,15 @@ Runs
 
 Each row is one run that decided something. Slacks are sign-off's where the
 run reached it (setup at the slow corner, hold at the fast corner), else the
-flow's. Overflow is the final global route's, DRC counts router and deck
+flow's, and for synthesis its own estimate. Overflow is the final global
+route's, DRC counts router and deck
 markers, and area is the cell area.
 
-=========  =======  =======  ==========  ==========  ===========  ==========  =====  ============
-Run        Level    Stage    WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Area (um2)
-=========  =======  =======  ==========  ==========  ===========  ==========  =====  ============
-lane-01    lane     GDS      +1.136      0           +0.061       0           0      138,150
-lane-02    lane     GDS      +1.553      0           +0.056       0           0      150,490
-=========  =======  =======  ==========  ==========  ===========  ==========  =====  ============
+========  =====  =========  ========  ========  =========  ========  ===  ==========
+Run       Level  Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+========  =====  =========  ========  ========  =========  ========  ===  ==========
+lane-01   lane   GDS        +1.136    0         +0.061     0         0    138,150
+lane-02   lane   GDS        +1.553    0         +0.056     0         0    150,490
+synth-01  top    synthesis  -0.70     n/a       n/a        n/a       n/a  5,485,685
+synth-01  lane   synthesis  +0.59     n/a       n/a        n/a       n/a  124,156
+========  =====  =========  ========  ========  =========  ========  ===  ==========
