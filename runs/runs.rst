@@ -4,8 +4,7 @@ Runs
 Each row is one run that decided something. Slacks are sign-off's where the
 run reached it (setup at the slow corner, hold at the fast corner), else the
 flow's, and for synthesis its own estimate. Overflow is the final global
-route's, DRC counts router and deck
-markers, and area is the cell area.
+route's, DRC counts router and deck markers, and area is the cell area.
 
 ========  =====  =========  ========  ========  =========  ========  ===  ==========
 Run       Level  Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
