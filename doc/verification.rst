@@ -249,43 +249,31 @@ phase before it                                               0x00002a03
 Results
 -------
 
-All ten runs together take about 2.2 s of CPU time in Verilator (the
-config_sweep run 0.53 s, the workload 0.18 s). The workload prints
-``FIGURE burst_cycles 4561`` against a budget of 4,784 at eight lanes, and
-5,671 against 5,978 at six lanes.
+At the RTL of commit 408a3cc every run passes in both simulators, with no
+assertion failing, and the two LANES 6 cases pass in Verilator. All ten runs
+together take about 2.1 s of CPU time in Verilator (config_sweep 0.53 s, the
+workload 0.18 s), and the whole ``make test-bench`` about 35 s with both
+builds.
 
-===================  =========  ===================  ===========================================
-Run                  Verilator  Four-state simulator  Cause of a failure
-===================  =========  ===================  ===========================================
-workload             pass       pass
-core_reset_input     pass       pass
-core_reset_output    pass       pass
-fabric_reset         pass       pass
-backpressure         fail       pass                 ``s_axis_tready`` low with a buffer free
-framing_short        pass       pass
-malformed            pass       pass
-config_sweep         fail       fail                 ready as above; in the four-state simulator
-                                                     also wrong blocks (below)
-passes               fail       fail                 as config_sweep
-registers            pass       fail                 wrong block after a history of CONFIG
-                                                     writes
-lanes6 (2 cases)     pass
-===================  =========  ===================  ===========================================
+==========================  ===============  ==========  =========
+Figure                      Core cycles      Budget      LANES
+==========================  ===============  ==========  =========
+``FIGURE burst_cycles``     4,561            4,784       8
+``FIGURE burst_cycles``     5,671            5,978       6
+==========================  ===============  ==========  =========
 
-The ready failures all come from one behaviour. While the input waits for
-the last beat of a burst (1,023 beats taken) and TVALID is low,
-``s_axis_tready`` falls and then toggles every cycle, although the other
-buffer is free. In ``passes`` it is low at cycles 1096, 1098 and 1100 and
-high at 1097, 1099 and 1101, with TVALID low until 1100. The beat is still
-taken, so no data is lost, but the specification has the ready high while a
-buffer is free.
+The bench found two faults in earlier RTL, both since fixed:
 
-In the four-state simulator, ``registers``, ``passes`` and ``config_sweep``
-give blocks whose status beat is 0x00000000 and whose data beats are wrong,
-and the posterior array's ``read_port_single`` assertion fails about 50
-cycles before each. The same runs are bit-exact in Verilator. A burst sent
-right after power-up with one CONFIG write passes, and so does one sent
-after a fabric reset, so the fault follows the earlier CONFIG writes.
+* While the input waited for the last beat of a burst (1,023 beats taken)
+  with TVALID low, ``s_axis_tready`` toggled every cycle although the other
+  buffer was free. In ``passes`` it was low at cycles 1096, 1098 and 1100 and
+  high at 1097, 1099 and 1101. It failed backpressure, config_sweep and
+  passes in Verilator.
+* In the four-state simulator, registers, passes and config_sweep gave
+  blocks whose status beat was 0x00000000 and whose data beats were wrong
+  after a history of CONFIG writes, with the posterior array's
+  ``read_port_single`` assertion failing about 50 cycles before each block.
+  The same runs were bit-exact in Verilator.
 
 Assumptions
 -----------
