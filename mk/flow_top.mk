@@ -81,9 +81,11 @@ top-sram-capture:
 	@grep -A40 "^macro " $(TOP_OUT)/sram_capture.rpt
 
 # Report the decoder forward first, then the worst paths
-TOP_FORWARD_CELLS ?= u_ldpc.u_read_rotate.*
+TOP_FORWARD_FROM ?= u_ldpc.forward_* u_post_array.u_sram_*.rd_data*
+TOP_FORWARD_TO ?= u_ldpc.g_lane*
 top-paths:
-	TOP_STAGE_DB=3_place.odb TOP_STAGE_SDC=3_place.sdc TOP_FORWARD_CELLS="$(TOP_FORWARD_CELLS)" \
+	TOP_STAGE_DB=3_place.odb TOP_STAGE_SDC=3_place.sdc \
+	  TOP_FORWARD_FROM="$(TOP_FORWARD_FROM)" TOP_FORWARD_TO="$(TOP_FORWARD_TO)" \
 	  TOP_REPORT=$(abspath $(TOP_OUT))/paths.rpt \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/report_paths.tcl) RUN_LOG_NAME_STEM=report_paths \
 	  > $(TOP_OUT)/paths.log 2>&1 || { tail -30 $(TOP_OUT)/paths.log; exit 1; }

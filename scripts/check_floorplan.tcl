@@ -208,7 +208,10 @@ if {$stage eq "floorplan"} {
   puts "check_floorplan: chains are stitched after placement and not judged at the floorplan"
 } else {
   set chain_limit 1000
-  set lane_flops [expr {[info exists ::env(TOP_LANE_CHAIN_FLOPS)] ? $::env(TOP_LANE_CHAIN_FLOPS) : 0}]
+  set lane_flops 0
+  if {[info exists ::env(TOP_LANE_CHAIN_FLOPS)] && $::env(TOP_LANE_CHAIN_FLOPS) ne ""} {
+    set lane_flops $::env(TOP_LANE_CHAIN_FLOPS)
+  }
   set on_chain {}
   set chain_faults {}
   set longest 0
@@ -223,34 +226,47 @@ if {$stage eq "floorplan"} {
         break
       }
       set next "NULL"
-      set sinks [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-      foreach iterm $sinks {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set inst [$iterm getInst]
-          dict set on_chain [$inst getName] $chain
-          incr flops
-          set next [[$inst findITerm Q] getNet]
-          break
-        }
-      }
-      foreach iterm [expr {$next eq "NULL" ? $sinks : {}}] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {$master eq "prx_fft_lane" && [regexp {scan_in\[([01])\]} $pin -> lane_chain]} {
-          lappend lanes_passed "[string map {\\ {}} [$inst getName]]:$lane_chain"
-          incr flops $lane_flops
-          set next [[$inst findITerm "scan_out\[$lane_chain\]"] getNet]
-          break
-        }
-        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-          foreach term [$inst getITerms] {
-            if {[$term isOutputSignal]} {
-              set next [$term getNet]
+      set frontier [list $net]
+      for {set depth 0} {$depth < 8 && $next eq "NULL" && [llength $frontier]} {incr depth} {
+        set buffered {}
+        foreach search $frontier {
+          foreach iterm [$search getITerms] {
+            if {[$iterm isOutputSignal]} {
+              continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+              dict set on_chain [$inst getName] $chain
+              incr flops
+              set next [[$inst findITerm Q] getNet]
+              break
+            } elseif {$master eq "prx_fft_lane" && [regexp {scan_in\[([01])\]} $pin -> lane_chain]} {
+              lappend lanes_passed "[string map {\\ {}} [$inst getName]]:$lane_chain"
+              incr flops $lane_flops
+              set next [[$inst findITerm "scan_out\[$lane_chain\]"] getNet]
+              break
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+              foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                  lappend buffered [$term getNet]
+                }
+              }
             }
           }
-          break
+          if {$next ne "NULL"} {
+            break
+          }
+          if {[lsearch -exact [lmap bterm [$search getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+            set ended 1
+            break
+          }
         }
+        set frontier $buffered
+      }
+      if {$ended} {
+        break
       }
       set net $next
     }
@@ -270,14 +286,15 @@ if {$stage eq "floorplan"} {
   }
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL"} {
       incr scan_flops
     }
   }
   set unchained [expr {$scan_flops - [dict size $on_chain]}]
   verdict chains [expr {[llength $chain_faults] == 0}] "32 chains from scan_in to scan_out [lrange $chain_faults 0 5]"
   verdict chains [expr {$scan_flops > 0 && $unchained == 0}] "$scan_flops scan flops, $unchained off every chain"
-  verdict chains [expr {$longest <= $chain_limit}] "longest chain $longest flops, at most $chain_limit"
+  verdict chains [expr {$longest <= $chain_limit}] \
+    "longest chain $longest flops, at most $chain_limit (a lane chain counted as $lane_flops)"
 }
 
 # Utilization, flat and the top's own

@@ -64,12 +64,17 @@ export MACRO_PLACE_HALO = 0 0
 # TOP_STRAP_OFFSET from its west edge and VSS half a pitch further.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/lane_vias.tcl
-export TOP_STRAP_PITCH ?= 90.72
-export TOP_STRAP_OFFSET ?= 22.68
+export TOP_STRAP_PITCH ?= 45.36
+export TOP_STRAP_OFFSET ?= 11.34
 export TOP_STRAP_WIDTH ?= 4.00
 export TOP_SRAM_M5_PITCH ?= 20.00
 export TOP_SRAM_M5_OFFSET ?= 5.00
 export TOP_SRAM_M5_WIDTH ?= 2.00
+
+# Scan
+export FLOW_COMMON = $(PROJECT_DIR)/flow/common
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.62

@@ -8,16 +8,18 @@ set report $::env(TOP_REPORT)
 # Report the decoder forward first
 # The forward selects between the two last written words and the captured
 # read word, rotates the result by the circulant offset and subtracts the old
-# message, all in one cycle across the posterior rows.
-set rotate_cells [get_cells -quiet $::env(TOP_FORWARD_CELLS)]
-puts "report_paths: [llength $rotate_cells] cells in the forward's rotation"
-if {[llength $rotate_cells] == 0} {
-  error "report_paths: no cell matches $::env(TOP_FORWARD_CELLS)"
+# message, all in one cycle across the posterior rows. Synthesis leaves the
+# rotation's gates without its module name, so the path is found from the
+# forward and capture registers to the decoder lanes.
+set starts [get_cells -quiet $::env(TOP_FORWARD_FROM)]
+set ends [get_cells -quiet $::env(TOP_FORWARD_TO)]
+puts "report_paths: forward from [llength $starts] cells to [llength $ends] cells"
+if {[llength $starts] == 0 || [llength $ends] == 0} {
+  error "report_paths: no cell matches $::env(TOP_FORWARD_FROM) or $::env(TOP_FORWARD_TO)"
 }
-set rotate_pins [get_pins -of_objects $rotate_cells -filter "direction == output"]
-report_checks -through $rotate_pins -path_delay max -format full_clock_expanded \
+report_checks -from $starts -to $ends -path_delay max -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report
-report_checks -through $rotate_pins -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+report_checks -from $starts -to $ends -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -format end -digits 3 >> $report
 
 # Then the worst paths of the design
