@@ -13,4 +13,6 @@ lane-01   lane   GDS        +1.136    0         +0.061     0         0    138,15
 lane-02   lane   GDS        +1.553    0         +0.056     0         0    150,490
 synth-01  top    synthesis  -0.70     n/a       n/a        n/a       n/a  5,485,685
 synth-01  lane   synthesis  +0.59     n/a       n/a        n/a       n/a  124,156
+top-01    top    floorplan  n/a       n/a       n/a        n/a       n/a  n/a
+top-02    top    placement  -7.008    -49397    -0.469     n/a       n/a  2,638,499
 ========  =====  =========  ========  ========  =========  ========  ===  ==========
