@@ -47,12 +47,12 @@ def good_beats(data):
     return [(word, index // 64, index == len(data) - 1) for index, word in enumerate(data)]
 
 
-def vectors(rng):
+def vectors(rng, noise_sigma):
     # Make the four good bursts of the sustained workload
     infos = []
     data = []
     for _ in range(VECTORS):
-        info, beats = make_burst(rng, 54.0)
+        info, beats = make_burst(rng, noise_sigma)
         infos.append(info)
         data.append(beats)
     return data, infos
@@ -123,13 +123,16 @@ def write_debug(directory, name, histories):
                 out.write(f"unsatisfied {record.decoded['unsatisfied']}\n")
 
 
+def bit_errors(block, info):
+    decided = np.array([(block[c] >> p) & 1 for c in range(8) for p in range(32)])
+    return int((decided != info).sum())
+
+
 def decode(burst, passes, scale, sequence, info, label):
     block, history = receiver.receive(burst, passes, scale, sequence)
     status = block[8]
-    decided = np.array([(block[c] >> p) & 1 for c in range(8) for p in range(32)])
-    errors = int((decided != info).sum())
     print(f"{label}: status {status:08x}, unsatisfied {(status >> 8) & 0xFF}, "
-          f"flags {(status >> 4) & 7}, bit errors {errors}")
+          f"flags {(status >> 4) & 7}, bit errors {bit_errors(block, info)}")
     return block, history
 
 
@@ -137,6 +140,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=Path, default=REPO / "tests/cases/top")
+    parser.add_argument("--sigma", type=float, default=54.0,
+                        help="noise of the four vectors, per part")
     parser.add_argument("--debug", type=Path, default=None,
                         help="also dump every pass's channel, final and bin words here")
     args = parser.parse_args()
@@ -144,13 +149,14 @@ def main():
     rng = np.random.default_rng(args.seed)
 
     # Write the good bursts as bare TDATA
-    data, infos = vectors(rng)
+    data, infos = vectors(rng, args.sigma)
     lines = [HEADER, "// 1,024 beats of TDATA a vector, vector 0 first"]
     lines += [f"{word:016x}" for beats in data for word in beats]
     (args.out / "samples.hex").write_text("\n".join(lines) + "\n")
     print(f"wrote {VECTORS} vectors of 1,024 beats")
 
     # Decode each vector at every configuration, and vector 0 closed early
+    results = {}
     records = []
     histories = []
     jobs = [(vector, BEATS, passes, scale) for vector in range(VECTORS) for passes, scale in CONFIGS]
@@ -161,6 +167,7 @@ def main():
         label = f"vector {vector} length {length} passes {passes} scale 0x{scale:02x}"
         block, history = decode(burst, passes, scale, 0, infos[vector], label)
         records.append([vector, passes, scale, length] + block + [0])
+        results[(vector, length, passes, scale)] = block
         if length == BEATS and (passes, scale) == (DEFAULT_PASSES, DEFAULT_SCALE):
             histories.append(history)
     lines = [HEADER,
@@ -169,6 +176,15 @@ def main():
     lines += [f"{word:08x}" for record in records for word in record]
     (args.out / "blocks.hex").write_text("\n".join(lines) + "\n")
     print(f"wrote {len(records)} records")
+
+    # Require that the workload decodes at the reset configuration and that later passes matter
+    decoded = [bit_errors(results[(v, BEATS, DEFAULT_PASSES, DEFAULT_SCALE)], infos[v]) == 0
+               for v in range(VECTORS)]
+    first_pass_fails = [results[(v, BEATS, 1, DEFAULT_SCALE)][8] & 0x80 != 0 for v in range(VECTORS)]
+    print(f"vectors decoded at {DEFAULT_PASSES} passes: {sum(decoded)} of {VECTORS}, "
+          f"failing parity after one pass: {sum(first_pass_fails)} of {VECTORS}")
+    if not all(decoded) or not any(first_pass_fails):
+        sys.exit("FAIL gen_cases: the vectors must decode at the reset configuration and fail after one pass")
 
     # Write the malformed stream and its blocks
     stream, stream_infos = malformed(rng)
