@@ -22,9 +22,9 @@ INTEG_SMOKE_RUNS ?= \
 # Revision of the unrestructured decoder loop
 TRACE_REVISION ?= unrestructured
 
-.PHONY: test-integ slot-table top-vectors smoke trace-compare
+.PHONY: test-integ slot-table top-vectors smoke smoke-lanes trace-compare
 test: test-integ
-test-integ: slot-table top-vectors smoke
+test-integ: slot-table top-vectors smoke smoke-lanes
 
 slot-table:
 	$(PYTHON) scripts/slot_table.py --self-test
@@ -54,6 +54,23 @@ smoke:
 	  grep -E "^(FIGURE|smoke:)" $(INTEG_BUILD)/smoke/$$name.log; \
 	done
 	@echo "smoke: every run passed"
+
+# Run two bursts at other lane counts, where the posterior array's port
+# assertions see the slot table at other round lengths
+INTEG_OTHER_LANES ?= 2 4 7
+smoke-lanes:
+	@test -n "$(PDK_ROOT)" || { echo "FAIL smoke-lanes: PDK_ROOT is not set"; exit 1; }
+	@for lanes in $(INTEG_OTHER_LANES); do \
+	  mkdir -p $(INTEG_BUILD)/smoke/lanes$$lanes; \
+	  echo "smoke: LANES $$lanes in Verilator"; \
+	  $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	    -GLANES=$$lanes $(INTEG_SIM_FILES) --top-module paroquet_rx_smoke_tb \
+	    -Mdir $(INTEG_BUILD)/smoke/lanes$$lanes -o smoke -j $(NPROC) > $(INTEG_BUILD)/smoke/lanes$$lanes/build.log 2>&1 \
+	    || { grep -m 10 "%Error" $(INTEG_BUILD)/smoke/lanes$$lanes/build.log; exit 1; }; \
+	  $(INTEG_BUILD)/smoke/lanes$$lanes/smoke +bursts=2 > $(INTEG_BUILD)/smoke/lanes$$lanes/run.log 2>&1 \
+	    || { tail -20 $(INTEG_BUILD)/smoke/lanes$$lanes/run.log; exit 1; }; \
+	  grep -E "^(FIGURE|smoke:)" $(INTEG_BUILD)/smoke/lanes$$lanes/run.log; \
+	done
 
 trace-compare:
 	scripts/trace_compare $(TRACE_REVISION) --work $(INTEG_BUILD)/trace
