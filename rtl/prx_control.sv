@@ -56,7 +56,7 @@ module prx_control (
   typedef enum logic [2:0] {
     IDLE,
     PASS,
-    LANES,
+    FEED,
     DECODE,
     WAIT_OUTPUT,
     RESULT
@@ -143,9 +143,9 @@ module prx_control (
           end
         end
         PASS: begin
-          state <= LANES;
+          state <= FEED;
         end
-        LANES: begin
+        FEED: begin
           if (pass_written) begin
             state <= DECODE;
           end
@@ -189,7 +189,7 @@ module prx_control (
     end else begin
       burst_start <= start_burst;
       pass_start <= (state == PASS);
-      decode_start <= (state == LANES) && pass_written;
+      decode_start <= (state == FEED) && pass_written;
       result_start <= (state == WAIT_OUTPUT) && output_free;
     end
   end
