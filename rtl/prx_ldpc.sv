@@ -58,6 +58,8 @@ module prx_ldpc (
 
   logic [7:0][11:0] write_row;
   logic [7:0][11:0] write_entries;
+  logic [7:0][2:0] entry_row;
+  logic [7:0][2:0] select_entries;
   logic         write_lookup_valid;
   logic [4:0]   write_lookup_visit;
   logic [2:0]   write_lookup_position;
@@ -67,11 +69,15 @@ module prx_ldpc (
   logic [3:0]   select_column;
   logic [2:0]   select_slot;
   logic [4:0]   select_offset;
+  logic         select_bypass;
+  logic [2:0]   select_entry;
   logic         message_valid;
   logic [4:0]   message_visit;
   logic [2:0]   message_position;
   logic [3:0]   message_column;
   logic [2:0]   message_slot;
+  logic [2:0]   message_entry;
+  logic [2:0]   store_entry;
   logic [4:0]   message_shift;
   logic         write_valid;
   logic         write_last;
@@ -141,7 +147,9 @@ module prx_ldpc (
     .read_row       (read_row),
     .first_read_row (first_read_row),
     .write_layer    (capture_step[5:3]),
-    .write_row      (write_row)
+    .write_row      (write_row),
+    .entry_visit    (capture_step[6:3]),
+    .entry_row      (entry_row)
   );
 
   // Read one column a cycle, eight a layer, layers back to back
@@ -251,11 +259,13 @@ module prx_ldpc (
       write_lookup_visit <= 5'd0;
       write_lookup_position <= 3'd0;
       write_entries <= '0;
+      select_entries <= '0;
     end else if (capture_valid && !capture_step[7] && capture_step[2:0] == 3'd7) begin
       write_lookup_valid <= 1'b1;
       write_lookup_visit <= capture_step[7:3];
       write_lookup_position <= 3'd0;
       write_entries <= write_row;
+      select_entries <= entry_row;
     end else if (write_lookup_valid && write_lookup_position != 3'd7) begin
       write_lookup_position <= write_lookup_position + 3'd1;
     end else begin
@@ -271,6 +281,8 @@ module prx_ldpc (
       select_column <= 4'd0;
       select_slot <= 3'd0;
       select_offset <= 5'd0;
+      select_bypass <= 1'b0;
+      select_entry <= 3'd0;
     end else begin
       select_valid <= write_lookup_valid;
       select_visit <= write_lookup_visit;
@@ -278,6 +290,8 @@ module prx_ldpc (
       select_column <= write_entries[write_lookup_position][11:8];
       select_slot <= write_entries[write_lookup_position][7:5];
       select_offset <= write_entries[write_lookup_position][4:0];
+      select_bypass <= (write_lookup_position == 3'd0) && (write_entries[0][7:5] == 3'd7);
+      select_entry <= select_entries[write_lookup_position];
     end
   end
 
@@ -288,6 +302,7 @@ module prx_ldpc (
       message_position <= 3'd0;
       message_column <= 4'd0;
       message_slot <= 3'd0;
+      message_entry <= 3'd0;
       message_shift <= 5'd0;
       write_valid <= 1'b0;
       write_last <= 1'b0;
@@ -299,6 +314,7 @@ module prx_ldpc (
       message_position <= select_position;
       message_column <= select_column;
       message_slot <= select_slot;
+      message_entry <= select_entry;
       message_shift <= 5'd0 - select_offset;
       write_valid <= message_valid;
       write_last <= message_valid && (message_visit == 5'd15) && (message_position == 3'd7);
@@ -333,6 +349,12 @@ module prx_ldpc (
 
   assign state_transfer = read_valid && (read_step[7:6] == 2'b01) && (read_step[2:0] == 3'd0);
 
+  // Store each difference in the entry that the previous layer freed
+  // The write of position k in one layer reads its entry a cycle before the
+  // next layer stores slot k, so that entry is reused and eight entries hold
+  // two layers. The first visit of a start stores slot k in entry k.
+  assign store_entry = (search_step[6:3] == 4'd0) ? search_step[2:0] : message_entry;
+
   // Lanes
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
     prx_ldpc_lane u_lane (
@@ -340,13 +362,14 @@ module prx_ldpc (
       .old_use        (capture_valid && capture_step[7:6] == 2'b01),
       .old_slot       (capture_step[2:0]),
       .posterior      (lane_word[8 * lane +: 8]),
-      .store_enable   (subtract_valid && !subtract_step[7]),
-      .store_entry    ({subtract_step[3], subtract_step[2:0]}),
+      .store_enable   (search_valid && !search_step[7]),
+      .store_entry    (store_entry),
       .search_enable  (search_valid),
       .search_first   (search_step[2:0] == 3'd0),
       .search_last    (search_valid && search_step[2:0] == 3'd7),
       .search_slot    (search_step[2:0]),
-      .select_entry   ({select_visit[0], select_slot}),
+      .select_entry   (select_entry),
+      .select_bypass  (select_bypass),
       .message_slot   (message_slot),
       .updated        (updated_word[8 * lane +: 8]),
       .prefetch_load  (prefetch_valid && prefetch_word == 3'(lane / 4)),

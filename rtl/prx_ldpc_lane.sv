@@ -6,12 +6,13 @@ module prx_ldpc_lane (
   input  logic [2:0]  old_slot,
   input  logic [7:0]  posterior,
   input  logic        store_enable,
-  input  logic [3:0]  store_entry,
+  input  logic [2:0]  store_entry,
   input  logic        search_enable,
   input  logic        search_first,
   input  logic        search_last,
   input  logic [2:0]  search_slot,
-  input  logic [3:0]  select_entry,
+  input  logic [2:0]  select_entry,
+  input  logic        select_bypass,
   input  logic [2:0]  message_slot,
   output logic [7:0]  updated,
   input  logic        prefetch_load,
@@ -30,7 +31,7 @@ module prx_ldpc_lane (
   logic [8:0]  difference_next;
   logic [8:0]  difference;
   logic [8:0]  difference_less;
-  logic [8:0]  stored [0:15];
+  logic [8:0]  stored [0:7];
   logic [8:0]  reduced;
   logic [5:0]  magnitude;
   logic [5:0]  minimum1;
@@ -89,12 +90,6 @@ module prx_ldpc_lane (
     difference_less <= {posterior[7], posterior} + old_negated_less;
   end
 
-  always_ff @(posedge clk) begin
-    if (store_enable) begin
-      stored[store_entry] <= difference_next;
-    end
-  end
-
   // Offset magnitude: min(|Q|, 63) - 1, floored at zero
   // For negative Q the complement equals |Q| - 1, so no negation is needed.
   assign reduced = difference[8] ? ~difference : difference_less;
@@ -141,9 +136,18 @@ module prx_ldpc_lane (
     end
   end
 
-  // Pick the stored difference of the column written next
+  // Store each difference from its register, off the subtraction path
   always_ff @(posedge clk) begin
-    selected <= stored[select_entry];
+    if (store_enable) begin
+      stored[store_entry] <= difference;
+    end
+  end
+
+  // Pick the stored difference of the column written next
+  // A layer's slot 7 is stored in the cycle in which its first write may
+  // select it, so that case takes the register itself.
+  always_ff @(posedge clk) begin
+    selected <= select_bypass ? difference : stored[select_entry];
   end
 
   // Add the new message back and saturate
