@@ -6,7 +6,9 @@ module prx_ldpc_code (
   output logic [7:0][8:0]  read_row,
   output logic [7:0][8:0]  first_read_row,
   input  logic [2:0]       write_layer,
-  output logic [7:0][11:0] write_row
+  output logic [7:0][11:0] write_row,
+  input  logic [3:0]       entry_visit,
+  output logic [7:0][2:0]  entry_row
 );
 
   // Read order: column and circulant offset of each slot, slot 7 first
@@ -33,8 +35,29 @@ module prx_ldpc_code (
     {{4'd15, 3'd2, 5'd0}, {4'd5, 3'd5, 5'd25}, {4'd14, 3'd0, 5'd0}, {4'd0, 3'd7, 5'd12}, {4'd2, 3'd6, 5'd3}, {4'd4, 3'd1, 5'd18}, {4'd7, 3'd4, 5'd21}, {4'd6, 3'd3, 5'd27}}
   };
 
+  // Stored difference entry of each write position by visit, position 7 first
+  localparam logic [7:0][2:0] ENTRY_ROWS [16] = '{
+    {3'd7, 3'd2, 3'd0, 3'd5, 3'd1, 3'd6, 3'd4, 3'd3},
+    {3'd4, 3'd3, 3'd2, 3'd0, 3'd1, 3'd7, 3'd5, 3'd6},
+    {3'd0, 3'd5, 3'd3, 3'd6, 3'd7, 3'd1, 3'd4, 3'd2},
+    {3'd1, 3'd4, 3'd3, 3'd6, 3'd5, 3'd2, 3'd7, 3'd0},
+    {3'd6, 3'd3, 3'd7, 3'd0, 3'd4, 3'd2, 3'd5, 3'd1},
+    {3'd5, 3'd2, 3'd3, 3'd1, 3'd4, 3'd7, 3'd6, 3'd0},
+    {3'd0, 3'd3, 3'd4, 3'd1, 3'd7, 3'd6, 3'd2, 3'd5},
+    {3'd6, 3'd4, 3'd5, 3'd0, 3'd3, 3'd2, 3'd1, 3'd7},
+    {3'd6, 3'd2, 3'd7, 3'd5, 3'd1, 3'd4, 3'd0, 3'd3},
+    {3'd0, 3'd3, 3'd2, 3'd7, 3'd1, 3'd6, 3'd5, 3'd4},
+    {3'd7, 3'd5, 3'd3, 3'd4, 3'd6, 3'd1, 3'd0, 3'd2},
+    {3'd1, 3'd0, 3'd3, 3'd4, 3'd5, 3'd2, 3'd6, 3'd7},
+    {3'd4, 3'd3, 3'd6, 3'd7, 3'd0, 3'd2, 3'd5, 3'd1},
+    {3'd5, 3'd2, 3'd3, 3'd1, 3'd0, 3'd6, 3'd4, 3'd7},
+    {3'd7, 3'd3, 3'd0, 3'd1, 3'd6, 3'd4, 3'd2, 3'd5},
+    {3'd4, 3'd0, 3'd5, 3'd7, 3'd3, 3'd2, 3'd1, 3'd6}
+  };
+
   assign read_row = READ_ROWS[read_layer];
   assign first_read_row = READ_ROWS[0];
   assign write_row = WRITE_ROWS[write_layer];
+  assign entry_row = ENTRY_ROWS[entry_visit];
 
 endmodule

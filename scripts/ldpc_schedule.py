@@ -124,6 +124,49 @@ def check_schedule(read_order, write_order, depth):
     return errors
 
 
+def check_storage(read_order, write_order, depth):
+    """Replay the stored differences of two iterations cycle by cycle.
+
+    Visit v stores slot k at the end of its search cycle, 8v + k + 3, and the
+    write in position j reads its difference two cycles before the write.
+    A read in the store's own cycle takes the search register, which the RTL
+    offers to position 0 only.
+    """
+    errors = []
+    entries = ldpc.difference_entries(read_order, write_order)
+    events = []
+    for visit in range(ldpc.ITERATIONS * ldpc.LAYERS):
+        layer = visit % ldpc.LAYERS
+        for slot in range(ldpc.ROW_WEIGHT):
+            events.append((ldpc.ROW_WEIGHT * visit + slot + 3, 1, visit, slot, None))
+        for position, column in enumerate(write_order[layer]):
+            cycle = ldpc.ROW_WEIGHT * visit + ldpc.ROW_WEIGHT - 3 + depth + position
+            events.append((cycle, 0, visit, read_order[layer].index(column), position))
+
+    # Reads come before the stores at the end of the same cycle
+    held = {}
+    stored_at = {}
+    bypassed = 0
+    for cycle, is_store, visit, slot, position in sorted(events):
+        entry = entries[visit][slot]
+        if is_store:
+            held[entry] = (visit, slot)
+            stored_at[(visit, slot)] = cycle
+            continue
+        if stored_at.get((visit, slot)) is None:
+            if position == 0 and cycle == ldpc.ROW_WEIGHT * visit + slot + 3:
+                bypassed += 1
+                continue
+            errors.append(f"visit {visit} position {position} reads slot {slot} at cycle {cycle} "
+                          f"before it is stored")
+        elif held.get(entry) != (visit, slot):
+            errors.append(f"visit {visit} position {position} reads entry {entry} at cycle {cycle}, "
+                          f"which holds visit {held[entry][0]} slot {held[entry][1]}")
+    print(f"storage: {len(set(e for row in entries for e in row))} entries, {bypassed} reads "
+          f"from the search register, {len(errors)} overwritten or early")
+    return errors
+
+
 def read_orders(path):
     depth = None
     read_order = [None] * ldpc.LAYERS
@@ -150,6 +193,7 @@ def run(name, read_order, write_order, depth):
     errors = check_orders(read_order, write_order)
     if not errors:
         errors = check_schedule(read_order, write_order, depth)
+        errors += check_storage(read_order, write_order, depth)
     for error in errors:
         print(f"  error: {error}")
     return errors
