@@ -20,10 +20,6 @@ class Hops:
         frequency = rng.uniform(-max_frequency, max_frequency, HOPS)
         return cls(phase, frequency)
 
-    @classmethod
-    def still(cls):
-        return cls(np.zeros(HOPS), np.zeros(HOPS))
-
 
 def rotate(signal, hops):
     # Turn each hop by its own phase, advancing by its frequency from the hop's first sample
@@ -55,16 +51,3 @@ def pack_beats(i_samples, q_samples):
     words = (i_bytes | (q_bytes << 8)).reshape(-1, 4)
     return [int(w[0]) | int(w[1]) << 16 | int(w[2]) << 32 | int(w[3]) << 48 for w in words]
 
-
-def unpack_beats(beats):
-    # Return I and Q as signed sample arrays
-    i_samples = []
-    q_samples = []
-    for beat in beats:
-        for k in range(4):
-            sample = (beat >> (16 * k)) & 0xFFFF
-            i_samples.append(sample & 0xFF)
-            q_samples.append(sample >> 8)
-    i_array = np.array(i_samples, dtype=np.int64)
-    q_array = np.array(q_samples, dtype=np.int64)
-    return np.where(i_array > 127, i_array - 256, i_array), np.where(q_array > 127, q_array - 256, q_array)
