@@ -27,13 +27,16 @@ module prx_ldpc_lane (
   logic [23:0] old_state;
   logic [6:0]  old_message;
   logic [8:0]  old_negated;
-  logic [8:0]  old_negated_less;
   logic [8:0]  difference_next;
   logic [8:0]  difference;
-  logic [8:0]  difference_less;
   logic [8:0]  stored [0:7];
-  logic [8:0]  reduced;
+  logic [8:0]  complement;
+  logic [5:0]  floored;
+  logic [5:0]  negative_magnitude;
+  logic [5:0]  positive_magnitude;
   logic [5:0]  magnitude;
+  logic        lower1;
+  logic        lower2;
   logic [5:0]  minimum1;
   logic [5:0]  minimum2;
   logic [2:0]  index;
@@ -73,13 +76,10 @@ module prx_ldpc_lane (
   end
 
   // Negate the old message a cycle ahead of the subtraction
-  // The second copy, one less, gives Q - 1 for the magnitude from an adder
-  // in parallel, which keeps a decrement out of the minimum search.
   assign old_message = check_message(old_state, old_slot);
 
   always_ff @(posedge clk) begin
     old_negated <= old_use ? (9'd0 - {{2{old_message[6]}}, old_message}) : 9'd0;
-    old_negated_less <= old_use ? (9'h1FF - {{2{old_message[6]}}, old_message}) : 9'h1FF;
   end
 
   // Subtract the old message at full width
@@ -87,13 +87,21 @@ module prx_ldpc_lane (
 
   always_ff @(posedge clk) begin
     difference <= difference_next;
-    difference_less <= {posterior[7], posterior} + old_negated_less;
   end
 
   // Offset magnitude: min(|Q|, 63) - 1, floored at zero
   // For negative Q the complement equals |Q| - 1, so no negation is needed.
-  assign reduced = difference[8] ? ~difference : difference_less;
-  assign magnitude = reduced[8] ? 6'd0 : ((reduced[7:6] != 2'd0 || reduced[5:0] == 6'd63) ? MAGNITUDE_MAX : reduced[5:0]);
+  assign complement = ~difference;
+  assign floored = {difference[5:1], difference[0] || (difference[5:1] == 5'd0)};
+  assign negative_magnitude = (complement[7:6] != 2'd0 || complement[5:0] == 6'd63) ? MAGNITUDE_MAX : complement[5:0];
+  assign positive_magnitude = (difference[7:6] != 2'd0 || difference[5:0] == 6'd63) ? MAGNITUDE_MAX : (floored - 6'd1);
+  assign magnitude = difference[8] ? negative_magnitude : positive_magnitude;
+
+  // Compare without the decrement
+  // For positive Q, Q - 1 < M equals Q <= M once a zero Q is counted as 1,
+  // so the comparisons run beside the decrement instead of after it.
+  assign lower1 = difference[8] ? (complement[7:6] == 2'd0 && complement[5:0] < minimum1) : (difference[7:6] == 2'd0 && floored <= minimum1);
+  assign lower2 = difference[8] ? (complement[7:6] == 2'd0 && complement[5:0] < minimum2) : (difference[7:6] == 2'd0 && floored <= minimum2);
 
   // Search the two smallest magnitudes over the layer
   always_comb begin
@@ -104,11 +112,11 @@ module prx_ldpc_lane (
       minimum1_next = magnitude;
       minimum2_next = MAGNITUDE_MAX;
       index_next = 3'd0;
-    end else if (magnitude < minimum1) begin
+    end else if (lower1) begin
       minimum1_next = magnitude;
       minimum2_next = minimum1;
       index_next = search_slot;
-    end else if (magnitude < minimum2) begin
+    end else if (lower2) begin
       minimum2_next = magnitude;
     end
   end
