@@ -9,13 +9,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode flow
 }
 
-# Find the port budget helper
+# Find the port budget procedures
 if {[info exists ::env(SIGNOFF_SDC)]} {
-  set budget_helper $::env(SIGNOFF_SDC)
+  set budget_procs $::env(SIGNOFF_SDC)
 } else {
   set signoff_command [lindex [auto_execok signoff] 0]
   catch {set signoff_command [file join [file dirname $signoff_command] [file readlink $signoff_command]]}
-  set budget_helper [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
+  set budget_procs [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
 }
 
 # Clocks
@@ -57,7 +57,7 @@ set_load 0.015 [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tlast m_axis_tva
 set_load 0.040 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_load 0.015 [get_ports {scan_out[*]}]
 
-source $budget_helper
+source $budget_procs
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 

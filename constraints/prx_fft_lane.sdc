@@ -9,13 +9,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode flow
 }
 
-# Find the port budget helper
+# Find the port budget procedures
 if {[info exists ::env(SIGNOFF_SDC)]} {
-  set budget_helper $::env(SIGNOFF_SDC)
+  set budget_procs $::env(SIGNOFF_SDC)
 } else {
   set signoff_command [lindex [auto_execok signoff] 0]
   catch {set signoff_command [file join [file dirname $signoff_command] [file readlink $signoff_command]]}
-  set budget_helper [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
+  set budget_procs [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
 }
 
 # Core clock
@@ -58,7 +58,7 @@ set_load 0.010 [all_outputs]
 # The sample band registers sit next to the lane and take 30% of the period.
 # The bins travel to the demapper at the east end of the die and take 65%.
 # The synchronized reset and the scan ports come from the west edge and take half.
-source $budget_helper
+source $budget_procs
 set core_outside [at_mean_arrival core_clk]
 set sample_budget [expr {0.30 * $core_period}]
 set bin_budget [expr {0.65 * $core_period}]
