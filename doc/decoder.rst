@@ -58,10 +58,10 @@ follow each other in this order share no parity column, so neighbouring
 layers share at most five block columns, which is what a depth of five can
 serve (see `Forward`_). In the natural row order, rows 0 and 1 share six.
 
-Each layer has its own read order and write order. The eight differences
-of a layer are stored by read slot, so the write order is free of the read
-order. Columns shared with the next layer are written first, and columns
-shared with the previous layer are read last.
+Each layer has its own read order and write order. Every lane keeps the
+differences of a layer until they are written, so the write order is free of
+the read order. Columns shared with the next layer are written first, and
+columns shared with the previous layer are read last.
 
 =====  ===  ========================  ====================
 Layer  Row  Read order (slot 0 to 7)  Write order (0 to 7)
@@ -78,8 +78,10 @@ Layer  Row  Read order (slot 0 to 7)  Write order (0 to 7)
 
 A decoder start runs 16 layer visits, two iterations of layers 0 to 7. In
 a last pass eight more visits follow, the parity sweep, which read in the
-same order and write nothing. The table ``rtl/prx_ldpc_code.sv`` is
-generated from the model (``model/ldpc.py table``).
+same order and write nothing. The tables in ``rtl/prx_ldpc_code.sv`` are
+generated from the model (``model/ldpc.py table``). They give one row a
+layer for the reads and the writes, and one row a visit for the stored
+difference entries (see `Pipeline`_).
 
 Arithmetic
 ----------
@@ -161,7 +163,8 @@ Stage                        Cycle                 Work
 Read                         ``8v + k``            ``post_rd_en`` with the column of slot ``k``
 Macro and capture            ``8v + k + 1``        macro access, capture register in the array
 Subtract                     ``8v + k + 2``        forward select, rotate by the offset, ``P - R``
-Search                       ``8v + k + 3``        magnitude, minimum and second minimum, signs
+Search                       ``8v + k + 3``        magnitude, minimum and second minimum, signs,
+                                                   ``Q`` stored in its entry
 Select                       ``8v + 10 + j``       stored ``Q`` of the column written at ``j``
 Message and add              ``8v + 11 + j``       message, ``Q + R``, ``prx_post_sat``
 Rotate back and write        ``8v + 12 + j``       rotate by minus the offset, ``post_wr_en``
@@ -171,9 +174,20 @@ The depth ``D`` from a layer's last read (cycle ``8v + 7``) to its first
 write is 5 cycles, against the limit of 7. The old message for the
 subtraction is computed in the capture cycle from the lane's old state.
 The final state of a layer is latched in the search cycle of its slot 7
-and feeds the eight messages and the check-state writes. The differences
-of two layers are live at once, so each lane stores 16 of them, eight for
-odd and eight for even visits.
+and feeds the eight messages and the check-state writes.
+
+Each lane stores the differences in eight entries. A difference is stored
+from the subtraction's register at the end of its search cycle. In the
+first visit of a start slot ``k`` goes to entry ``k``. In every later visit
+slot ``k`` goes to the entry that the previous layer's write position ``k``
+read in the cycle before, so the two layers' differences share the eight
+entries. The select stage takes each write position's entry from a table
+of one row a visit, which the model derives by the same rule. A layer's
+slot 7 is stored at the end of the cycle in which its write position 0 is
+selected, so when position 0 writes slot 7 the select stage takes the
+subtraction's register instead of the entry. The schedule script replays
+every store and select of the two iterations and fails on an entry that is
+read after it was overwritten, or before it was stored.
 
 Forward
 -------
@@ -281,9 +295,13 @@ in five byte stages, and adds the registered old message at 9 bits. The
 rotator spans the band between the two macro rows, about 2.9 mm, so the
 wires rather than the 16 or so gate levels set this path. The column
 compare, the old message and the rotation amount are all prepared a cycle
-earlier to keep them out of it. A second adder beside the subtraction
-forms ``Q - 1`` from a precomputed ``-R - 1``, so that the minimum search
-in the next cycle needs no decrement.
+earlier to keep them out of it. The sum goes to the difference register
+alone. The stored copies are written from that register a cycle later.
+
+The minimum search needs no decrement on its comparison path. For negative
+``Q`` the complement is ``|Q| - 1``. For positive ``Q`` the comparison
+``Q - 1 < M`` is made as ``Q <= M``, with a zero ``Q`` counted as 1, and
+the decrement only forms the magnitude that a new minimum stores.
 
 The write stage runs from the lanes' posterior registers through the
 write rotator and the array's write select to the macro inputs. The
@@ -291,26 +309,33 @@ message and add stage stays inside each lane: message select, conditional
 negation, a 9-bit add and ``prx_post_sat``. The ECO adds two or three gate
 delays to ``prx_post_sat``, and this stage must keep that slack.
 
-Trial synthesis of ``prx_ldpc`` alone at the slow corner, with 1.5 ns of
-input delay on ``post_rd_data`` and 1.0 ns of output delay, gave the
-figures below. They rest on the synthesis wire estimate, not on a
-placement.
+``make synth-ldpc`` synthesizes ``prx_ldpc`` alone at the slow corner,
+with 2.0 ns outside the unit on every input and output. The figures rest on
+the synthesis wire estimate, not on a placement. The first three rows were
+run with 1.5 ns of input delay on ``post_rd_data`` and 1.0 ns of output
+delay.
 
-=======================================  ================================  ==========  ======  =========
-RTL                                      Worst path                        Slack (ns)  Cells   Registers
-=======================================  ================================  ==========  ======  =========
-first version                            ``start`` through the read table  -0.92       45,174  9,580
-tables looked up a cycle ahead           minimum search                    -0.11       43,975  9,609
-``Q - 1`` from a second adder (current)  read table to ``post_rd_addr``    -1.27       45,965  10,249
-=======================================  ================================  ==========  ======  =========
+==========================================  ===================================  ==========  ======  =========
+RTL                                         Worst path                           Slack (ns)  Cells   Registers
+==========================================  ===================================  ==========  ======  =========
+first version                               ``start`` through the read table     -0.92       45,174  9,580
+tables looked up a cycle ahead              minimum search                       -0.11       43,975  9,609
+``Q - 1`` from a second adder               read table to ``post_rd_addr``       -1.27       45,965  10,249
+same, 2.0 ns ports                          read data to a stored difference     -0.81       44,604  10,249
+table rows registered by layer              read data to a stored difference     -0.75       45,853  10,417
+differences stored a cycle later, 8 each    read data to ``Q - 1``               -0.20       37,393  8,144
+no second adder (current)                   rotation amount to the difference    -0.01       36,376  7,568
+==========================================  ===================================  ==========  ======  =========
 
-The read table path of the current RTL runs about 26 gate levels from
-``lookup_step`` through the 64-entry table, which the second run had
-synthesized far shallower. It is control only, and the remedy is one more
-register stage: the table is then looked up two steps ahead, and the
-first read of a start takes its column and offset from constants. The
-subtraction stage was not among the worst paths in any run, so the
-placement must be seen before it is restructured.
+Synthesis flattens a 64-entry table into some 25 gate levels, so each
+table gives one row of eight entries for a layer (or a visit), and that
+row is registered before the slot or position is picked from it. The first
+read of a start and its row are constants, so ``start`` reaches no table.
+Every control path now has more than 0.25 ns of slack. The worst path is
+the subtraction stage's own, from the registered rotation amount, which
+fans out to 256 multiplexers in each of the five stages, through the
+rotator and the adder. Placement must be seen before that stage is
+restructured.
 
 If the placed design misses on the subtraction stage, the remedies, in
 order, are the order of the column positions along the band, a crossbar in
@@ -332,8 +357,8 @@ forwards an unsaturated sum must give each such copy its own
 Verification
 ------------
 
-``make schedule`` runs the schedule check and its self-test on the bad
-order. ``make test-ldpc`` regenerates the code table and the cases aside
+``make schedule`` runs the schedule check, the replay of the stored
+differences and its self-test on the bad order. ``make test-ldpc`` regenerates the code table and the cases aside
 and requires the committed ones to match, then runs
 ``tests/unit/prx_ldpc_tb.sv`` in the four-state simulator and in
 Verilator. The testbench has a posterior memory that returns unknown data
