@@ -20,3 +20,30 @@ vars = { SIGNOFF_MODE = "shift" }
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has the ports alone"
+
+# Lane port budgets, as the top places the lane: the sample band registers
+# sit next to it, the bins travel to the east end of the die.
+[[timing.port]]
+name = "core_rst_n"
+input_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bin_*"
+output_pct = [0, 65]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+driver = "sg13g2_buf_4"
+load_ff = 10
