@@ -15,4 +15,5 @@ synth-01  top    synthesis  -0.70     n/a       n/a        n/a       n/a  5,485,
 synth-01  lane   synthesis  +0.59     n/a       n/a        n/a       n/a  124,156
 top-01    top    floorplan  n/a       n/a       n/a        n/a       n/a  n/a
 top-02    top    placement  -7.008    -49397    -0.469     n/a       n/a  2,638,499
+top-03    top    placement  n/a       n/a       n/a        n/a       n/a  n/a
 ========  =====  =========  ========  ========  =========  ========  ===  ==========

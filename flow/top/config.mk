@@ -54,6 +54,8 @@ export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/capture.tcl
+export TOP_CAPTURE_DEPTH ?= 20
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 # The halo is kept by cutting the rows, so the macro placer, which only
 # skips the fixed macros, is told to add no halo blockages of its own.
