@@ -253,7 +253,9 @@ At the RTL of commit 408a3cc every run passes in both simulators, with no
 assertion failing, and the two LANES 6 cases pass in Verilator. All ten runs
 together take about 2.1 s of CPU time in Verilator (config_sweep 0.53 s, the
 workload 0.18 s), and the whole ``make test-bench`` about 35 s with both
-builds.
+builds. ``signoff run signoff/paroquet_rx.toml --only design,bench`` passes
+its bench check (14 of 14 items in 15 s) and reads the figures
+``bench_lanes`` 8 and ``bench_burst_cycles`` 4,561.
 
 ==========================  ===============  ==========  =========
 Figure                      Core cycles      Budget      LANES
