@@ -45,8 +45,10 @@ Port                     Dir    Width      Clock       Function
 =======================  =====  =========  ==========  ===========================================
 
 Every input and output of the sample, block and register ports is
-registered directly inside the block. In functional operation
-``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is low.
+registered directly inside the block. In functional operation ``scan_en``
+and ``scan_mode`` are held low. ``scan_out`` then shows the last flop of
+each chain and has no meaning (it is tied low in the RTL, before the chains
+are stitched).
 
 Sample stream
 -------------
@@ -59,7 +61,9 @@ the hop index, which is the beat index divided by 64 and is constant over
 the 64 beats of a hop. The last beat carries ``s_axis_tlast``.
 
 The block holds two burst buffers. ``s_axis_tready`` is high while a buffer
-is free and the core is out of reset. After an early TLAST, one more beat can
+is free and the core is out of reset. It rises at most 4 cycles after a
+buffer becomes free, after the core reset's release or after a burst
+closes. After an early TLAST, one more beat can
 be accepted in the next cycle before TREADY falls, even when no buffer is
 free; it is held in the input register and becomes the first beat of the
 next burst, so it is never lost. A beat is accepted in a cycle where
@@ -157,7 +161,7 @@ Offset   Register         Access  Fields
 =======  ===============  ======  ===============================================
 
 A write of PASSES outside 1 to 8 is saturated into the range (0 gives 1,
-9 to 15 give 8). LLR_SCALE is unsigned with six fractional bits, so 0x40 is
+9 to 15 give 8), and reads back saturated. LLR_SCALE is unsigned with six fractional bits, so 0x40 is
 1.0. One write of CONFIG changes both fields together. BUSY is high while a
 burst is processed, FULL while neither sample buffer is free. The two copy
 fields show the configuration that the core holds now, which the next burst
@@ -185,7 +189,10 @@ derivation is in ``doc/io.rst``. Verification uses 40 cycles as the certain
 bound and accepts either outcome inside it.
 
 A read of STATUS or a counter returns a copy that is at most one round old,
-so an event is visible in the counters at most 300 ns after it happens.
+so an event is visible in the counters at most 300 ns after it happens. A
+block counts in BURSTS when its status beat is accepted. For the same
+reason a read within one round of a core reset's release can still return
+the counters from before the reset.
 
 Resets
 ------
@@ -204,6 +211,9 @@ copy of CONFIG within one handshake round after its reset ends. After the
 release, the input drops beats until the first beat with hop index 0. A beat
 offered in the first cycle after the release is accepted if
 ``s_axis_tready`` is high in that cycle.
+
+During a core reset alone the AHB-Lite slave keeps answering with zero
+wait states.
 
 A fabric reset alone returns CONFIG to its reset values and leaves the core
 running. The core keeps the configuration that it last captured until a
