@@ -9,7 +9,6 @@ module prx_sram_sp512x64 (
   output logic [63:0] rdata
 );
 
-  logic        read_pending;
   logic [63:0] macro_dout;
 
   // Tie the BIST port off and A_DLY high as the datasheet asks
@@ -34,14 +33,11 @@ module prx_sram_sp512x64 (
   );
 
   // Capture the read data at the macro pins
+  // The register loads every cycle, with no enable in front, so that it can
+  // sit at the pins. The macro holds its output between reads, so the value
+  // is the same as with a load enable.
   always_ff @(posedge clk) begin
-    read_pending <= enable & ~write;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_dout;
-    end
+    rdata <= macro_dout;
   end
 
 endmodule

@@ -10,7 +10,6 @@ module prx_sram_tp256x32 (
   input  logic [31:0] wr_data
 );
 
-  logic        read_pending;
   logic [31:0] macro_dout;
   logic [31:0] unused_write_dout;
 
@@ -53,14 +52,11 @@ module prx_sram_tp256x32 (
   );
 
   // Capture the read data at the macro pins
+  // The register loads every cycle, with no enable in front, so that it can
+  // sit at the pins. The macro holds its output between reads, so the value
+  // is the same as with a load enable.
   always_ff @(posedge clk) begin
-    read_pending <= rd_en;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rd_data <= macro_dout;
-    end
+    rd_data <= macro_dout;
   end
 
 endmodule
