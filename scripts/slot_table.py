@@ -113,6 +113,7 @@ def simulate(lanes, table, timing, alignment):
 
 
 def check(table, timing):
+    """Return the number of lane counts at which the table fails."""
     failed = 0
     for lanes in range(2, 9):
         worst = None
@@ -133,8 +134,7 @@ def check(table, timing):
                 print(f"  and {len(faults) - 6} more")
         else:
             print(f"LANES {lanes}: pass at all 32 alignments, lane feed of a later pass ends by cycle {longest}")
-    print(f"{7 - failed} passed, {failed} failed")
-    return failed == 0
+    return failed
 
 
 def main():
@@ -153,15 +153,18 @@ def main():
 
     table = (timing.reestimator_slots, timing.demapper_slots)
     print(f"slot table: re-estimator {list(table[0])}, demapper {list(table[1])}")
-    good = check(table, timing)
+    failed = check(table, timing)
+    passed = 7 - failed
     if timing.self_test:
         for name, bad_table in (("overlapping", (REESTIMATOR_SLOTS, (8, 9))),
                                 ("short", (tuple(range(0, 8)), DEMAPPER_SLOTS))):
             print(f"self-test with the {name} table, which must fail")
-            if check(bad_table, timing):
-                print(f"self-test: the {name} table passed")
-                good = False
-    sys.exit(0 if good else 1)
+            bad_failed = check(bad_table, timing)
+            print(f"self-test: the {name} table fails at {bad_failed} of 7 lane counts")
+            if bad_failed == 0:
+                failed += 1
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(0 if failed == 0 else 1)
 
 
 if __name__ == "__main__":
