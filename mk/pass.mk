@@ -45,6 +45,48 @@ test-reestimator: pass-vectors
 	  --top-module prx_reestimator_tb -Mdir $(PASS_BUILD)/reestimator -o prx_reestimator_tb > $(PASS_BUILD)/reestimator.log
 	$(PASS_BUILD)/reestimator/prx_reestimator_tb +verilator+seed+1
 
+# Demapper synthesis at the slow corner
+# The unit has no constraint file of its own. The SDC below places every
+# port 2 ns from the mean clock arrival, which is about what the bins take
+# from the lane row and the posterior array's capture registers need.
+DEMAP_SYNTH_DIR := $(SYNTH_DIR)/prx_demapper
+DEMAP_SOURCES := rtl/prx_clock_gate.sv rtl/prx_demap_lane.sv rtl/prx_demapper.sv
+
+define DEMAP_SDC
+create_clock -name core_clk -period 7.692 [get_ports core_clk]
+set_clock_uncertainty -setup 0.23 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_case_analysis 0 [get_ports scan_en]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+set data_inputs [delete_from_list [all_inputs] [get_ports {core_clk scan_en}]]
+set_input_delay -clock core_clk -max 2.0 $$data_inputs
+set_input_delay -clock core_clk -min 0.0 $$data_inputs
+set_output_delay -clock core_clk -max 2.0 [all_outputs]
+set_output_delay -clock core_clk -min 0.0 [all_outputs]
+endef
+
+.PHONY: synth-demapper
+synth-demapper: $(DEMAP_SYNTH_DIR)/synth.v $(DEMAP_SYNTH_DIR)/units.rpt
+
+$(DEMAP_SYNTH_DIR)/inputs.md5: FORCE
+	$(call content_stamp,$(DEMAP_SOURCES) mk/pass.mk tools/synth.tcl)
+
+$(DEMAP_SYNTH_DIR)/synth.v: $(DEMAP_SYNTH_DIR)/inputs.md5
+	$(file > $(@D)/demapper.sdc,$(DEMAP_SDC))
+	@echo "synth-demapper: LANES 8 at the slow corner"
+	SYNTH_TOP=prx_demapper SYNTH_OUTPUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBERTY="$(STDCELL_SLOW_LIB)" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	SYNTH_LEF="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" SYNTH_KEEP="" SYNTH_BLACKBOXES="" \
+	SYNTH_RESETS="core_rst_n" SYNTH_SOURCES="$(DEMAP_SOURCES)" \
+	SYNTH_SDC=$(@D)/demapper.sdc SIGNOFF_MODE=func \
+	$(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
 # Re-estimator synthesis at the slow corner
 # Every port is placed 2 ns from the mean clock arrival. That is about what
 # the read data needs from the posterior array's capture registers, and what
