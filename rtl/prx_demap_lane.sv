@@ -1,4 +1,4 @@
-// Demapper lane pipeline
+// Demapper lane
 
 module prx_demap_lane #(
   parameter int LANES = 8,
@@ -6,6 +6,7 @@ module prx_demap_lane #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              pass_start,
   input  logic              coherent,
   input  logic [7:0]        llr_scale,
@@ -16,40 +17,34 @@ module prx_demap_lane #(
   output logic              apriori_request,
   output logic [6:0]        apriori_symbol,
   input  logic [31:0]       apriori,
-  output logic              word_ready,
+  output logic              word_full,
   output logic [6:0]        word_symbol,
   output logic [255:0]      word_data,
   input  logic              word_taken,
   output logic              llr_valid,
-  output logic [6:0]        llr_symbol,
+  output logic [3:0]        llr_position,
   output logic [31:0]       llr_data
 );
 
+  // A finished word waits for the write port behind at most one word of each
+  // lower lane, so this lane parks at most LANE bins of its next symbol.
+  localparam int DEPTH = LANE;
+  localparam int POINTER = DEPTH > 1 ? $clog2(DEPTH) : 1;
   localparam logic [6:0] FIRST_SYMBOL = 7'(LANE);
-  localparam logic [6:0] SYMBOL_STRIDE = 7'(LANES);
+  localparam int COUNT = $clog2(128 / LANES + 1);
   localparam logic signed [11:0] FLOOR = -12'sd2048;
 
   logic [3:0]              bin_count;
+  logic [COUNT-1:0]        symbols_started;
+  logic [COUNT-1:0]        words_taken;
   logic [6:0]              symbol_next;
-  logic [6:0]              symbol_out;
 
   logic                    valid_1;
   logic                    first_1;
   logic                    last_1;
   logic [3:0]              tone_1;
-  logic signed [7:0]       i_1;
-  logic signed [7:0]       q_1;
-  logic [6:0]              symbol_1;
-
-  logic [15:0][15:0]       assembly;
-
-  logic                    valid_2;
-  logic                    first_2;
-  logic                    last_2;
-  logic [3:0]              tone_2;
-  logic [6:0]              symbol_2;
-  logic signed [8:0]       metric_2;
-  logic [3:0][7:0]         apriori_2;
+  logic [7:0]              i_1;
+  logic [7:0]              q_1;
 
   logic [8:0]              magnitude_i;
   logic [8:0]              magnitude_q;
@@ -57,45 +52,56 @@ module prx_demap_lane #(
   logic [8:0]              smaller;
   logic signed [8:0]       metric;
 
+  logic                    valid_2;
+  logic                    first_2;
+  logic                    last_2;
+  logic [3:0]              tone_2;
+  logic signed [8:0]       metric_2;
+  logic [7:0]              scale;
+
+  logic [3:0][7:0]         symbol_apriori;
+  logic [3:0][7:0]         apriori_now;
+  logic [3:0][9:0]         term;
+  logic signed [9:0]       zero_sum;
+  logic signed [17:0]      scaled;
+
   logic                    valid_3;
   logic                    first_3;
   logic                    last_3;
   logic [3:0]              tone_3;
-  logic signed [17:0]      product_3;
-  logic [3:0][9:0]         others_3;
+  logic signed [11:0]      value_3;
 
-  logic [3:0][9:0]         term;
-  logic [3:0][9:0]         others;
-
-  logic                    valid_4;
-  logic                    first_4;
-  logic                    last_4;
-  logic [3:0]              tone_4;
-  logic [3:0][11:0]        candidate_4;
-
-  logic [3:0][17:0]        sum;
-
-  logic                    valid_5;
-  logic                    last_5;
   logic [3:0][1:0][11:0]   best;
+  logic                    valid_4;
+  logic                    last_4;
+  logic [6:0]              symbol_done;
 
-  logic [3:0][7:0]         llr;
+  logic [15:0][15:0]       assembly;
+  logic [3:0]              fill;
+  logic                    open;
+  logic                    store;
+  logic [3:0]              store_tone;
+  logic [15:0]             store_bin;
 
   // count bins and symbols
+  // Symbols are counted per lane and numbered from the count, so that the
+  // lane's own bits of the number stay constants at eight lanes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_count <= 4'd0;
-      symbol_next <= FIRST_SYMBOL;
+      symbols_started <= '0;
     end else if (pass_start) begin
       bin_count <= 4'd0;
-      symbol_next <= FIRST_SYMBOL;
+      symbols_started <= '0;
     end else if (bin_valid) begin
       bin_count <= bin_count + 4'd1;
       if (bin_count == 4'd15) begin
-        symbol_next <= symbol_next + SYMBOL_STRIDE;
+        symbols_started <= symbols_started + 1'b1;
       end
     end
   end
+
+  assign symbol_next = 7'(symbols_started * LANES) + FIRST_SYMBOL;
 
   // stage 1: capture the bin
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,17 +120,6 @@ module prx_demap_lane #(
     tone_1 <= bin_tone;
     i_1 <= bin_i;
     q_1 <= bin_q;
-    symbol_1 <= symbol_next;
-  end
-
-  assign apriori_request = valid_1 & first_1;
-  assign apriori_symbol = symbol_1;
-
-  // assemble the bin word by tone
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
-      assembly[tone_1] <= {q_1, i_1};
-    end
   end
 
   // stage 2: metric
@@ -146,48 +141,40 @@ module prx_demap_lane #(
     end
   end
 
+  // keep a copy of LLR_SCALE in every lane to avoid one register driving all multipliers
   always_ff @(posedge clk) begin
     tone_2 <= tone_1;
-    symbol_2 <= symbol_1;
     metric_2 <= metric;
+    scale <= llr_scale;
   end
 
-  // take the symbol's a-priori once, with its first bin
-  always_ff @(posedge clk) begin
-    if (valid_1 && first_1) begin
-      apriori_2 <= apriori;
-    end
+  // stage 3: scaled metric plus the a-priori of the bits that are 0 in the tone
+  // The a-priori register loads one stage late, with the first bin in stage
+  // 4, and the bins ahead of it read the buffer. It then still holds the old
+  // symbol's a-priori when the old symbol's LLRs are formed in stage 5.
+  assign apriori_request = valid_3 & first_3;
+  assign apriori_symbol = symbol_next;
+  assign apriori_now = first_2 || (valid_3 && first_3) ? apriori : symbol_apriori;
+
+  logic apriori_clk;
+
+  prx_clock_gate u_apriori_gate (
+    .clk         (clk),
+    .enable      (valid_3 & first_3),
+    .test_enable (scan_en),
+    .gated_clk   (apriori_clk)
+  );
+
+  always_ff @(posedge apriori_clk) begin
+    symbol_apriori <= apriori;
   end
 
-  // hold the finished bin word until it is written
-  always_ff @(posedge clk) begin
-    if (valid_2 && last_2) begin
-      word_data <= assembly;
-      word_symbol <= symbol_2;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_ready <= 1'b0;
-    end else if (pass_start) begin
-      word_ready <= 1'b0;
-    end else if (valid_2 && last_2) begin
-      word_ready <= 1'b1;
-    end else if (word_taken) begin
-      word_ready <= 1'b0;
-    end
-  end
-
-  // stage 3: scale, and sum the other bits' a-priori
   for (genvar b = 0; b < 4; b++) begin : gen_term
-    assign term[b] = tone_2[3 - b] ? 10'd0 : {{2{apriori_2[b][7]}}, apriori_2[b]};
+    assign term[b] = tone_2[3 - b] ? 10'd0 : {{2{apriori_now[b][7]}}, apriori_now[b]};
   end
 
-  assign others[0] = term[1] + term[2] + term[3];
-  assign others[1] = term[0] + term[2] + term[3];
-  assign others[2] = term[0] + term[1] + term[3];
-  assign others[3] = term[0] + term[1] + term[2];
+  assign zero_sum = $signed(term[0] + term[1] + term[2] + term[3]);
+  assign scaled = metric_2 * $signed({1'b0, scale}) + 18'sd32 + $signed({{2{zero_sum[9]}}, zero_sum, 6'd0});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,89 +190,175 @@ module prx_demap_lane #(
 
   always_ff @(posedge clk) begin
     tone_3 <= tone_2;
-    product_3 <= metric_2 * $signed({1'b0, llr_scale});
-    others_3 <= others;
+    value_3 <= scaled[17:6];
   end
 
-  // stage 4: candidates, rounding folded into the add
-  for (genvar b = 0; b < 4; b++) begin : gen_candidate
-    assign sum[b] = product_3 + {{2{others_3[b][9]}}, others_3[b], 6'd32};
+  // stage 4: running maxima by bit and value, each clocked only when it changes
+  for (genvar b = 0; b < 4; b++) begin : gen_best
+    for (genvar v = 0; v < 2; v++) begin : gen_value
+      logic side;
+      logic raise;
+      logic best_clk;
+
+      assign side = tone_3[3 - b] == v[0];
+      assign raise = side && $signed(value_3) > $signed(best[b][v]);
+
+      prx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (valid_3 & (first_3 | raise)),
+        .test_enable (scan_en),
+        .gated_clk   (best_clk)
+      );
+
+      always_ff @(posedge best_clk) begin
+        best[b][v] <= side ? value_3 : FLOOR;
+      end
+    end
   end
 
+  // stage 5: LLRs from the final maxima, minus each bit's own a-priori
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_4 <= 1'b0;
-      first_4 <= 1'b0;
       last_4 <= 1'b0;
     end else begin
       valid_4 <= valid_3;
-      first_4 <= first_3;
       last_4 <= last_3;
     end
   end
 
-  always_ff @(posedge clk) begin
-    tone_4 <= tone_3;
-    for (int b = 0; b < 4; b++) begin
-      candidate_4[b] <= sum[b][17:6];
-    end
-  end
-
-  // stage 5: running maxima by bit and value
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (valid_4 && first_4) begin
-        best[b][tone_4[3 - b]] <= candidate_4[b];
-        best[b][!tone_4[3 - b]] <= FLOOR;
-      end else if (valid_4 && $signed(candidate_4[b]) > $signed(best[b][tone_4[3 - b]])) begin
-        best[b][tone_4[3 - b]] <= candidate_4[b];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_5 <= 1'b0;
-      last_5 <= 1'b0;
-    end else begin
-      valid_5 <= valid_4;
-      last_5 <= last_4;
-    end
-  end
-
-  // stage 6: LLR of each bit
   for (genvar b = 0; b < 4; b++) begin : gen_llr
-    logic signed [12:0] difference;
-    assign difference = $signed({best[b][0][11], best[b][0]}) - $signed({best[b][1][11], best[b][1]});
-    assign llr[b] = difference > 13'sd127 ? 8'h7f : difference < -13'sd128 ? 8'h80 : difference[7:0];
+    logic signed [13:0] difference;
+    assign difference = $signed({{2{best[b][0][11]}}, best[b][0]})
+                      - $signed({{2{best[b][1][11]}}, best[b][1]})
+                      - $signed({{6{symbol_apriori[b][7]}}, symbol_apriori[b]});
+    assign llr_data[8 * b +: 8] = difference > 14'sd127 ? 8'h7f : difference < -14'sd128 ? 8'h80 : difference[7:0];
   end
+
+  assign symbol_done = 7'((symbols_started - 1'b1) * LANES) + FIRST_SYMBOL;
+  assign llr_valid = valid_4 & last_4;
+  assign llr_position = symbol_done[3:0];
+
+  // bin word assembly
+  // The word stays in place until the write port takes it. Bins of the next
+  // symbol that arrive before then are parked and follow in arrival order.
+  assign open = !word_full || word_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      llr_valid <= 1'b0;
-      symbol_out <= FIRST_SYMBOL;
+      fill <= 4'd0;
+      word_full <= 1'b0;
+      words_taken <= '0;
     end else if (pass_start) begin
-      llr_valid <= 1'b0;
-      symbol_out <= FIRST_SYMBOL;
+      fill <= 4'd0;
+      word_full <= 1'b0;
+      words_taken <= '0;
     end else begin
-      llr_valid <= valid_5 && last_5;
-      if (valid_5 && last_5) begin
-        symbol_out <= symbol_out + SYMBOL_STRIDE;
+      if (store) begin
+        fill <= fill + 4'd1;
+      end
+      word_full <= (word_full && !word_taken) || (store && fill == 4'd15);
+      if (word_taken) begin
+        words_taken <= words_taken + 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_5 && last_5) begin
-      llr_data <= llr;
-      llr_symbol <= symbol_out;
+  assign word_symbol = 7'(words_taken * LANES) + FIRST_SYMBOL;
+
+  for (genvar t = 0; t < 16; t++) begin : gen_tone
+    logic tone_clk;
+
+    prx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store & (store_tone == 4'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (tone_clk)
+    );
+
+    always_ff @(posedge tone_clk) begin
+      assembly[t] <= store_bin;
     end
   end
 
-  // the holding register must be free when the next word is finished
-  always_ff @(posedge clk) begin
-    if (valid_2 && last_2) begin
-      assert (!word_ready || word_taken);
+  assign word_data = assembly;
+
+  if (DEPTH == 0) begin : gen_direct
+    assign store = valid_1;
+    assign store_tone = tone_1;
+    assign store_bin = {q_1, i_1};
+
+    // the lowest lane is always written first
+    always_ff @(posedge clk) begin
+      if (valid_1) begin
+        assert (open);
+      end
+    end
+  end else begin : gen_park
+    logic [DEPTH-1:0][19:0] entry;
+    logic [POINTER-1:0]     head;
+    logic [POINTER-1:0]     tail;
+    logic [3:0]             count;
+    logic [19:0]            head_entry;
+    logic                   parked;
+    logic                   park;
+    logic                   unpark;
+
+    assign parked = count != 4'd0;
+    assign unpark = parked && open;
+    assign park = valid_1 && (parked || !open);
+    assign store = unpark || (valid_1 && !parked && open);
+
+    always_comb begin
+      head_entry = 20'd0;
+      for (int e = 0; e < DEPTH; e++) begin
+        head_entry = head_entry | (head == POINTER'(e) ? entry[e] : 20'd0);
+      end
+    end
+
+    assign store_tone = parked ? head_entry[19:16] : tone_1;
+    assign store_bin = parked ? head_entry[15:0] : {q_1, i_1};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head <= '0;
+        tail <= '0;
+        count <= 4'd0;
+      end else if (pass_start) begin
+        head <= '0;
+        tail <= '0;
+        count <= 4'd0;
+      end else begin
+        if (park) begin
+          tail <= tail == POINTER'(DEPTH - 1) ? '0 : tail + 1'b1;
+        end
+        if (unpark) begin
+          head <= head == POINTER'(DEPTH - 1) ? '0 : head + 1'b1;
+        end
+        count <= count + {3'd0, park} - {3'd0, unpark};
+      end
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+      logic entry_clk;
+
+      prx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (park & (tail == POINTER'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[e] <= {tone_1, q_1, i_1};
+      end
+    end
+
+    // the parking space must never overflow
+    always_ff @(posedge clk) begin
+      if (park && !unpark) begin
+        assert (count < 4'(DEPTH));
+      end
     end
   end
 

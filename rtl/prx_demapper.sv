@@ -28,15 +28,17 @@ module prx_demapper #(
   logic                         active;
   logic                         finishing;
 
+  logic                         coherent;
+
   logic [LANES-1:0]             apriori_request;
   logic [LANES-1:0][6:0]        apriori_symbol;
   logic [LANES-1:0][31:0]       apriori;
-  logic [LANES-1:0]             word_ready;
+  logic [LANES-1:0]             word_full;
   logic [LANES-1:0][6:0]        word_symbol;
   logic [LANES-1:0][255:0]      word_data;
   logic [LANES-1:0]             word_taken;
   logic [LANES-1:0]             llr_valid;
-  logic [LANES-1:0][6:0]        llr_symbol;
+  logic [LANES-1:0][3:0]        llr_position;
   logic [LANES-1:0][31:0]       llr_data;
 
   logic [4:0]                   fetch_hop;
@@ -61,6 +63,8 @@ module prx_demapper #(
   logic                         word_pending;
   logic [6:0]                   granted_symbol;
   logic [255:0]                 granted_word;
+  logic [7:0]                   next_address;
+  logic [255:0]                 next_data;
 
   // gate the clock outside the pass
   prx_clock_gate u_clock_gate (
@@ -80,6 +84,11 @@ module prx_demapper #(
     end
   end
 
+  // register the pass mode, which holds through the pass
+  always_ff @(posedge clk) begin
+    coherent <= !first_pass;
+  end
+
   // lane pipelines
   for (genvar k = 0; k < LANES; k++) begin : gen_lane
     prx_demap_lane #(
@@ -88,8 +97,9 @@ module prx_demapper #(
     ) u_lane (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
       .pass_start      (pass_start),
-      .coherent        (!first_pass),
+      .coherent        (coherent),
       .llr_scale       (llr_scale),
       .bin_valid       (bin_valid[k]),
       .bin_tone        (bin_tone[k]),
@@ -98,12 +108,12 @@ module prx_demapper #(
       .apriori_request (apriori_request[k]),
       .apriori_symbol  (apriori_symbol[k]),
       .apriori         (apriori[k]),
-      .word_ready      (word_ready[k]),
+      .word_full       (word_full[k]),
       .word_symbol     (word_symbol[k]),
       .word_data       (word_data[k]),
       .word_taken      (word_taken[k]),
       .llr_valid       (llr_valid[k]),
-      .llr_symbol      (llr_symbol[k]),
+      .llr_position    (llr_position[k]),
       .llr_data        (llr_data[k])
     );
 
@@ -169,7 +179,7 @@ module prx_demapper #(
   assign demap_rd_addr = {3'b000, fetch_channel, fetch_hop[3:0]};
 
   // form A = sat8(P - L) in place, zero in the first pass
-  assign fetched_posterior = apriori_buffer[fetch_buffer];
+  assign fetched_posterior = fetch_buffer == 2'd0 ? apriori_buffer[0] : fetch_buffer == 2'd1 ? apriori_buffer[1] : apriori_buffer[2];
 
   for (genvar p = 0; p < 32; p++) begin : gen_apriori
     logic signed [8:0] difference;
@@ -181,12 +191,18 @@ module prx_demapper #(
                                        : difference[7:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (posterior_arrives) begin
-      apriori_buffer[fetch_buffer] <= post_rd_data;
-    end
-    if (channel_arrives) begin
-      apriori_buffer[fetch_buffer] <= fetched_apriori;
+  for (genvar n = 0; n < 3; n++) begin : gen_apriori_buffer
+    logic buffer_clk;
+
+    prx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((posterior_arrives | channel_arrives) & (fetch_buffer == 2'(n))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      apriori_buffer[n] <= channel_arrives ? fetched_apriori : post_rd_data;
     end
   end
 
@@ -197,7 +213,7 @@ module prx_demapper #(
       logic [31:0]      value;
 
       for (genvar k = 0; k < LANES; k++) begin : gen_hit
-        assign hit[k] = llr_valid[k] && llr_symbol[k][3] == x && llr_symbol[k][2:0] == j;
+        assign hit[k] = llr_valid[k] && llr_position[k] == {x[0], 3'(j)};
       end
 
       always_comb begin
@@ -207,10 +223,17 @@ module prx_demapper #(
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (|hit) begin
-          llr_buffer[x][32 * j +: 32] <= value;
-        end
+      logic position_clk;
+
+      prx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (|hit),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+      );
+
+      always_ff @(posedge position_clk) begin
+        llr_buffer[x][32 * j +: 32] <= value;
       end
 
       always_ff @(posedge clk or negedge core_rst_n) begin
@@ -231,14 +254,14 @@ module prx_demapper #(
   always_comb begin
     grant = '0;
     for (int k = LANES - 1; k >= 0; k--) begin
-      if (word_ready[k]) begin
+      if (word_full[k]) begin
         grant = '0;
         grant[k] = 1'b1;
       end
     end
   end
 
-  assign word_pending = |word_ready;
+  assign word_pending = |word_full;
   assign word_taken = grant;
   assign hop_ready = !hops_written[4] && &llr_done[hops_written[0]];
 
@@ -275,14 +298,14 @@ module prx_demapper #(
     end
   end
 
+  // The write register loads in every cycle, because its content only
+  // matters with demap_wr_en.
+  assign next_address = word_pending ? 8'd32 + {1'b0, granted_symbol} : {3'b000, !hop_posterior, hops_written[3:0]};
+  assign next_data = word_pending ? granted_word : llr_buffer[hops_written[0]];
+
   always_ff @(posedge clk) begin
-    if (word_pending) begin
-      demap_wr_addr <= 8'd32 + {1'b0, granted_symbol};
-      demap_wr_data <= granted_word;
-    end else if (hop_ready) begin
-      demap_wr_addr <= {3'b000, !hop_posterior, hops_written[3:0]};
-      demap_wr_data <= llr_buffer[hops_written[0]];
-    end
+    demap_wr_addr <= next_address;
+    demap_wr_data <= next_data;
   end
 
   // lanes whose symbol is the last of its hop
