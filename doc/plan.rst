@@ -32,7 +32,8 @@ Code                            rate 1/2, 512 bits, 16 block columns of 32,
 LLRs, posteriors, bins          8-bit two's complement
 Check message                   6-bit magnitude and a sign
 Passes                          1 to 8, reset value 6, two iterations a pass
-LANES                           8 (any value from 2 to 8 elaborates)
+LANES                           4, set from the cell count (any value from
+                                2 to 8 elaborates)
 Core clock                      ``core_clk``, 7.692 ns
 Fabric clock                    ``fabric_clk``, 20 ns, asynchronous
 ==============================  ============================================
@@ -49,7 +50,10 @@ partition           ``prx_fft_lane``  derotator, phase accumulator, 32-point FFT
 ==================  ================  ===============================================
 
 The lane is the one unit that repeats and its data flow is local, so it is
-hardened once and placed LANES times in a row under the sample memories. It
+hardened once and placed LANES times in a row under the sample memories.
+LANES is 4: the first synthesis at eight lanes gave about 180,000 cells over
+both levels, and four lanes come nearest to the 100,000 cells of the
+requirements (``runs/synth-02.rst``). It
 is instantiated with no parameter override and has no lane index input. The
 decoder stays in the top level, because its critical loop runs between the
 posterior macros and the 32 decoder lanes and must be placed freely.
@@ -159,8 +163,10 @@ output                          15         eight reads and nine beats
 
 Six passes then take ``6 x (512 + 60 + 144) + 5 x 20 + 15``, about 4,410
 cycles, which leaves about 370 cycles of margin at eight lanes. At four
-lanes the same sum is about 7,500 cycles against 8,368. The measured figure
-comes from the testbench's sustained workload (``FIGURE burst_cycles``).
+lanes, the value chosen from the cell count (``runs/synth-02.rst``), the
+same sum is about 7,500 cycles against 8,368. The measured figure comes from
+the testbench's sustained workload (``FIGURE burst_cycles``), 7,603 cycles
+at four lanes.
 
 Decoder loop
 ------------

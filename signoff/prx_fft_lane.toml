@@ -6,6 +6,13 @@ synth = "build/synth/prx_fft_lane/synth.v"
 def = "build/lane/results/ihp-sg13g2/prx_fft_lane/base/6_final.def"
 gds = "build/lane/results/ihp-sg13g2/prx_fft_lane/base/6_final.gds"
 
+# The bench is the top's, so the top's memories need their models here too
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prx_fft_lane.sdc"]

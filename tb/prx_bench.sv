@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module prx_bench #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   output logic        core_clk,
   output logic        core_rst_n,
