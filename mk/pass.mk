@@ -5,10 +5,11 @@ PASS_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 PASS_CELLS := -v $(PASS_CELL_MODELS)/sg13g2_stdcell.v -v $(PASS_CELL_MODELS)/sg13g2_udp.v
 PASS_VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-fatal
 
-# demapper runs: LANES, lane latency, bins every other cycle (1) or back to back (0)
+# demapper runs: LANES, lane latency, and bins every other cycle (1), back to
+# back (0), or back to back with the last one just before the next symbol (2)
 DEMAP_RUN_8 := -G LANES=8 -G LATENCY=46 -G SPREAD=1
 DEMAP_RUN_6 := -G LANES=6 -G LATENCY=70 -G SPREAD=0
-DEMAP_RUN_7 := -G LANES=7 -G LATENCY=46 -G SPREAD=1
+DEMAP_RUN_7 := -G LANES=7 -G LATENCY=46 -G SPREAD=2
 
 .PHONY: test-demapper test-reestimator pass-vectors
 test: test-demapper test-reestimator
@@ -36,6 +37,10 @@ test-demapper: pass-vectors
 	$(VERILATOR) $(PASS_VERILATOR_FLAGS) -f tests/unit/prx_demapper_tb.f $(PASS_CELLS) $(subst -G ,-G,$(DEMAP_RUN_6)) \
 	  --top-module prx_demapper_tb -Mdir $(PASS_BUILD)/demapper_6 -o prx_demapper_tb > $(PASS_BUILD)/demapper_6.log
 	$(PASS_BUILD)/demapper_6/prx_demapper_tb +verilator+seed+1
+	@echo "test-demapper: Verilator, LANES 7"
+	$(VERILATOR) $(PASS_VERILATOR_FLAGS) -f tests/unit/prx_demapper_tb.f $(PASS_CELLS) $(subst -G ,-G,$(DEMAP_RUN_7)) \
+	  --top-module prx_demapper_tb -Mdir $(PASS_BUILD)/demapper_7 -o prx_demapper_tb > $(PASS_BUILD)/demapper_7.log
+	$(PASS_BUILD)/demapper_7/prx_demapper_tb +verilator+seed+1
 
 test-reestimator: pass-vectors
 	@echo "test-reestimator: four-state simulation"

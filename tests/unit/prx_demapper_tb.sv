@@ -80,8 +80,11 @@ module prx_demapper_tb #(
 
   // tone of the n-th bin of a symbol
   function automatic logic [3:0] tone_order(input int n);
-    if (SPREAD != 0) begin
+    if (SPREAD == 1) begin
       return {n[0], n[1], n[2], n[3]};
+    end
+    if (SPREAD == 2) begin
+      return 4'(7 * n);
     end
     return n[3:0];
   endfunction
@@ -104,9 +107,12 @@ module prx_demapper_tb #(
         r = t / 32;
         u = t % 32;
         s = r * LANES + k;
-        if (SPREAD != 0) begin
+        if (SPREAD == 1) begin
           valid = u % 2 == 0;
           n = u / 2;
+        end else if (SPREAD == 2) begin
+          valid = u < 15 || u == 31;
+          n = u < 15 ? u : 15;
         end else begin
           valid = u < 16;
           n = u;
