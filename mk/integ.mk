@@ -57,7 +57,7 @@ smoke:
 
 # Run two bursts at other lane counts, where the posterior array's port
 # assertions see the slot table at other round lengths
-INTEG_OTHER_LANES ?= 2 4 7
+INTEG_OTHER_LANES ?= 2 7 8
 smoke-lanes:
 	@test -n "$(PDK_ROOT)" || { echo "FAIL smoke-lanes: PDK_ROOT is not set"; exit 1; }
 	@for lanes in $(INTEG_OTHER_LANES); do \

@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module paroquet_rx_smoke_tb #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 );
 
   localparam int BUDGET = 7 * 4096 / LANES + 1200;
