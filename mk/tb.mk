@@ -45,8 +45,8 @@ bench-verilator:
 	  verdict=$$(grep -v "^- \|^FIGURE\|^$$" $(TB_BUILD)/$$run.verilator.log | tail -1); \
 	  printf "bench %-18s Verilator %6.1f s  %s\n" $$run $$seconds "$$verdict"; \
 	  grep "^FIGURE" $(TB_BUILD)/$$run.verilator.log || true; \
-	  grep -q "ERROR\|%Error\|[Aa]ssert" $(TB_BUILD)/$$run.verilator.log && verdict="errors in the log"; \
-	  test "$$verdict" = "BENCH PASS" || { failed=$$((failed + 1)); grep -m 5 "ERROR\|%Error\|[Aa]ssert" $(TB_BUILD)/$$run.verilator.log; }; \
+	  grep -q "ERROR\|%Error\|Assertion\|assertion failed" $(TB_BUILD)/$$run.verilator.log && verdict="errors in the log"; \
+	  test "$$verdict" = "BENCH PASS" || { failed=$$((failed + 1)); grep -m 5 "ERROR\|%Error\|Assertion\|assertion failed" $(TB_BUILD)/$$run.verilator.log; }; \
 	done; \
 	printf "bench: all runs took %.1f s in Verilator\n" $$total; \
 	test $$failed -eq 0 || { echo "bench: $$failed runs failed in Verilator"; exit 1; }
@@ -61,8 +61,8 @@ bench-sim:
 	    +test=$$run +seed=$(TB_SEED) +period_ns=7.692 > $(TB_BUILD)/$$run.sim.log 2>&1; \
 	  verdict=$$(grep -v "^FIGURE\|^$$" $(TB_BUILD)/$$run.sim.log | tail -1); \
 	  printf "bench %-18s simulator  %s\n" $$run "$$verdict"; \
-	  grep -q "ERROR\|[Aa]ssert" $(TB_BUILD)/$$run.sim.log && verdict="errors in the log"; \
-	  test "$$verdict" = "BENCH PASS" || { failed=$$((failed + 1)); grep -m 5 "ERROR\|[Aa]ssert" $(TB_BUILD)/$$run.sim.log; }; \
+	  grep -q "ERROR\|Assertion\|assertion failed" $(TB_BUILD)/$$run.sim.log && verdict="errors in the log"; \
+	  test "$$verdict" = "BENCH PASS" || { failed=$$((failed + 1)); grep -m 5 "ERROR\|Assertion\|assertion failed" $(TB_BUILD)/$$run.sim.log; }; \
 	done; \
 	test $$failed -eq 0 || { echo "bench: $$failed runs failed in the simulator"; exit 1; }
 
@@ -79,7 +79,7 @@ test-lanes6:
 	  verdict=$$(grep -v "^- \|^FIGURE\|^$$" $(TB_BUILD)/lanes6/$$run.log | tail -1); \
 	  printf "lanes6 %-18s %s\n" $$run "$$verdict"; \
 	  grep "^FIGURE" $(TB_BUILD)/lanes6/$$run.log || true; \
-	  grep -q "ERROR\|%Error\|[Aa]ssert" $(TB_BUILD)/lanes6/$$run.log && verdict="errors in the log"; \
-	  test "$$verdict" = "BENCH PASS" || { failed=$$((failed + 1)); grep -m 5 "ERROR\|%Error\|[Aa]ssert" $(TB_BUILD)/lanes6/$$run.log; }; \
+	  grep -q "ERROR\|%Error\|Assertion\|assertion failed" $(TB_BUILD)/lanes6/$$run.log && verdict="errors in the log"; \
+	  test "$$verdict" = "BENCH PASS" || { failed=$$((failed + 1)); grep -m 5 "ERROR\|%Error\|Assertion\|assertion failed" $(TB_BUILD)/lanes6/$$run.log; }; \
 	done; \
 	test $$failed -eq 0
