@@ -83,29 +83,49 @@ be counted again in every pass. The model checks this case: a symbol whose
 channel LLR for bit 0 is +10 receives -4 from its checks in every pass, and
 its final posterior must be +6 after every pass.
 
+The RTL forms one value a tone instead of four candidates. With ``Z(t)``
+the sum of the a-priori of the bits that are 0 in tone ``t``, every
+candidate is ``u(t) = s(t) + Z(t)``, minus ``A(b)`` where bit ``b`` of the
+tone is 0, so
+
+``L(b) = sat8(max over bit b = 0 of u - max over bit b = 1 of u - A(b))``
+
+which gives exactly the model's values. ``u`` lies in -1022 to 1273 and is
+formed as ``(m * llr_scale + 32 + 64 * Z) >> 6``.
+
 Pipeline
 ~~~~~~~~
 
-Each lane has its own pipeline, which takes one bin a cycle in any tone
-order. It counts 16 bins a symbol, and the ``n``-th symbol of lane ``k`` in
-a pass is symbol ``n * LANES + k``.
+Each lane of the demapper has its own pipeline, which takes one bin a cycle
+in any tone order. It counts 16 bins a symbol, and the ``n``-th symbol of
+lane ``k`` in a pass is symbol ``n * LANES + k``. The cycle in which a bin
+is on the lane outputs is cycle 0 of that bin.
 
 =====  ==============================================================
 Stage  Work
 =====  ==============================================================
-1      capture the bin, symbol index and first and last flags
-2      metric, a-priori of the symbol selected by its hop and position
-3      ``m * llr_scale`` and, for each bit, the other bits' a-priori sum
-4      candidates, with the rounding of ``s`` folded into one 18-bit add
-5      running maxima, eight a lane (one for each bit and value)
-6      ``L(b)``, saturated
-7      ``L(b)`` into the LLR buffer of the hop
+1      capture the bin and its first and last flags
+2      metric
+3      ``u`` of the tone, with the a-priori of the symbol's hop and position
+4      running maxima, eight a lane (one for each bit and value)
+5      ``L(b)``, saturated, into the LLR buffer of the hop
 =====  ==============================================================
 
-A symbol's LLRs are in the LLR buffer seven cycles after the cycle in which
-its last bin is on the lane outputs. Each lane assembles the bin word of its symbol and copies
-it to a holding register one cycle after the last bin, so the next symbol's
-bins can follow at once.
+A symbol's LLRs are in the LLR buffer five cycles after the cycle in which
+its last bin is on the lane outputs.
+
+Each lane assembles the bin word of its symbol from stage 1 in one 256-bit
+register. The word is complete in cycle 2 of the last bin and stays in
+place until the write port takes it. Bins of the next symbol that arrive
+before then are parked in a queue of the lane and enter the word register
+in arrival order once it is free. Lane ``k`` writes after the lanes below
+it, so its word waits at most ``k`` cycles and its queue holds ``k`` bins
+(lane 0 has none). An assertion checks that no queue overflows.
+
+The bin words, the maxima, the parked bins, the a-priori register of each
+lane and the a-priori and LLR buffers are clocked through ``prx_clock_gate``
+cells with ``scan_en`` as test enable, one for each tone, maximum, queue
+entry or buffer word, so that a register is clocked only when it loads.
 
 Memory traffic
 ~~~~~~~~~~~~~~
@@ -113,20 +133,23 @@ Memory traffic
 The demapper reads the a-priori of one hop at a time, in slots 16
 (posterior word ``c``) and 17 (channel LLR word ``16 + c``) of a round
 while ``lane_phase`` is high. Both words are turned into 32 a-priori values
-and kept in one of three a-priori buffers, chosen by ``c mod 3``. Each lane
-takes its symbol's four values from the buffer with the symbol's first bin,
-so the buffer of hop ``c`` is free once the first bin of symbol ``8c + 7``
-has been taken. Hop ``c`` is fetched only after that has happened for hop
+and kept in one of three a-priori buffers, chosen by ``c mod 3``. A lane
+reads its symbol's four values from the buffer until the symbol's first bin
+reaches stage 4, which copies them into the lane's own register for the rest
+of the symbol. The buffer of hop ``c`` is therefore free once the first bin
+of symbol ``8c + 7`` has reached stage 4, three cycles after it was on the
+lane outputs. Hop ``c`` is fetched only after that has happened for hop
 ``c - 3``. Symbols ``8c - 17`` and ``8c`` are at least two rounds apart at
 every LANES, so a free slot 16 always falls between the two, and each hop's
-a-priori is in place before its first bin at any lane latency from 20
-cycles up. Assertions in the RTL check that every symbol finds its hop's
+a-priori is in place before its first bin reaches stage 3 at any lane
+latency from 20 cycles up. Assertions in the RTL check that every symbol finds its hop's
 buffer filled and not yet refilled.
 
 Writes go through the posterior array's write port in this order of
 priority:
 
-1. the bin word of a symbol (address ``32 + s``), lowest lane first,
+1. the bin word of a symbol (address ``32 + s``), lowest lane first, from
+   cycle 2 of its last bin,
 2. the channel LLR word of hop ``c`` (address ``16 + c``), once all eight
    of its symbols have LLRs,
 3. the initial posterior word of hop ``c`` (address ``c``), with the same
@@ -139,7 +162,9 @@ after its a-priori was read, and the re-estimator has read a hop's bins
 before its round is fed, so no value is overwritten before its last use.
 
 At eight lanes a round brings eight symbols, so 10 of its 32 cycles carry a
-write. At any LANES a round needs at most LANES + 4 writes.
+write. At any LANES a round needs at most LANES + 4 writes. With eight lanes
+in step, as in the testbench, ``pass_written`` follows the last bin of
+symbol 127 after 13 cycles.
 
 Re-estimator
 ------------
@@ -295,7 +320,11 @@ The vectors in ``tests/cases/pass/`` are written by the models with
 
 The demapper testbench drives the lane interface at LANES 8, 7 and 6 with
 different bin orders, bin spacings and lane latencies, models the posterior
-array, and checks every write and every read slot. Between passes it loads
+array, and checks every write and every read slot. All lanes send in step.
+At LANES 8 the bins come every other cycle in the lane's slot order, at
+LANES 6 back to back, and at LANES 7 back to back with the 16th bin in the
+cycle before the next symbol's first, so that every lane parks as many bins
+as its queue holds. Between passes it loads
 the decoder's final posteriors from the vectors. It runs five passes, the
 first three of which contain the +10 and -4 case above.
 
