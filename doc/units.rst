@@ -7,8 +7,10 @@ them. The external ports and registers are specified in
 ``doc/interface.rst``, the decoder in ``doc/decoder.rst`` and the lane in
 ``doc/lane.rst``.
 
-All units run on ``core_clk`` and the synchronized core reset
-``core_rst_n``, except the fabric half of ``prx_regs``. A pulse is high for
+All units run on ``core_clk`` and the synchronized core reset, except the
+fabric half of ``prx_regs``. The pass units (lane, demapper, re-estimator,
+hop table, decoder) name their clock and reset ports ``core_clk`` and
+``core_rst_n``, the others ``clk`` and ``rst_n``. A pulse is high for
 exactly one cycle. A level is held until the next event that the table names.
 
 Hierarchy
@@ -65,8 +67,10 @@ In a posterior or channel LLR word, bits ``8p+7`` to ``8p`` hold position
 ``j`` of the hop. In a bin word, bits ``16t+7`` to ``16t`` hold the I part
 and bits ``16t+15`` to ``16t+8`` the Q part of tone ``t``.
 
-``prx_post_array`` has one request port per user. A requester raises its
-``*_rd_en`` with an address; ``post_rd_data`` is broadcast to all and is
+``prx_post_array`` has one request port per user (``ldpc_rd_*``,
+``reestimator_rd_*``, ``demapper_rd_*``, ``output_rd_*``, and the write ports
+``ldpc_wr_*`` and ``demapper_wr_*``). A requester raises its read enable
+with an address; ``post_rd_data`` is broadcast to all and is
 valid two cycles later. The requesters never overlap, by construction:
 
 ====================  =====================================================
@@ -87,10 +91,12 @@ returns undefined data.
 Round and slot counter
 ----------------------
 
-During a pass's lane phase, ``prx_control`` drives ``round_slot[4:0]``, a
-counter from 0 to 31 that wraps, and ``round_start``, a pulse in slot 0.
-The lanes take one symbol each per round of 32 cycles, so a round at eight
-lanes is exactly one hop period. The slot table is fixed: slots 0 to 8 to
+During a pass, ``prx_control`` drives ``round_slot[4:0]``, a counter from 0
+to 31 that wraps and is 0 in the ``pass_start`` cycle. The lanes take one
+symbol each per round of 32 cycles, so a round at eight lanes is exactly
+one hop period. The sample store times its rounds with a counter of its
+own, so ``scripts/slot_table.py`` checks the slot table at every alignment
+of the two. The slot table is fixed: slots 0 to 8 to
 the re-estimator (one posterior word and eight bin words), slots 16 and 17
 to the demapper (one posterior word and one channel LLR word), all other
 slots idle. The counter also runs while the re-estimator works ahead of a
@@ -156,7 +162,6 @@ Signal                   Width  Meaning
 ``last_pass``            1      level: the current pass is the last
 ``lane_phase``           1      level: the lane phase is running
 ``round_slot``           5      slot counter
-``round_start``          1      pulse in slot 0
 ``hops_ready``           5      hops whose estimate is final for this pass (0 to 16)
 ``llr_scale``            8      configuration copy of the burst
 =======================  =====  ========================================================
@@ -166,9 +171,12 @@ the next cycle): ``phase_lookup``, ``phase_symbol[6:0]``,
 ``phase_start[15:0]``, ``phase_step[15:0]``. The hop table returns
 ``theta + 32 * j * freq`` (modulo 2^16) and ``freq`` for symbol ``8h + j``.
 
-``prx_sample_store`` to each lane: the lane's input ports (``lane_enable``,
-``sample_valid``, ``sample_first``, ``sample_i``, ``sample_q``,
-``phase_start``, ``phase_step``). It pulses ``lanes_fed`` to control when
+``prx_sample_store`` to each lane: the lane's input ports, as
+``lane_enable``, ``lane_sample_valid``, ``lane_sample_first``,
+``lane_sample_i``, ``lane_sample_q``, ``lane_phase_start`` and
+``lane_phase_step``, one element per lane. The store starts a pass's rounds
+at ``pass_start`` and needs only ``read_buffer``, ``read_length`` and
+``hops_ready`` from control. It pulses ``lanes_fed`` to control when
 the last round has been fed.
 
 Lanes to ``prx_demapper``: every lane's ``bin_valid``, ``bin_tone``,
@@ -181,8 +189,8 @@ the same cycle; ``update_en`` with ``update_hop``, ``update_theta`` and
 ``update_freq`` writes the new estimate. The re-estimator pulses
 ``hop_updated`` for each hop, and control counts them into ``hops_ready``.
 
-``prx_control`` and ``prx_ldpc``: ``start``, ``last_pass``, ``busy``,
-``done``, ``parity_fail`` and ``unsatisfied[7:0]`` as in the decoder's
+``prx_control`` and ``prx_ldpc``: ``decode_start`` and ``decode_done`` on
+control's side (``start`` and ``done`` on the decoder's), ``last_pass``, ``parity_fail`` and ``unsatisfied[7:0]`` as in the decoder's
 specification.
 
 ``prx_control`` and ``prx_output``: ``output_free`` (the output buffer is
