@@ -86,12 +86,12 @@ def simulate(lanes, table, timing, alignment):
                           f"read them in cycle {bins_read_cycle[hop]}")
 
     # Demapper: one hop a round in its slots, into one of its a-priori buffers,
-    # each freed when the last symbol of its hop has started
+    # each freed three cycles after the first bin of its hop's last symbol
     fetch_round = 0
     for hop in range(HOPS):
         earliest = 0
         if hop >= timing.demapper_buffers:
-            earliest = first_bin_cycle[8 * (hop - timing.demapper_buffers) + 7] + 1
+            earliest = first_bin_cycle[8 * (hop - timing.demapper_buffers) + 7] + 3
         while fetch_round * ROUND + demapper_slots[0] < earliest:
             fetch_round += 1
         read_cycles = [fetch_round * ROUND + slot for slot in demapper_slots[:DEMAPPER_READS]]
