@@ -1,62 +1,75 @@
-// Vectoring CORDIC, one step a cycle
+// Vectoring CORDIC, one stage a step
 
 module prx_reest_cordic (
   input  logic        clk,
-  input  logic        load,
   input  logic [10:0] x_in,
   input  logic [10:0] y_in,
-  input  logic        iterate,
-  input  logic [3:0]  index,
   output logic [15:0] angle
 );
 
-  logic signed [15:0] x;
-  logic signed [15:0] y;
+  localparam logic [15:0] ARCTANGENT [0:9] = '{
+    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651,
+    16'd326, 16'd163, 16'd81, 16'd41, 16'd20
+  };
+
   logic signed [15:0] x_start;
   logic signed [15:0] y_start;
-  logic signed [15:0] x_shifted;
-  logic signed [15:0] y_shifted;
-  logic [15:0]        arctangent;
+  logic signed [15:0] y_first;
+  logic signed [15:0] x [0:8];
+  logic signed [15:0] y [0:9];
+  logic [8:0]         x_clockwise;
+  logic [8:0]         y_clockwise;
+  logic [15:0]        stage_angle [0:10];
 
   // start in the right half-plane
   assign x_start = {{2{x_in[10]}}, x_in, 3'b000};
   assign y_start = {{2{y_in[10]}}, y_in, 3'b000};
+  assign y_first = x_in[10] ? -y_start : y_start;
 
-  assign x_shifted = x >>> index;
-  assign y_shifted = y >>> index;
-
-  always_comb begin
-    case (index)
-      4'd0: arctangent = 16'd8192;
-      4'd1: arctangent = 16'd4836;
-      4'd2: arctangent = 16'd2555;
-      4'd3: arctangent = 16'd1297;
-      4'd4: arctangent = 16'd651;
-      4'd5: arctangent = 16'd326;
-      4'd6: arctangent = 16'd163;
-      4'd7: arctangent = 16'd81;
-      4'd8: arctangent = 16'd41;
-      default: arctangent = 16'd20;
-    endcase
+  always_ff @(posedge clk) begin
+    x[0] <= x_in[10] ? -x_start : x_start;
+    y[0] <= y_first;
+    x_clockwise[0] <= !y_first[15];
+    y_clockwise[0] <= !y_first[15];
+    stage_angle[0] <= x_in[10] ? 16'h8000 : 16'h0000;
   end
 
   // rotate towards the x axis
-  always_ff @(posedge clk) begin
-    if (load) begin
-      x <= x_in[10] ? -x_start : x_start;
-      y <= x_in[10] ? -y_start : y_start;
-      angle <= x_in[10] ? 16'h8000 : 16'h0000;
-    end else if (iterate) begin
-      if (!y[15]) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        angle <= angle + arctangent;
+  // Each step has a stage of its own, with its shift wired, so no shifter or
+  // step count sits in the carry path. The two half sums enter four cycles
+  // apart and share the stages. The x and y adders take the direction from
+  // their own copies of the sign of y, which would else fan out to some fifty
+  // pins ahead of the carry chain.
+  for (genvar k = 0; k < 10; k++) begin : g_step
+    always_ff @(posedge clk) begin
+      if (!y[k][15]) begin
+        stage_angle[k + 1] <= stage_angle[k] + ARCTANGENT[k];
       end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        angle <= angle - arctangent;
+        stage_angle[k + 1] <= stage_angle[k] - ARCTANGENT[k];
+      end
+    end
+
+    // the last step turns the angle alone
+    if (k < 9) begin : g_rotate
+      logic signed [15:0] y_next;
+
+      assign y_next = y_clockwise[k] ? y[k] - (x[k] >>> k) : y[k] + (x[k] >>> k);
+
+      always_ff @(posedge clk) begin
+        y[k + 1] <= y_next;
+      end
+
+      // only the last angle step needs y after step 8
+      if (k < 8) begin : g_carry
+        always_ff @(posedge clk) begin
+          x[k + 1] <= x_clockwise[k] ? x[k] + (y[k] >>> k) : x[k] - (y[k] >>> k);
+          x_clockwise[k + 1] <= !y_next[15];
+          y_clockwise[k + 1] <= !y_next[15];
+        end
       end
     end
   end
+
+  assign angle = stage_angle[10];
 
 endmodule

@@ -32,16 +32,16 @@ module prx_reestimator (
   logic [15:0]       bin;
   logic [10:0]       bin_i;
   logic [10:0]       bin_q;
-  logic [10:0]       first_i;
-  logic [10:0]       first_q;
-  logic [10:0]       second_i;
-  logic [10:0]       second_q;
+  logic [10:0]       sum_i;
+  logic [10:0]       sum_q;
+  logic [15:0]       angle;
   logic [15:0]       first_angle;
-  logic [15:0]       second_angle;
   logic [15:0]       difference;
   logic [15:0]       phase;
   logic [15:0]       freq_step;
   logic [16:0]       rounded;
+  logic [15:0]       old_theta;
+  logic [15:0]       old_freq;
 
   // gate the clock outside the re-estimation
   prx_clock_gate u_clock_gate (
@@ -103,55 +103,43 @@ module prx_reestimator (
   end
 
   // add the decided bins over each half of the hop
+  // One pair of sums serves both halves. The CORDIC takes the first total in
+  // step 7, the cycle in which the second half's first bin replaces it.
   assign bin_index = step[2:0] - 3'd3;
   assign bin = post_rd_data[16 * tones[bin_index] +: 16];
   assign bin_i = {{3{bin[7]}}, bin[7:0]};
   assign bin_q = {{3{bin[15]}}, bin[15:8]};
 
   always_ff @(posedge clk) begin
-    if (running && step == 5'd3) begin
-      first_i <= bin_i;
-      first_q <= bin_q;
-    end else if (running && step >= 5'd4 && step <= 5'd6) begin
-      first_i <= first_i + bin_i;
-      first_q <= first_q + bin_q;
-    end
-    if (running && step == 5'd7) begin
-      second_i <= bin_i;
-      second_q <= bin_q;
-    end else if (running && step >= 5'd8 && step <= 5'd10) begin
-      second_i <= second_i + bin_i;
-      second_q <= second_q + bin_q;
+    if (running && (step == 5'd3 || step == 5'd7)) begin
+      sum_i <= bin_i;
+      sum_q <= bin_q;
+    end else if (running && step >= 5'd4 && step <= 5'd10) begin
+      sum_i <= sum_i + bin_i;
+      sum_q <= sum_q + bin_q;
     end
   end
 
-  // angle of each half sum
-  prx_reest_cordic u_first_cordic (
-    .clk     (clk),
-    .load    (running && step == 5'd7),
-    .x_in    (first_i),
-    .y_in    (first_q),
-    .iterate (running && step >= 5'd8 && step <= 5'd17),
-    .index   (4'(step - 5'd8)),
-    .angle   (first_angle)
+  // angle of each half sum, the first from step 18 and the second from step 22
+  prx_reest_cordic u_cordic (
+    .clk   (clk),
+    .x_in  (sum_i),
+    .y_in  (sum_q),
+    .angle (angle)
   );
 
-  prx_reest_cordic u_second_cordic (
-    .clk     (clk),
-    .load    (running && step == 5'd11),
-    .x_in    (second_i),
-    .y_in    (second_q),
-    .iterate (running && step >= 5'd12 && step <= 5'd21),
-    .index   (4'(step - 5'd12)),
-    .angle   (second_angle)
-  );
+  always_ff @(posedge clk) begin
+    if (running && step == 5'd18) begin
+      first_angle <= angle;
+    end
+  end
 
   // residual phase at the first sample and residual frequency
   assign rounded = {difference[15], difference} + 17'd64;
 
   always_ff @(posedge clk) begin
     if (running && step == 5'd22) begin
-      difference <= second_angle - first_angle;
+      difference <= angle - first_angle;
     end
     if (running && step == 5'd23) begin
       phase <= first_angle - {difference[15], difference[15:1]};
@@ -160,13 +148,19 @@ module prx_reestimator (
   end
 
   // new estimate
+  // The hop's estimate is copied a step before the sum, so the hop table's
+  // select and the add fall in different cycles.
   assign estimate_hop = hop;
 
   always_ff @(posedge clk) begin
+    if (running && step == 5'd23) begin
+      old_theta <= estimate_theta;
+      old_freq <= estimate_freq;
+    end
     if (running && step == 5'd24) begin
       update_hop <= hop;
-      update_theta <= estimate_theta + phase;
-      update_freq <= estimate_freq + freq_step;
+      update_theta <= old_theta + phase;
+      update_freq <= old_freq + freq_step;
     end
   end
 
