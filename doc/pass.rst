@@ -232,15 +232,22 @@ Step   Work
 3-10   select the decided bin and add it to the first or second sum
 7-17   CORDIC of the first sum (load, then ten steps)
 11-21  CORDIC of the second sum
+18     hold the first angle
 22     ``d``
-23     ``phase`` and ``step``
-24     new ``theta`` and ``freq`` from the estimate port
+23     ``phase`` and ``step``, ``theta`` and ``freq`` from the estimate port
+24     new ``theta`` and ``freq``
 25     ``update_en`` and ``hop_updated``
 =====  ================================================================
 
 ``hop_updated`` for hop 0 is asserted 25 cycles after ``pass_start``, and
 each later hop 32 cycles after the one before. The reads use slots 0 to 8
 only, and an assertion in the RTL checks this.
+
+The CORDIC is a pipeline of one load stage and ten step stages, each with
+its shift and arctangent fixed. One pair of sum registers serves both
+halves, and the two sums enter the pipeline four cycles apart, in steps 7
+and 11. The estimate port is read in step 23 and its value held for the add
+in step 24, so the hop table's select and the add are in different cycles.
 
 Clock gating
 ------------
