@@ -1,0 +1,50 @@
+# Checks of the routed netlists beyond sign-off
+
+NETCHECK_WORK ?= $(BUILD)/netcheck
+NETCHECK_LANE_RESULTS ?= $(BUILD)/lane/results/ihp-sg13g2/prx_fft_lane/base
+NETCHECK_LANE_LOGS ?= $(BUILD)/lane/logs/ihp-sg13g2/prx_fft_lane/base
+NETCHECK_TOP_RESULTS ?= $(BUILD)/top/results/ihp-sg13g2/paroquet_rx/base
+NETCHECK_TOP_LOGS ?= $(BUILD)/top/logs/ihp-sg13g2/paroquet_rx/base
+NETCHECK_LANE_NETLIST ?= $(NETCHECK_LANE_RESULTS)/6_final.v
+NETCHECK_TOP_NETLIST ?= $(NETCHECK_TOP_RESULTS)/6_final.v
+
+NETCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETCHECK_CELLS := $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+NETCHECK_SRAMS := +define+FUNCTIONAL \
+  $(foreach model,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+    RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,\
+    $(NETCHECK_KIT)/sg13g2_sram/verilog/$(model).v)
+
+.PHONY: netcheck scan-shift scan-shift-lane scan-shift-top scan-shift-selftest
+
+netcheck: scan-shift
+
+# Scan shift through every chain
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane:
+	@test -n "$(PDK_ROOT)" || { echo "FAIL scan_shift: PDK_ROOT is not set"; exit 1; }
+	$(PYTHON) scripts/scan_shift.py --level lane --netlist $(NETCHECK_LANE_NETLIST) --logs $(NETCHECK_LANE_LOGS) \
+	  --models $(NETCHECK_CELLS) --wrapper tests/scan/prx_fft_lane_scan.sv --bench tests/scan/scan_shift_tb.sv \
+	  --work $(NETCHECK_WORK)/lane/scan --sim "$(SIM) $(SIM_FLAGS) --top scan_shift_tb --seed 1"
+
+scan-shift-top:
+	@test -n "$(PDK_ROOT)" || { echo "FAIL scan_shift: PDK_ROOT is not set"; exit 1; }
+	$(PYTHON) scripts/scan_shift.py --level top --netlist $(NETCHECK_TOP_NETLIST) --logs $(NETCHECK_TOP_LOGS) \
+	  --lane-netlist $(NETCHECK_LANE_NETLIST) --lane-logs $(NETCHECK_LANE_LOGS) \
+	  --models $(NETCHECK_CELLS) $(NETCHECK_SRAMS) --wrapper tests/scan/paroquet_rx_scan.sv \
+	  --bench tests/scan/scan_shift_tb.sv --work $(NETCHECK_WORK)/top/scan \
+	  --sim "$(SIM) $(SIM_FLAGS) --top scan_shift_tb --seed 1"
+
+# Show the shift failing on a chain with one scan input cut
+# The 100th scan input of the lane is left open, so one chain must break.
+NETCHECK_CUT := $(NETCHECK_WORK)/cases/scan_cut
+scan-shift-selftest:
+	@mkdir -p $(NETCHECK_CUT)
+	awk '/\.SCD\(/ && ++seen == 100 {sub(/\.SCD\([^)]*\)/, ".SCD()")} {print}' \
+	  $(NETCHECK_LANE_NETLIST) > $(NETCHECK_CUT)/6_final.v
+	@if $(MAKE) --no-print-directory scan-shift-lane NETCHECK_LANE_NETLIST=$(NETCHECK_CUT)/6_final.v \
+	    NETCHECK_WORK=$(NETCHECK_CUT) > $(NETCHECK_CUT)/selftest.log 2>&1; then \
+	  cat $(NETCHECK_CUT)/selftest.log; echo "FAIL scan-shift-selftest: the cut chain passed"; exit 1; fi
+	@grep -E "^(scan:|FAIL)" $(NETCHECK_CUT)/selftest.log
+	@echo "PASS scan-shift-selftest: the cut chain failed"
