@@ -16,8 +16,9 @@ NETCHECK_SRAMS := +define+FUNCTIONAL \
     $(NETCHECK_KIT)/sg13g2_sram/verilog/$(model).v)
 
 .PHONY: netcheck scan-shift scan-shift-lane scan-shift-top scan-shift-selftest
+.PHONY: reset-check reset-check-lane reset-check-top reset-check-selftest
 
-netcheck: scan-shift
+netcheck: scan-shift reset-check
 
 # Scan shift through every chain
 scan-shift: scan-shift-lane scan-shift-top
@@ -48,3 +49,35 @@ scan-shift-selftest:
 	  cat $(NETCHECK_CUT)/selftest.log; echo "FAIL scan-shift-selftest: the cut chain passed"; exit 1; fi
 	@grep -E "^(scan:|FAIL)" $(NETCHECK_CUT)/selftest.log
 	@echo "PASS scan-shift-selftest: the cut chain failed"
+
+# Four-state reset check of the control outputs
+# Every sequence starts from an unknown state. The fabric reset alone is
+# applied only with the core running, because ahb_hreadyout waits for the
+# core's first status copy and stays unknown while the core was never reset.
+NETCHECK_TOP_SEQUENCES ?= both core both,core,fabric,both
+
+reset-check: reset-check-lane reset-check-top
+
+reset-check-lane:
+	@test -n "$(PDK_ROOT)" || { echo "FAIL reset_check: PDK_ROOT is not set"; exit 1; }
+	$(PYTHON) scripts/reset_check.py --level lane --netlist $(NETCHECK_LANE_NETLIST) --models $(NETCHECK_CELLS) \
+	  --bench tests/reset/prx_fft_lane_reset_tb.sv --sequences core --work $(NETCHECK_WORK)/lane/reset \
+	  --sim "$(SIM) $(SIM_FLAGS) --top prx_fft_lane_reset_tb --seed 1"
+
+reset-check-top:
+	@test -n "$(PDK_ROOT)" || { echo "FAIL reset_check: PDK_ROOT is not set"; exit 1; }
+	$(PYTHON) scripts/reset_check.py --level top --netlist $(NETCHECK_TOP_NETLIST) \
+	  --lane-netlist $(NETCHECK_LANE_NETLIST) --models $(NETCHECK_CELLS) $(NETCHECK_SRAMS) \
+	  --bench tests/reset/paroquet_rx_reset_tb.sv --sequences $(NETCHECK_TOP_SEQUENCES) \
+	  --work $(NETCHECK_WORK)/top/reset --sim "$(SIM) $(SIM_FLAGS) --top paroquet_rx_reset_tb --seed 1"
+
+# Show the check failing on a lane whose bin_valid flop is never reset
+NETCHECK_NO_RESET := $(NETCHECK_WORK)/cases/no_reset
+reset-check-selftest:
+	@mkdir -p $(NETCHECK_NO_RESET)
+	$(PYTHON) tests/cases/netcheck/cut_reset.py $(NETCHECK_LANE_NETLIST) bin_valid $(NETCHECK_NO_RESET)/6_final.v
+	@if $(MAKE) --no-print-directory reset-check-lane NETCHECK_LANE_NETLIST=$(NETCHECK_NO_RESET)/6_final.v \
+	    NETCHECK_WORK=$(NETCHECK_NO_RESET) > $(NETCHECK_NO_RESET)/selftest.log 2>&1; then \
+	  cat $(NETCHECK_NO_RESET)/selftest.log; echo "FAIL reset-check-selftest: the unreset flop passed"; exit 1; fi
+	@grep -E "^(reset:|FAIL)" $(NETCHECK_NO_RESET)/selftest.log
+	@echo "PASS reset-check-selftest: the unreset flop failed"
