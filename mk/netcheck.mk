@@ -17,8 +17,9 @@ NETCHECK_SRAMS := +define+FUNCTIONAL \
 
 .PHONY: netcheck scan-shift scan-shift-lane scan-shift-top scan-shift-selftest
 .PHONY: reset-check reset-check-lane reset-check-top reset-check-selftest
+.PHONY: ir-sum ir-sum-selftest
 
-netcheck: scan-shift reset-check
+netcheck: scan-shift reset-check ir-sum
 
 # Scan shift through every chain
 scan-shift: scan-shift-lane scan-shift-top
@@ -81,3 +82,32 @@ reset-check-selftest:
 	  cat $(NETCHECK_NO_RESET)/selftest.log; echo "FAIL reset-check-selftest: the unreset flop passed"; exit 1; fi
 	@grep -E "^(reset:|FAIL)" $(NETCHECK_NO_RESET)/selftest.log
 	@echo "PASS reset-check-selftest: the unreset flop failed"
+
+# Static IR drop of both levels added per rail
+# The specification allows 3% per rail in all. Each level's share is the
+# ir_drop_pct of its limits file.
+NETCHECK_IR_TOTAL_PCT := 3.0
+NETCHECK_TOP_REPORT ?= $(BUILD)/signoff/paroquet_rx/report.json
+NETCHECK_LANE_REPORT ?= $(BUILD)/signoff/prx_fft_lane/report.json
+NETCHECK_IR_CASES := tests/cases/netcheck/ir
+NETCHECK_IR_LIMITS := --top-limits signoff/paroquet_rx.limits.toml --lane-limits signoff/prx_fft_lane.limits.toml
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py --top $(NETCHECK_TOP_REPORT) --lane $(NETCHECK_LANE_REPORT) \
+	  $(NETCHECK_IR_LIMITS) --total $(NETCHECK_IR_TOTAL_PCT)
+
+# Show the sum passing on good reports and failing on each bad one
+ir-sum-selftest:
+	$(PYTHON) scripts/ir_sum.py --top $(NETCHECK_IR_CASES)/top.json --lane $(NETCHECK_IR_CASES)/lane.json \
+	  $(NETCHECK_IR_LIMITS) --total $(NETCHECK_IR_TOTAL_PCT)
+	! $(PYTHON) scripts/ir_sum.py --top $(NETCHECK_IR_CASES)/top.json --lane $(NETCHECK_IR_CASES)/lane.json \
+	  $(NETCHECK_IR_LIMITS) --total 2.0
+	! $(PYTHON) scripts/ir_sum.py --top $(NETCHECK_IR_CASES)/top.json --lane $(NETCHECK_IR_CASES)/lane_over_share.json \
+	  $(NETCHECK_IR_LIMITS) --total $(NETCHECK_IR_TOTAL_PCT)
+	! $(PYTHON) scripts/ir_sum.py --top $(NETCHECK_IR_CASES)/top.json --lane $(NETCHECK_IR_CASES)/lane_not_run.json \
+	  $(NETCHECK_IR_LIMITS) --total $(NETCHECK_IR_TOTAL_PCT)
+	! $(PYTHON) scripts/ir_sum.py --top $(NETCHECK_IR_CASES)/missing.json --lane $(NETCHECK_IR_CASES)/lane.json \
+	  $(NETCHECK_IR_LIMITS) --total $(NETCHECK_IR_TOTAL_PCT)
+	! $(PYTHON) scripts/ir_sum.py --top $(NETCHECK_IR_CASES)/lane.json --lane $(NETCHECK_IR_CASES)/top.json \
+	  $(NETCHECK_IR_LIMITS) --total $(NETCHECK_IR_TOTAL_PCT)
+	@echo "PASS ir-sum-selftest: good reports pass, each bad one fails"
