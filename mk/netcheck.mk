@@ -17,9 +17,9 @@ NETCHECK_SRAMS := +define+FUNCTIONAL \
 
 .PHONY: netcheck scan-shift scan-shift-lane scan-shift-top scan-shift-selftest
 .PHONY: reset-check reset-check-lane reset-check-top reset-check-selftest
-.PHONY: ir-sum ir-sum-selftest
+.PHONY: ir-sum ir-sum-selftest flat-timing flat-timing-selftest
 
-netcheck: scan-shift reset-check ir-sum
+netcheck: scan-shift reset-check flat-timing ir-sum
 
 # Scan shift through every chain
 scan-shift: scan-shift-lane scan-shift-top
@@ -111,3 +111,66 @@ ir-sum-selftest:
 	! $(PYTHON) scripts/ir_sum.py --top $(NETCHECK_IR_CASES)/lane.json --lane $(NETCHECK_IR_CASES)/top.json \
 	  $(NETCHECK_IR_LIMITS) --total $(NETCHECK_IR_TOTAL_PCT)
 	@echo "PASS ir-sum-selftest: good reports pass, each bad one fails"
+
+# Flat timing of the top with every lane
+# Netlists and parasitics come from each level's sign-off run, because its
+# extraction holds the antenna diodes that the flow's netlist leaves out.
+NETCHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/paroquet_rx
+NETCHECK_LANE_SIGNOFF ?= $(BUILD)/signoff/prx_fft_lane
+NETCHECK_FLAT_TOP ?= $(NETCHECK_TOP_SIGNOFF)/layout/final.v
+NETCHECK_FLAT_LANE ?= $(NETCHECK_LANE_SIGNOFF)/layout/final.v
+NETCHECK_FLAT_TOP_SPEF ?= $(NETCHECK_TOP_SIGNOFF)/parasitics/CORNER.spef
+NETCHECK_FLAT_LANE_SPEF ?= $(NETCHECK_LANE_SIGNOFF)/parasitics/CORNER.spef
+NETCHECK_FLAT_WORK ?= $(NETCHECK_WORK)/flat
+NETCHECK_STDCELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+NETCHECK_SRAM_LIBS := $(NETCHECK_KIT)/sg13g2_sram/lib
+NETCHECK_SLOW := slow_1p08V_125C
+NETCHECK_FAST := fast_1p32V_m40C
+NETCHECK_LIBS_$(NETCHECK_SLOW) := $(NETCHECK_STDCELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(NETCHECK_SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(NETCHECK_SRAM_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+NETCHECK_LIBS_$(NETCHECK_FAST) := $(NETCHECK_STDCELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(NETCHECK_SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(NETCHECK_SRAM_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Setup at the slow corner and hold at the fast one, in each mode
+NETCHECK_FLAT_RUNS := func:$(NETCHECK_SLOW):max func:$(NETCHECK_FAST):min \
+  shift:$(NETCHECK_SLOW):max shift:$(NETCHECK_FAST):min
+
+flat-timing:
+	@mkdir -p $(NETCHECK_FLAT_WORK)
+	@failed=0; \
+	for run in $(NETCHECK_FLAT_RUNS); do \
+	  IFS=: read mode corner check <<< "$$run"; \
+	  case $$corner in $(NETCHECK_SLOW)) libs="$(NETCHECK_LIBS_$(NETCHECK_SLOW))";; *) libs="$(NETCHECK_LIBS_$(NETCHECK_FAST))";; esac; \
+	  top_spef=$$(echo "$(NETCHECK_FLAT_TOP_SPEF)" | sed "s/CORNER/$$corner/"); \
+	  lane_spef=$$(echo "$(NETCHECK_FLAT_LANE_SPEF)" | sed "s/CORNER/$$corner/"); \
+	  log=$(NETCHECK_FLAT_WORK)/$${mode}_$${corner}_$${check}.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CHECK=$$check FLAT_REPORTS=$(NETCHECK_FLAT_WORK) \
+	  FLAT_LIBS="$$libs" FLAT_TOP_NETLIST=$(NETCHECK_FLAT_TOP) FLAT_LANE_NETLIST=$(NETCHECK_FLAT_LANE) \
+	  FLAT_TOP_SPEF=$$top_spef FLAT_LANE_SPEF=$$lane_spef FLAT_SDC=constraints/paroquet_rx.sdc \
+	  SIGNOFF_SDC=$(SIGNOFF_SDC) $(PNR_BATCH) scripts/flat_timing.tcl > $$log 2>&1; \
+	  grep -E "^(flat_timing:|PASS|FAIL|Found|Error)" $$log; \
+	  grep -q "^PASS flat_timing" $$log || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "FAIL flat-timing: $$failed of 4 runs failed"; exit 1; fi; \
+	echo "PASS flat-timing: setup and hold met flat in both modes"
+
+# Show the check failing on lanes whose wires load a hundred times more
+# The copy scales the capacitance unit of the lane's parasitics, so setup
+# at the slow corner must go negative.
+NETCHECK_HEAVY := $(NETCHECK_WORK)/cases/heavy_lane
+flat-timing-selftest:
+	@mkdir -p $(NETCHECK_HEAVY)
+	for corner in $(NETCHECK_SLOW) $(NETCHECK_FAST); do \
+	  spef=$$(echo "$(NETCHECK_FLAT_LANE_SPEF)" | sed "s/CORNER/$$corner/"); \
+	  test -f $$spef || { echo "FAIL flat-timing-selftest: no lane parasitics at $$spef"; exit 1; }; \
+	  sed 's/^\*C_UNIT \([0-9.]*\) /*C_UNIT 100 /' $$spef > $(NETCHECK_HEAVY)/$$corner.spef; \
+	done
+	@if $(MAKE) --no-print-directory flat-timing NETCHECK_FLAT_LANE_SPEF=$(NETCHECK_HEAVY)/CORNER.spef \
+	    NETCHECK_FLAT_WORK=$(NETCHECK_HEAVY) > $(NETCHECK_HEAVY)/selftest.log 2>&1; then \
+	  echo "FAIL flat-timing-selftest: the heavy lanes passed"; exit 1; fi
+	@grep -E "^FAIL" $(NETCHECK_HEAVY)/selftest.log
+	@grep -q "^FAIL flat_timing: .* worst slack -" $(NETCHECK_HEAVY)/selftest.log \
+	  || { echo "FAIL flat-timing-selftest: the heavy lanes failed for another reason"; exit 1; }
+	@echo "PASS flat-timing-selftest: the heavy lanes failed on slack"
