@@ -33,6 +33,65 @@ report_worst_slack -min
 # Write the views
 write_timing_model -library_name prx_fft_lane_$corner $views/prx_fft_lane_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/prx_fft_lane.lef
+  set lef $views/prx_fft_lane.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Find the supply straps on Metal5
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5"} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  if {[llength $straps] == 0} {
+    error "views: no supply strap on Metal5"
+  }
+
+  # Obstruct Metal5 only between the straps
+  # The top drops TopVia1 blocks along these straps, and a supply via inside
+  # the lane's obstruction would read as a short there.
+  set die [$block getDieArea]
+  set gaps {}
+  set edge [$die xMin]
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap x0 x1
+    if {$x0 > $edge} {
+      lappend gaps $edge $x0
+    }
+    set edge [expr {max($edge, $x1)}]
+  }
+  if {[$die xMax] > $edge} {
+    lappend gaps $edge [$die xMax]
+  }
+  set y0 [expr {double([$die yMin]) / $units}]
+  set y1 [expr {double([$die yMax]) / $units}]
+  set rects ""
+  foreach {x0 x1} $gaps {
+    append rects [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {double($x0) / $units}] $y0 [expr {double($x1) / $units}] $y1]
+  }
+
+  # Rewrite the Metal5 part of the obstruction
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set obstruction [string first "\n  OBS\n" $text]
+  if {$obstruction < 0} {
+    error "views: no obstruction in $lef"
+  }
+  set pins [string range $text 0 $obstruction]
+  set rest [string range $text [expr {$obstruction + 1}] end]
+  if {![regsub {(    LAYER Metal5 ;\n)(     RECT [^\n]*\n)+} $rest "\\1$rects" rest]} {
+    error "views: no Metal5 obstruction in $lef"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel $pins$rest
+  close $channel
+  puts "views: Metal5 obstructed in [expr {[llength $gaps] / 2}] pieces between [llength $straps] straps"
 }
 puts "views: written to $views"
