@@ -15,11 +15,13 @@ NETCHECK_SRAMS := +define+FUNCTIONAL \
     RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,\
     $(NETCHECK_KIT)/sg13g2_sram/verilog/$(model).v)
 
-.PHONY: netcheck scan-shift scan-shift-lane scan-shift-top scan-shift-selftest
+.PHONY: netcheck netcheck-selftest scan-shift scan-shift-lane scan-shift-top scan-shift-selftest
 .PHONY: reset-check reset-check-lane reset-check-top reset-check-selftest
 .PHONY: ir-sum ir-sum-selftest flat-timing flat-timing-selftest
 
 netcheck: scan-shift reset-check flat-timing ir-sum
+
+netcheck-selftest: scan-shift-selftest reset-check-selftest flat-timing-selftest ir-sum-selftest
 
 # Scan shift through every chain
 scan-shift: scan-shift-lane scan-shift-top

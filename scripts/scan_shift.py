@@ -26,16 +26,21 @@ def need(path, what):
     return path
 
 
-def traced_chains(log_dir):
+def traced_chains(log_dir, netlist):
     """Return {chain: (flops, inverters)} from the last trace in the flow's logs."""
     if not log_dir.is_dir():
         fail(f"no flow logs at {log_dir}")
     chains = {}
     for log in sorted(log_dir.glob("*.log")):
+        found = False
         for line in log.read_text(errors="replace").splitlines():
             match = TRACE.match(line)
             if match and match.group(1) == match.group(2):
                 chains[int(match.group(1))] = (int(match.group(3)), int(match.group(4)))
+                found = True
+        # A trace written after the netlist belongs to a run still in progress
+        if found and log.stat().st_mtime > netlist.stat().st_mtime:
+            fail(f"the chain trace in {log} is newer than {netlist}, so the flow is being run again")
     if not chains:
         fail(f"no chain trace in the logs of {log_dir}")
     return chains
@@ -68,7 +73,7 @@ def main():
     print(f"scan_shift: {args.level} netlist {netlist}")
 
     # Collect the expected length of every chain
-    own = traced_chains(args.logs)
+    own = traced_chains(args.logs, netlist)
     expected = {}
     flops = scan_flops(netlist)
     if args.level == "lane":
@@ -83,20 +88,19 @@ def main():
         lane_netlist = need(args.lane_netlist, "lane netlist")
         sources.append(lane_netlist)
         print(f"scan_shift: lane netlist {lane_netlist}")
-        lane = traced_chains(args.lane_logs)
+        lane = traced_chains(args.lane_logs, lane_netlist)
         lanes = len(LANE_INSTANCE.findall(netlist.read_text()))
         if lanes == 0:
             fail("no prx_fft_lane instance in the top netlist")
-        # Lane k chain j is top chain 2k + j, and the rest of chains 0 to 15 are tied low
-        for chain in range(16):
+        # Lane k chain j is top chain 2k + j, the top's own chains are those
+        # that its stitching traced, and every other output is tied low.
+        for chain in range(TOP_CHAINS):
             if chain < LANE_CHAINS * lanes:
+                if chain in own:
+                    fail(f"top chain {chain} is stitched in the top but belongs to a lane")
                 expected[chain] = lane[chain % LANE_CHAINS]
             else:
-                expected[chain] = (0, 0)
-        for chain in range(16, TOP_CHAINS):
-            if chain not in own:
-                fail(f"no trace of top chain {chain} in {args.logs}")
-            expected[chain] = own[chain]
+                expected[chain] = own.get(chain, (0, 0))
         chain_flops = flops + lanes * scan_flops(lane_netlist)
         print(f"scan_shift: {lanes} lanes, {flops} scan flops in the top itself")
 
