@@ -24,7 +24,7 @@ def main():
 
     # Walk back from the port through buffers to its flop
     net = port
-    for _ in range(8):
+    for _ in range(64):
         if net not in drivers:
             sys.exit(f"cut_reset: nothing drives {net}")
         match, pins = drivers[net]
