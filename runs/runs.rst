@@ -11,6 +11,8 @@ Run       Level  Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (
 ========  =====  =========  ========  ========  =========  ========  ===  ==========
 lane-01   lane   GDS        +1.136    0         +0.061     0         0    138,150
 lane-02   lane   GDS        +1.553    0         +0.056     0         0    150,490
+lane-03   lane   GDS        +1.341    0         +0.086     32        0    150,167
+lane-04   lane   GDS        +1.33     0         n/a        27        0    149,980
 synth-01  top    synthesis  -0.70     n/a       n/a        n/a       n/a  5,485,685
 synth-01  lane   synthesis  +0.59     n/a       n/a        n/a       n/a  124,156
 top-01    top    floorplan  n/a       n/a       n/a        n/a       n/a  n/a
