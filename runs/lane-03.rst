@@ -3,7 +3,7 @@ Lane run 03: sixteen pitches wide
 
 At 362.88 um (eight strap pitches) the lane was 638.82 um high, and the top's
 five bands needed a core 1,474 um high against the plan's 1,232 um
-(``runs/top-01.rst``). At four lanes the row can take the width of the
+(top run 01, the table of figures). At four lanes the row can take the width of the
 sample macros above it (3,388 um with the input gap), so ``LANE_PITCHES``
 went from 8 to 16. The netlist is that of run 02 (7,441 cells, 1,330
 registers), and the run went through ``make synth-lane lane-final
