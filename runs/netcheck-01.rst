@@ -53,7 +53,11 @@ chains 8 to 30 hold 600 or 601 core flops each and chain 31 holds the 164
 fabric flops, so the longest chain is 675 flops. The flat run on the placed
 top linked the four lanes and annotated every lane net, but the top has no
 clock tree, so its worst slacks (-220.7 ns setup and -219.0 ns hold in
-``func``) only show that the script runs through.
+``func``) only show that the script runs through. The target runs the script
+in the router's timer. OpenSTA's ``sta`` gave the same hold figure in
+``shift`` within 5 ps. OpenROAD's own ``openroad`` links a netlist only
+after a LEF and then flattens the lanes, so ``read_spef -path`` has no
+instance to annotate there.
 
 Bad inputs
 ----------

@@ -129,7 +129,6 @@ module paroquet_rx_reset_tb;
     begin
       string name;
       name = "";
-      step = "the start";
       for (int i = 0; i <= sequence_text.len(); i++) begin
         if (i == sequence_text.len() || sequence_text[i] == ",") begin
           if (name != "core" && name != "fabric" && name != "both") begin
