@@ -129,19 +129,23 @@ puts $paths "Out of the lanes"
 puts $paths [captured {report_checks -path_delay $check -through $lane_outputs -digits 3}]
 close $paths
 
-# Judge the worst slack
+# Judge the worst slack and what the result rests on
 set worst [sta::worst_slack_cmd $check]
 set worst_ns [format %.3f [expr {$worst * 1e9}]]
 set summary [captured {report_checks -path_delay $check -format end -group_path_count 1}]
 puts [string trim $summary]
 puts "flat_timing: $label worst slack $worst_ns ns, worst paths in $paths_file"
-if {$estimate} {
-  fail "$label worst slack $worst_ns ns without the top's parasitics, no sign-off figure"
+set faults {}
+if {$worst < 0} {
+  lappend faults "worst slack $worst_ns ns"
 }
 if {$unannotated > 0} {
-  fail "$label $unannotated nets without parasitics"
+  lappend faults "$unannotated nets without parasitics"
 }
-if {$worst < 0} {
-  fail "$label worst slack $worst_ns ns"
+if {$estimate} {
+  lappend faults "no top parasitics, so no sign-off figure"
+}
+if {[llength $faults]} {
+  fail "$label [join $faults {, }]"
 }
 puts "PASS flat_timing: $label worst slack $worst_ns ns"
