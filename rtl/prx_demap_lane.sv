@@ -21,6 +21,7 @@ module prx_demap_lane #(
   output logic [6:0]        word_symbol,
   output logic [255:0]      word_data,
   input  logic              word_taken,
+  output logic              llr_ahead,
   output logic              llr_valid,
   output logic [3:0]        llr_position,
   output logic [31:0]       llr_data
@@ -48,32 +49,42 @@ module prx_demap_lane #(
 
   logic [8:0]              magnitude_i;
   logic [8:0]              magnitude_q;
-  logic [8:0]              larger;
-  logic [8:0]              smaller;
-  logic signed [8:0]       metric;
 
   logic                    valid_2;
   logic                    first_2;
   logic                    last_2;
   logic [3:0]              tone_2;
-  logic signed [8:0]       metric_2;
+  logic [8:0]              i_larger_2;
+  logic [8:0]              q_larger_2;
+  logic                    i_select_2;
   logic [7:0]              scale;
+
+  logic signed [8:0]       metric;
 
   logic [3:0][7:0]         symbol_apriori;
   logic [3:0][7:0]         apriori_now;
   logic [3:0][9:0]         term;
   logic signed [9:0]       zero_sum;
-  logic signed [17:0]      scaled;
 
   logic                    valid_3;
   logic                    first_3;
   logic                    last_3;
   logic [3:0]              tone_3;
-  logic signed [11:0]      value_3;
+  logic signed [12:0]      product_low_3;
+  logic signed [12:0]      product_high_3;
+  logic signed [9:0]       zero_3;
+  logic signed [17:0]      scaled;
+
+  logic                    valid_4;
+  logic                    first_4;
+  logic                    last_4;
+  logic [3:0]              tone_4;
+  logic signed [11:0]      value_4;
 
   logic [3:0][1:0][11:0]   best;
-  logic                    valid_4;
-  logic                    last_4;
+  logic [3:0][12:0]        best_one;
+  logic                    valid_5;
+  logic                    last_5;
   logic [6:0]              symbol_done;
 
   logic [15:0][15:0]       assembly;
@@ -122,12 +133,11 @@ module prx_demap_lane #(
     q_1 <= bin_q;
   end
 
-  // stage 2: metric
+  // stage 2: both orders of the metric sum and the comparison
+  // The sums for either magnitude being the larger are registered beside the
+  // comparison and selected in stage 3, so that no adder waits for the compare.
   assign magnitude_i = i_1[7] ? 9'd0 - {i_1[7], i_1} : {1'b0, i_1};
   assign magnitude_q = q_1[7] ? 9'd0 - {q_1[7], q_1} : {1'b0, q_1};
-  assign larger = magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
-  assign smaller = magnitude_i > magnitude_q ? magnitude_q : magnitude_i;
-  assign metric = coherent ? {i_1[7], i_1} : $signed(larger + {1'b0, smaller[8:1]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,14 +154,15 @@ module prx_demap_lane #(
   // keep a copy of LLR_SCALE in every lane to avoid one register driving all multipliers
   always_ff @(posedge clk) begin
     tone_2 <= tone_1;
-    metric_2 <= metric;
+    i_larger_2 <= coherent ? {i_1[7], i_1} : magnitude_i + {1'b0, magnitude_q[8:1]};
+    q_larger_2 <= magnitude_q + {1'b0, magnitude_i[8:1]};
+    i_select_2 <= coherent || magnitude_i > magnitude_q;
     scale <= llr_scale;
   end
 
-  // stage 3: scaled metric plus the a-priori of the bits that are 0 in the tone
-  // The a-priori register loads one stage late, with the first bin in stage
-  // 4, and the bins ahead of it read the buffer. It then still holds the old
-  // symbol's a-priori when the old symbol's LLRs are formed in stage 5.
+  // stage 3: metric times each half of LLR_SCALE, a-priori of the zero bits
+  // The a-priori register loads with the first bin in stage 4, and the bins
+  // ahead of it read the buffer.
   assign apriori_request = valid_3 & first_3;
   assign apriori_symbol = symbol_next;
   assign apriori_now = first_2 || (valid_3 && first_3) ? apriori : symbol_apriori;
@@ -174,7 +185,6 @@ module prx_demap_lane #(
   end
 
   assign zero_sum = $signed(term[0] + term[1] + term[2] + term[3]);
-  assign scaled = metric_2 * $signed({1'b0, scale}) + 18'sd32 + $signed({{2{zero_sum[9]}}, zero_sum, 6'd0});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,55 +198,91 @@ module prx_demap_lane #(
     end
   end
 
+  assign metric = i_select_2 ? i_larger_2 : q_larger_2;
+
   always_ff @(posedge clk) begin
     tone_3 <= tone_2;
-    value_3 <= scaled[17:6];
+    product_low_3 <= metric * $signed({1'b0, scale[3:0]});
+    product_high_3 <= metric * $signed({1'b0, scale[7:4]});
+    zero_3 <= zero_sum;
   end
 
-  // stage 4: running maxima by bit and value, each clocked only when it changes
+  // stage 4: value of the tone, both products and the zero-bit a-priori
+  assign scaled = product_low_3 + $signed({product_high_3, 4'd0}) + 18'sd32 + $signed({zero_3, 6'd0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_4 <= 1'b0;
+      first_4 <= 1'b0;
+      last_4 <= 1'b0;
+    end else begin
+      valid_4 <= valid_3;
+      first_4 <= first_3;
+      last_4 <= last_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tone_4 <= tone_3;
+    value_4 <= scaled[17:6];
+  end
+
+  // stage 5: running maxima by bit and value, each clocked only when it changes
+  // Beside the maximum of the tones with bit b at 1, its sum with the bit's
+  // own a-priori is kept, so that stage 6 subtracts only two terms. The
+  // a-priori register holds the symbol's values while any of its bins is here.
   for (genvar b = 0; b < 4; b++) begin : gen_best
     for (genvar v = 0; v < 2; v++) begin : gen_value
       logic side;
       logic raise;
       logic best_clk;
 
-      assign side = tone_3[3 - b] == v[0];
-      assign raise = side && $signed(value_3) > $signed(best[b][v]);
+      assign side = tone_4[3 - b] == v[0];
+      assign raise = side && $signed(value_4) > $signed(best[b][v]);
 
       prx_clock_gate u_gate (
         .clk         (clk),
-        .enable      (valid_3 & (first_3 | raise)),
+        .enable      (valid_4 & (first_4 | raise)),
         .test_enable (scan_en),
         .gated_clk   (best_clk)
       );
 
       always_ff @(posedge best_clk) begin
-        best[b][v] <= side ? value_3 : FLOOR;
+        best[b][v] <= side ? value_4 : FLOOR;
+      end
+
+      if (v == 1) begin : gen_one
+        logic signed [12:0] start;
+        assign start = side ? $signed({value_4[11], value_4}) : $signed({FLOOR[11], FLOOR});
+
+        always_ff @(posedge best_clk) begin
+          best_one[b] <= start + $signed({{5{symbol_apriori[b][7]}}, symbol_apriori[b]});
+        end
       end
     end
   end
 
-  // stage 5: LLRs from the final maxima, minus each bit's own a-priori
+  // stage 6: LLRs from the final maxima
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_4 <= 1'b0;
-      last_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      last_5 <= 1'b0;
     end else begin
-      valid_4 <= valid_3;
-      last_4 <= last_3;
+      valid_5 <= valid_4;
+      last_5 <= last_4;
     end
   end
 
   for (genvar b = 0; b < 4; b++) begin : gen_llr
     logic signed [13:0] difference;
     assign difference = $signed({{2{best[b][0][11]}}, best[b][0]})
-                      - $signed({{2{best[b][1][11]}}, best[b][1]})
-                      - $signed({{6{symbol_apriori[b][7]}}, symbol_apriori[b]});
+                      - $signed({best_one[b][12], best_one[b]});
     assign llr_data[8 * b +: 8] = difference > 14'sd127 ? 8'h7f : difference < -14'sd128 ? 8'h80 : difference[7:0];
   end
 
   assign symbol_done = 7'((symbols_started - 1'b1) * LANES) + FIRST_SYMBOL;
-  assign llr_valid = valid_4 & last_4;
+  assign llr_ahead = valid_4 & last_4;
+  assign llr_valid = valid_5 & last_5;
   assign llr_position = symbol_done[3:0];
 
   // bin word assembly

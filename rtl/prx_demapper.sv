@@ -37,6 +37,7 @@ module prx_demapper #(
   logic [LANES-1:0][6:0]        word_symbol;
   logic [LANES-1:0][255:0]      word_data;
   logic [LANES-1:0]             word_taken;
+  logic [LANES-1:0]             llr_ahead;
   logic [LANES-1:0]             llr_valid;
   logic [LANES-1:0][3:0]        llr_position;
   logic [LANES-1:0][31:0]       llr_data;
@@ -64,7 +65,9 @@ module prx_demapper #(
   logic [6:0]                   granted_symbol;
   logic [255:0]                 granted_word;
   logic [7:0]                   next_address;
-  logic [255:0]                 next_data;
+  logic [255:0]                 word_register;
+  logic                         hop_word;
+  logic                         hop_parity;
 
   // gate the clock outside the pass
   prx_clock_gate u_clock_gate (
@@ -112,14 +115,26 @@ module prx_demapper #(
       .word_symbol     (word_symbol[k]),
       .word_data       (word_data[k]),
       .word_taken      (word_taken[k]),
+      .llr_ahead       (llr_ahead[k]),
       .llr_valid       (llr_valid[k]),
       .llr_position    (llr_position[k]),
       .llr_data        (llr_data[k])
     );
 
     // select the symbol's a-priori from the buffer of its hop
+    // The buffer choice is registered and so trails the lane's symbol count
+    // by one cycle. That is safe because a symbol's first bin reads the
+    // buffer at least three cycles after the count moves on.
+    logic [2:0]   apriori_pick;
     logic [255:0] apriori_word;
-    assign apriori_word = apriori_buffer[buffer_of(apriori_symbol[k][6:3])];
+
+    always_ff @(posedge clk) begin
+      apriori_pick <= 3'b001 << buffer_of(apriori_symbol[k][6:3]);
+    end
+
+    assign apriori_word = ({256{apriori_pick[0]}} & apriori_buffer[0])
+                        | ({256{apriori_pick[1]}} & apriori_buffer[1])
+                        | ({256{apriori_pick[2]}} & apriori_buffer[2]);
     assign apriori[k] = apriori_word[32 * apriori_symbol[k][2:0] +: 32];
 
     // a symbol's a-priori must be in its buffer when its first bin arrives
@@ -207,13 +222,18 @@ module prx_demapper #(
   end
 
   // collect each hop's LLRs by hop parity and symbol position
+  // A position counts as done one cycle before its LLRs are loaded, so that
+  // the hop's words are chosen in the cycle of the load and leave from the
+  // buffer itself.
   for (genvar x = 0; x < 2; x++) begin : gen_parity
     for (genvar j = 0; j < 8; j++) begin : gen_position
       logic [LANES-1:0] hit;
+      logic [LANES-1:0] hit_ahead;
       logic [31:0]      value;
 
       for (genvar k = 0; k < LANES; k++) begin : gen_hit
         assign hit[k] = llr_valid[k] && llr_position[k] == {x[0], 3'(j)};
+        assign hit_ahead[k] = llr_ahead[k] && llr_position[k] == {x[0], 3'(j)};
       end
 
       always_comb begin
@@ -241,7 +261,7 @@ module prx_demapper #(
           llr_done[x][j] <= 1'b0;
         end else if (pass_start) begin
           llr_done[x][j] <= 1'b0;
-        end else if (|hit) begin
+        end else if (|hit_ahead) begin
           llr_done[x][j] <= 1'b1;
         end else if (hop_ready && hop_posterior && !word_pending && hops_written[0] == x) begin
           llr_done[x][j] <= 1'b0;
@@ -298,15 +318,20 @@ module prx_demapper #(
     end
   end
 
-  // The write register loads in every cycle, because its content only
-  // matters with demap_wr_en.
+  // The write registers load in every cycle, because their content only
+  // matters with demap_wr_en. A hop's words are read from the LLR buffer
+  // after the write register, because the last LLRs enter the buffer at the
+  // edge that starts the write.
   assign next_address = word_pending ? 8'd32 + {1'b0, granted_symbol} : {3'b000, !hop_posterior, hops_written[3:0]};
-  assign next_data = word_pending ? granted_word : llr_buffer[hops_written[0]];
 
   always_ff @(posedge clk) begin
     demap_wr_addr <= next_address;
-    demap_wr_data <= next_data;
+    word_register <= granted_word;
+    hop_word <= !word_pending;
+    hop_parity <= hops_written[0];
   end
+
+  assign demap_wr_data = hop_word ? llr_buffer[hop_parity] : word_register;
 
   // lanes whose symbol is the last of its hop
   function automatic logic [LANES-1:0] last_of_hop(input logic [LANES-1:0][6:0] symbol);
