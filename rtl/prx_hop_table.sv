@@ -23,7 +23,7 @@ module prx_hop_table (
   logic [15:0][15:0] freq;
   logic [15:0]       lookup_theta;
   logic [15:0]       lookup_freq;
-  logic [2:0]        position;
+  logic [2:0]        lookup_position;
   logic [10:0]       advance;
   logic [10:0]       phase_high;
 
@@ -49,23 +49,28 @@ module prx_hop_table (
   assign estimate_theta = theta[estimate_hop];
   assign estimate_freq = freq[estimate_hop];
 
-  // start phase theta + 32 * j * freq, of which only 11 bits move
-  assign lookup_theta = theta[phase_symbol[6:3]];
-  assign lookup_freq = freq[phase_symbol[6:3]];
-  assign position = phase_symbol[2:0];
-  assign advance = (position[0] ? lookup_freq[10:0] : 11'd0)
-                 + (position[1] ? {lookup_freq[9:0], 1'b0} : 11'd0)
-                 + (position[2] ? {lookup_freq[8:0], 2'b00} : 11'd0);
-  assign phase_high = lookup_theta[15:5] + advance;
-
+  // select the symbol's hop
+  // The selected estimate is registered and the start phase is summed after
+  // the register, so the select and the sum fall in different cycles and the
+  // result is still valid in the cycle after the lookup.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      phase_start <= 16'd0;
-      phase_step <= 16'd0;
+      lookup_theta <= 16'd0;
+      lookup_freq <= 16'd0;
+      lookup_position <= 3'd0;
     end else if (phase_lookup) begin
-      phase_start <= {phase_high, lookup_theta[4:0]};
-      phase_step <= lookup_freq;
+      lookup_theta <= theta[phase_symbol[6:3]];
+      lookup_freq <= freq[phase_symbol[6:3]];
+      lookup_position <= phase_symbol[2:0];
     end
   end
+
+  // start phase theta + 32 * j * freq, of which only 11 bits move
+  assign advance = (lookup_position[0] ? lookup_freq[10:0] : 11'd0)
+                 + (lookup_position[1] ? {lookup_freq[9:0], 1'b0} : 11'd0)
+                 + (lookup_position[2] ? {lookup_freq[8:0], 2'b00} : 11'd0);
+  assign phase_high = lookup_theta[15:5] + advance;
+  assign phase_start = {phase_high, lookup_theta[4:0]};
+  assign phase_step = lookup_freq;
 
 endmodule

@@ -157,6 +157,9 @@ module prx_sample_store #(
   logic [Pairs-1:0][1:0]  pair_partial;
   logic [Pairs-1:0]       pair_swap;
 
+  logic [Pairs-1:0]       pair_start;
+  logic [Pairs-1:0][6:0]  pair_start_high;
+  logic [Pairs-1:0]       pair_start_valid;
   logic [Pairs-1:0]       pair_request;
   logic [Pairs-1:0]       pair_load;
   logic [Pairs-1:0][1:0]  pair_zero;
@@ -174,6 +177,9 @@ module prx_sample_store #(
     assign start = go_line[Offset];
     assign symbol_low = {1'b0, issued_base} + 8'(2 * m);
     assign symbol_high = symbol_low + 8'd1;
+    assign pair_start[m] = start;
+    assign pair_start_high[m] = symbol_high[6:0];
+    assign pair_start_valid[m] = (2 * m + 1 < LANES) && (symbol_high < 8'd128);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -294,24 +300,42 @@ module prx_sample_store #(
   // Phase lookups
   // The odd lane of a pair is looked up first and its result waits one
   // cycle, so both lanes of the pair change phase on their first sample.
+  // The request is registered, decided a cycle ahead from the pair's start
+  // and first cycle, to keep the pair counters out of the hop table's select.
   logic [31:0] phase_hold;
   logic        hold_load;
+  logic        lookup_next;
+  logic [6:0]  symbol_next;
 
   always_comb begin
-    phase_lookup = 1'b0;
-    phase_symbol = 7'd0;
+    lookup_next = 1'b0;
+    symbol_next = 7'd0;
     hold_load = 1'b0;
     for (int m = 0; m < Pairs; m++) begin
+      if (pair_start[m]) begin
+        lookup_next = pair_start_valid[m];
+        symbol_next = pair_start_high[m];
+      end
       if (pair_active[m] && pair_count[m] == 5'd0) begin
-        phase_lookup = pair_valid[m][1];
-        phase_symbol = pair_symbol[m] + 7'd1;
+        lookup_next = pair_valid[m][0];
+        symbol_next = pair_symbol[m];
       end
       if (pair_active[m] && pair_count[m] == 5'd1) begin
-        phase_lookup = pair_valid[m][0];
-        phase_symbol = pair_symbol[m];
         hold_load = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_lookup <= 1'b0;
+    end else begin
+      phase_lookup <= lookup_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_symbol <= symbol_next;
   end
 
   always_ff @(posedge clk) begin
