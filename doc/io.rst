@@ -90,6 +90,11 @@ lane's in its second. The odd lane's result waits one cycle in a shared
 register, so ``phase_start`` and ``phase_step`` of both lanes change on
 the cycle of their ``sample_first`` and hold until the next one. The
 offsets 0, 2, 5 and 7 keep the lookups of the pairs apart at one a cycle.
+``phase_lookup`` and ``phase_symbol`` are registers, set in the cycle
+before the lookup from the pair's start and its first cycle, so the pair
+counters do not reach the hop table's select. The hop table's results are
+captured directly, in ``lane_phase_start``, ``lane_phase_step`` and the
+shared register.
 
 A round starts only when ``hops_ready`` exceeds the hop of its last
 symbol. ``hops_ready`` must belong to the new pass from the cycle of

@@ -36,11 +36,15 @@ derotator removes ``theta + freq * (32j + n)`` at sample ``n`` of symbol
 * ``phase_start = theta + 32 * j * freq`` modulo 2^16
 * ``phase_step = freq``
 
-A lookup is taken in the cycle in which ``phase_lookup`` is high, and both
-results are registered, so they are valid from the next cycle and held
-until the next lookup. Only ``freq[10:0]`` and ``theta[15:5]`` take part in
-the sum, which is 11 bits wide. The estimate port reads ``estimate_theta``
-and ``estimate_freq`` of ``estimate_hop`` in the same cycle. An update
+A lookup is taken in the cycle in which ``phase_lookup`` is high. The
+selected ``theta`` and ``freq`` and the position ``j`` are registered, and
+the sum is formed after that register, so both results are valid from the
+next cycle and held until the next lookup. Only ``freq[10:0]`` and
+``theta[15:5]`` take part in the sum, which is 11 bits wide. Note that
+``phase_start`` is therefore not a register output, and the sample store
+must capture it before any further logic. The estimate port reads
+``estimate_theta`` and ``estimate_freq`` of ``estimate_hop`` in the same
+cycle. An update
 written with ``update_en`` is seen by the estimate port and by lookups from
 the next cycle. If ``burst_start`` and ``update_en`` meet, the clear wins.
 
@@ -91,7 +95,10 @@ tone is 0, so
 ``L(b) = sat8(max over bit b = 0 of u - max over bit b = 1 of u - A(b))``
 
 which gives exactly the model's values. ``u`` lies in -1022 to 1273 and is
-formed as ``(m * llr_scale + 32 + 64 * Z) >> 6``.
+formed as ``(m * llr_scale + 32 + 64 * Z) >> 6``. The product is split by
+the halves of ``llr_scale`` (``m * llr_scale[3:0]`` and
+``m * llr_scale[7:4]``), and the two partial products are added with the
+rest in the next stage.
 
 Pipeline
 ~~~~~~~~
@@ -105,14 +112,23 @@ is on the lane outputs is cycle 0 of that bin.
 Stage  Work
 =====  ==============================================================
 1      capture the bin and its first and last flags
-2      metric
-3      ``u`` of the tone, with the a-priori of the symbol's hop and position
-4      running maxima, eight a lane (one for each bit and value)
-5      ``L(b)``, saturated, into the LLR buffer of the hop
+2      the noncoherent sum for either magnitude as the larger, and
+       their comparison
+3      metric times both halves of ``llr_scale``, and ``Z`` of the tone
+       from the a-priori of the symbol's hop and position
+4      ``u`` of the tone
+5      running maxima, eight a lane (one for each bit and value), and
+       the maximum of each bit at 1 plus the bit's own a-priori
+6      ``L(b)``, saturated, into the LLR buffer of the hop
 =====  ==============================================================
 
-A symbol's LLRs are in the LLR buffer five cycles after the cycle in which
-its last bin is on the lane outputs.
+A symbol's LLRs are in the LLR buffer six cycles after the cycle in which
+its last bin is on the lane outputs. Its LLR buffer positions count as
+filled one cycle earlier, so that the hop's words are chosen for the write
+port in the cycle in which the last LLRs are loaded. The hop's words then
+leave straight from the LLR buffer, not through the write register, so a
+hop's channel LLR word can be written in the cycle after its last LLRs
+are loaded.
 
 Each lane assembles the bin word of its symbol from stage 1 in one 256-bit
 register. The word is complete in cycle 2 of the last bin and stays in
