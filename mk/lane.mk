@@ -22,6 +22,6 @@ test-lane: lane-generated
 	@echo "test-lane: four-state simulation"
 	$(SIM) $(SIM_FLAGS) $(LANE_SIM_FILES) --top prx_fft_lane_tb --seed 1
 	@echo "test-lane: Verilator"
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN $(LANE_SIM_FILES) \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-ZERODLY $(LANE_SIM_FILES) \
 	  --top-module prx_fft_lane_tb -Mdir $(LANE_BUILD)/verilator -o prx_fft_lane_tb > $(LANE_BUILD)/verilator.log
 	$(LANE_BUILD)/verilator/prx_fft_lane_tb +verilator+seed+1

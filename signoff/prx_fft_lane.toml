@@ -23,6 +23,14 @@ name = "shift"
 sdc = ["constraints/prx_fft_lane.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# The lane's own bench checks every bin bit-exactly, which the top's
+# decoded blocks cannot show for small errors in the bins
+[[extra_bench]]
+top = "prx_fft_lane_tb"
+files = ["tests/unit/prx_fft_lane_tb.sv"]
+plusargs = ["+vectors=tests/cases/lane/symbols.hex"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -59,7 +59,16 @@ module prx_fft_lane_tb;
     .bin_q        (bin_q)
   );
 
-  always #5 core_clk = ~core_clk;
+  // Run the clock at the period that sign-off hands in
+  real half_period_ns = 5.0;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      half_period_ns = period_ns / 2.0;
+    end
+  end
+
+  always #(half_period_ns) core_clk = ~core_clk;
 
   function automatic int word_index(int symbol, int offset);
     return 1 + symbol * RECORD + offset;
@@ -200,8 +209,10 @@ module prx_fft_lane_tb;
     $display("lane: %0d passed, %0d failed", checked - mismatches, mismatches);
     if (errors == 0 && checked == 16 * symbol_count) begin
       $display("PASS prx_fft_lane_tb: %0d symbols, %0d bins bit-exact", symbol_count, checked);
+      $display("BENCH PASS");
       $finish;
     end else begin
+      $display("BENCH FAIL");
       $fatal(1, "FAIL prx_fft_lane_tb: %0d errors, %0d of %0d bins checked", errors, checked,
              16 * symbol_count);
     end
