@@ -206,11 +206,17 @@ sample macros          191 um      macros 0 to 3 in R0, flush with the north edg
                                    pins facing south, a 150 um gap between 1 and 2
                                    for the sample pins and the input unit
 lane band              60 um       sample capture registers, sample bus, staging
-lane row               rest        LANES lanes, even lanes in the western half
+lane row               325 um      four lanes of 725.76 by 325.08 um, abutted,
+                                   even lanes in the western half
 posterior macros 4-7   137 um      R0, pins facing south
 decoder band           260 um      32 decoder lanes and both shifters
 posterior macros 0-3   137 um      MX, flush with the south edge, pins facing north
 =====================  ==========  ===============================================
+
+The lane is sixteen of the top's 45.36 um strap pitches wide, so the four
+lanes (2,903 um) fit under the row of sample macros (about 3,390 um with its
+gap), and at 65% density it is 325 um high. The five bands then need about
+1,150 um of core height, inside the 1.23 mm of the starting outline.
 
 Posterior macro ``m + 4`` sits above macro ``m``. The check-state macros,
 the demapper, the re-estimator and the hop table sit at the east end, where
