@@ -202,8 +202,39 @@ foreach net_name {VDD VSS} {
 verdict layers [expr {[llength $supply_faults] == 0}] "supply pins on TopMetal1, no TopMetal2 [lsort -unique $supply_faults]"
 
 # Scan chains, stitched after global placement
-# Top chain 2k + j passes lane k's chain j, chains 16 to 31 hold only top
-# flops, and no chain may pass more than the planned number of flops.
+# Top chain 2k + j passes lane k's chain j, the chains above the lanes hold
+# only top flops, and no chain may pass more than the planned number of
+# flops. A chain that holds nothing must leave its scan_in unread and its
+# scan_out tied low.
+proc tied_low {block port} {
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_tielo"} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc unread {block port} {
+  set net [[$block findBTerm $port] getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+}
+
 if {$stage eq "floorplan"} {
   puts "check_floorplan: chains are stitched after placement and not judged at the floorplan"
 } else {
@@ -212,10 +243,25 @@ if {$stage eq "floorplan"} {
   if {[info exists ::env(TOP_LANE_CHAIN_FLOPS)] && $::env(TOP_LANE_CHAIN_FLOPS) ne ""} {
     set lane_flops $::env(TOP_LANE_CHAIN_FLOPS)
   }
+  set lane_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "prx_fft_lane"} {
+      incr lane_count
+    }
+  }
   set on_chain {}
   set chain_faults {}
+  set unused {}
   set longest 0
   for {set chain 0} {$chain < 32} {incr chain} {
+    if {$chain >= 2 * $lane_count && [unread $block "scan_in\[$chain\]"]} {
+      if {[tied_low $block "scan_out\[$chain\]"]} {
+        lappend unused $chain
+      } else {
+        lappend chain_faults "chain $chain unread but scan_out not tied low"
+      }
+      continue
+    }
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops 0
     set lanes_passed {}
@@ -274,7 +320,7 @@ if {$stage eq "floorplan"} {
       lappend chain_faults "chain $chain open after $flops flops"
       continue
     }
-    if {$chain < 16} {
+    if {$chain < 2 * $lane_count} {
       set lane [expr {$chain / 2}]
       if {$lanes_passed ne [list "gen_lane\[$lane\].u_lane:[expr {$chain % 2}]"]} {
         lappend chain_faults "chain $chain passes {$lanes_passed}"
@@ -291,7 +337,8 @@ if {$stage eq "floorplan"} {
     }
   }
   set unchained [expr {$scan_flops - [dict size $on_chain]}]
-  verdict chains [expr {[llength $chain_faults] == 0}] "32 chains from scan_in to scan_out [lrange $chain_faults 0 5]"
+  verdict chains [expr {[llength $chain_faults] == 0}] \
+    "[expr {32 - [llength $unused]}] chains from scan_in to scan_out, [expr {2 * $lane_count}] through $lane_count lanes, unused {$unused} [lrange $chain_faults 0 5]"
   verdict chains [expr {$scan_flops > 0 && $unchained == 0}] "$scan_flops scan flops, $unchained off every chain"
   verdict chains [expr {$longest <= $chain_limit}] \
     "longest chain $longest flops, at most $chain_limit (a lane chain counted as $lane_flops)"

@@ -1,13 +1,21 @@
 # Top scan chains
 
 # Stitch the top's own flops by location after global placement
-# Chains 0 to 15 pass through the lanes in the netlist itself. Chain 31
-# holds the fabric_clk flops, chains 16 to 30 the core_clk flops.
+# Top chains 0 to 2 * LANES - 1 pass through the lanes in the netlist itself.
+# The rest hold the top's flops: chain 31 the fabric_clk flops, the others
+# the core_clk flops.
 source $::env(FLOW_COMMON)/scan.tcl
+set lane_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "prx_fft_lane"} {
+    incr lane_count
+  }
+}
 set top_chains {}
-for {set chain 16} {$chain < 31} {incr chain} {
+for {set chain [expr {2 * $lane_count}]} {$chain < 31} {incr chain} {
   lappend top_chains [list core_clk "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 lappend top_chains {fabric_clk scan_in[31] scan_out[31]}
+puts "scan: $lane_count lanes on chains 0 to [expr {2 * $lane_count - 1}], top flops on [llength $top_chains] chains"
 scan::stitch_chains $top_chains
 scan::trace_chains $top_chains
