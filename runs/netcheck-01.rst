@@ -42,6 +42,8 @@ reset-check-top   placed top and four lanes              PASS in ``both``, ``cor
                                                          ``both,core,fabric,both``
 flat-timing       placed top, estimated parasitics       FAIL, 5,887 top nets without
                                                          parasitics and no clock tree
+flat-timing       top after its clock tree, estimated    FAIL, setup -1.182 ns, hold
+                  parasitics                             -0.302 ns (estimates)
 scan, reset,      routed top                             FAIL, no netlist
 flat timing
 ir-sum            lane report (VDD 0.0405%,              FAIL, no report of the top
@@ -58,6 +60,30 @@ in the router's timer. OpenSTA's ``sta`` gave the same hold figure in
 ``shift`` within 5 ps. OpenROAD's own ``openroad`` links a netlist only
 after a LEF and then flattens the lanes, so ``read_spef -path`` has no
 instance to annotate there.
+
+Once the top's clock tree was built, the same run on that database gave
+the first flat figures. They are estimates, since the top's nets carry
+parasitics from the placement and the top's hold repair has not run yet:
+
+==============================  ============  =================================================
+Paths (``func``)                Slack (ns)    Worst path
+==============================  ============  =================================================
+setup, slow corner              -1.182        ``u_post_array.u_sram_4.rd_data[8]`` to
+                                              ``u_ldpc.g_lane[6].u_lane.difference[8]``
+hold, fast corner               -0.302        ``u_sample_store.lane_phase_start[48]`` to
+                                              ``u_sample_store.u_sram_2.rdata[44]``
+hold into the lanes             -0.241        ``u_sample_store.gen_lane[1].word[4]`` to
+                                              ``gen_lane[1].u_lane/u_derotator.input_i[4]``
+hold out of the lanes           -0.086        ``gen_lane[3].u_lane/u_output.bin_q[2]`` to
+                                              ``u_demapper.gen_lane[3].u_lane.q_1[2]``
+==============================  ============  =================================================
+
+The path into lane 1 shows what only the flat run sees. At the fast corner
+the clock reaches the sample register at 1.137 ns and the lane's input
+register at 1.762 ns, so the lane's own tree adds 0.63 ns of skew against
+a path of 0.29 ns. The top's hold repair must see that latency, either from
+the lane's timing view or from this run, before the top is routed. In
+``shift`` setup has 24.3 ns of slack and hold is the same -0.302 ns path.
 
 Bad inputs
 ----------
