@@ -23,3 +23,8 @@ SYNTH_SUMMARY ?= grep -h "FLOW-040"
 PNR_THREADS ?= 4
 PNR_BATCH ?= $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
 include tools/equiv.mk
+
+# Settings of the router's own for the top flow
+# Its repair otherwise buffers nets against crosstalk, which no limit of
+# the block asks for and which overflowed the top's global routes.
+TOP_PNR_SETTINGS ?= PNR_AIM_PARTS="-noise_cures 0"
