@@ -209,11 +209,11 @@ negated and the angle starts at 0x8000, otherwise at 0. Ten steps
 three terms are reversed, with both shifts taken from the values before the
 step. The arctangent table is
 
-====  ====  ====  ====  ===  ===  ===  ==  ==  ==
-T(0)  T(1)  T(2)  T(3)  T(4) T(5) T(6) T7 T8 T9
-====  ====  ====  ====  ===  ===  ===  ==  ==  ==
-8192  4836  2555  1297  651  326  163  81  41  20
-====  ====  ====  ====  ===  ===  ===  ==  ==  ==
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+T(0)  T(1)  T(2)  T(3)  T(4)  T(5)  T(6)  T(7)  T(8)  T(9)
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+8192  4836  2555  1297  651   326   163   81    41    20
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 Update
 ~~~~~~
