@@ -80,8 +80,9 @@ hold out of the lanes           -0.086        ``gen_lane[3].u_lane/u_output.bin_
 
 The path into lane 1 shows what only the flat run sees. At the fast corner
 the clock reaches the sample register at 1.137 ns and the lane's input
-register at 1.762 ns, so the lane's own tree adds 0.63 ns of skew against
-a path of 0.29 ns. The top's hold repair must see that latency, either from
+register at 1.762 ns. Of these 0.63 ns, about 0.36 ns is the lane's own
+tree (its mean fast-corner arrival in its sign-off run), and the path is
+only 0.29 ns long. The top's hold repair must see that latency, either from
 the lane's timing view or from this run, before the top is routed. In
 ``shift`` setup has 24.3 ns of slack and hold is the same -0.302 ns path.
 
