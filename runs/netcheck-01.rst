@@ -40,6 +40,8 @@ reset-check-lane  routed lane                            PASS, ``bin_valid`` 0 a
 scan-shift-top    placed top and four lanes              PASS, 32 chains, 19,305 flops
 reset-check-top   placed top and four lanes              PASS in ``both``, ``core`` and
                                                          ``both,core,fabric,both``
+scan-shift-top    top after its clock tree               PASS, 32 chains, 19,305 flops
+reset-check-top   top after its clock tree               PASS in all three sequences
 flat-timing       placed top, estimated parasitics       FAIL, 5,887 top nets without
                                                          parasitics and no clock tree
 flat-timing       top after its clock tree, estimated    FAIL, setup -1.182 ns, hold
@@ -104,6 +106,8 @@ ir-sum-selftest        lane at 0.71%, a 2.0% total, no rail      each fails with
                        measured, a missing report, levels
                        swapped
 flat-timing            missing top netlist                       FAIL in all four runs
+flat-timing-selftest   lane SPEF with its capacitance unit       on the lane alone, setup from +1.287
+                       raised to 100 pF                          to -251.9 ns
 =====================  ========================================  ======================================
 
 One top scan shift failed on all eight lane chains while the lane flow was
@@ -118,8 +122,7 @@ Not run yet
 
 The routed top does not exist, so the scan, reset and flat timing checks of
 the top and the IR sum fail on their missing inputs. The flat timing has not
-yet passed on real inputs, and ``flat-timing-selftest`` (the lane SPEF with
-its capacitance unit raised to 100 pF, which must fail on slack) cannot run
-until the top has been through sign-off. The fabric reset is not applied
+yet passed on real inputs, and ``flat-timing-selftest`` cannot run as a
+target until the top has been through sign-off. The fabric reset is not applied
 first from an unknown start, because ``ahb_hreadyout`` waits for the core's
 first status copy and stays unknown while the core has never been reset.
