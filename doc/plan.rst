@@ -275,6 +275,11 @@ channel with per-hop phase and frequency offsets and noise, and the
 receiver comes before the RTL, and writes the test vectors and expected
 blocks in ``tests/cases/``. The self-checking top-level testbench
 (``tb/``) is written from ``doc/interface.rst`` and is described in
-``doc/verification.rst``. Requirement 6 is checked by the trace comparison,
-which runs the sustained workload on the restructured RTL and on the
-unrestructured RTL at its recorded tag and counts mismatching port cycles.
+``doc/verification.rst``. Requirement 6 is checked by the trace comparison
+(``make trace-compare``), which runs the sustained workload on the current
+RTL and on the unrestructured RTL and counts mismatching port cycles. The
+unrestructured RTL is the tag ``unrestructured``, commit
+``2b8d07e0954ad10308cd6c2506d31b58402dc253``, taken after the timing fixes
+of the control, re-estimator, demapper and hop table paths and before any
+change to the decoder loop (the forward's select, shift and subtract and the
+write-back adder).
