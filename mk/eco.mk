@@ -1,0 +1,106 @@
+# Symmetric saturation ECO
+
+ECO_DIR ?= $(BUILD)/eco
+ECO_PATCH ?= eco/symmetric_saturation.patch
+ECO_RTL = $(ECO_DIR)/rtl
+ECO_MODEL = $(ECO_DIR)/model
+ECO_VECTORS = $(ECO_DIR)/tests/cases/top
+ECO_SOURCES = $(patsubst rtl/%,$(ECO_RTL)/%,$(TOP_SOURCES))
+
+.PHONY: eco-rtl eco-vectors eco-synth eco-dev-base eco-equiv-dev eco eco-final eco-signoff
+
+# Copy the RTL and the model, then patch both
+# The copy is made afresh each time, so a patch that no longer applies to
+# the frozen sources stops here instead of leaving a half-patched tree.
+eco-rtl:
+	rm -rf $(ECO_RTL) $(ECO_MODEL)
+	mkdir -p $(ECO_RTL) $(ECO_MODEL)
+	cp -p rtl/*.sv $(ECO_RTL)/
+	cp -p model/*.py $(ECO_MODEL)/
+	patch -p1 --forward --batch --no-backup-if-mismatch -r - -d $(ECO_DIR) < $(ECO_PATCH)
+	@echo "eco-rtl: $(ECO_PATCH) applied to $(ECO_RTL) and $(ECO_MODEL)"
+
+# Write the revision's bench vectors from the patched model
+eco-vectors: eco-rtl
+	$(PYTHON) $(ECO_MODEL)/gen_cases.py --out $(ECO_VECTORS) > $(ECO_DIR)/vectors.log 2>&1 \
+	  || { tail $(ECO_DIR)/vectors.log; exit 1; }
+	@tail -1 $(ECO_DIR)/vectors.log
+
+# Synthesize the patched RTL with the base's settings
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/paroquet_rx/synth.v SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  TOP_SOURCES="$(ECO_SOURCES)"
+
+# Base database and the ECO's own flow variant
+# Until the base is routed, a copy of a placed base stands in (eco-dev-base,
+# then ECO_BASE_WORK=$(ECO_DEV_WORK) ECO_BASE_STAGE=3_place).
+ECO_BASE_WORK ?= $(BUILD)/top
+ECO_BASE_VARIANT ?= base
+ECO_BASE_STAGE ?= 6_final
+ECO_BASE_RESULTS = $(ECO_BASE_WORK)/results/ihp-sg13g2/paroquet_rx/$(ECO_BASE_VARIANT)
+ECO_BASE_LANE_VIEWS = $(ECO_BASE_WORK)/$(ECO_BASE_VARIANT)/lane_views
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(ECO_DIR)/results/ihp-sg13g2/paroquet_rx/$(ECO_VARIANT)
+ECO_REPORTS = $(ECO_DIR)/reports/ihp-sg13g2/paroquet_rx/$(ECO_VARIANT)
+ECO_INSTANCES ?= 32
+ECO_CHANGE_LIMIT ?= 300
+ECO_CORES ?= 4
+
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(ECO_DIR)) \
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_BASE_RESULTS)/1_2_yosys.v) \
+  LANE_VIEWS=$(abspath $(ECO_BASE_LANE_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC))
+
+# Copy a placed base for development, away from the top's own runs
+ECO_DEV_WORK = $(ECO_DIR)/dev
+ECO_DEV_STAGE ?= 3_place
+eco-dev-base:
+	rm -rf $(ECO_DEV_WORK)
+	mkdir -p $(ECO_DEV_WORK)/results/ihp-sg13g2/paroquet_rx/$(ECO_BASE_VARIANT) $(ECO_DEV_WORK)/$(ECO_BASE_VARIANT)
+	cp -p $(ECO_BASE_RESULTS)/$(ECO_DEV_STAGE).odb $(ECO_BASE_RESULTS)/$(ECO_DEV_STAGE).sdc \
+	  $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_DEV_WORK)/results/ihp-sg13g2/paroquet_rx/$(ECO_BASE_VARIANT)/
+	cp -rp $(ECO_BASE_LANE_VIEWS) $(ECO_DEV_WORK)/$(ECO_BASE_VARIANT)/
+	awk '/^module prx_post_sat[ (]/ {skip = 1} !skip {print} /^endmodule/ {skip = 0}' \
+	  $(ECO_BASE_RESULTS)/1_2_yosys.v > $(ECO_DEV_REFERENCE)
+
+# Prove a development ECO against its own base netlist
+# The shared RTL moves on while a placed base is in use, so the base netlist
+# with the patched prx_post_sat in place of its own stands in for the
+# patched RTL. The lane is then read from its timing view.
+ECO_DEV_REFERENCE = $(ECO_DEV_WORK)/base_without_sat.v
+eco-equiv-dev:
+	$(MAKE) --no-print-directory eco-equiv EQUIV_ECO_DIR=$(ECO_DIR)/equiv_dev ECO_EQUIV_BOXES= \
+	  ECO_EQUIV_SOURCES="$(ECO_DEV_REFERENCE) $(ECO_RTL)/prx_post_sat.sv" \
+	  ECO_EQUIV_LIBS="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS) $(ECO_DEV_WORK)/$(ECO_BASE_VARIANT)/lane_views/prx_fft_lane_slow.lib"
+
+# Run the ECO on a copy of the base database
+eco:
+	@test -f $(ECO_BASE_RESULTS)/$(ECO_BASE_STAGE).odb \
+	  || { echo "eco: no base database $(ECO_BASE_RESULTS)/$(ECO_BASE_STAGE).odb"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp -p $(ECO_BASE_RESULTS)/$(ECO_BASE_STAGE).odb $(ECO_RESULTS)/base.odb
+	cp -p $(ECO_BASE_RESULTS)/$(ECO_BASE_STAGE).sdc $(ECO_RESULTS)/base.sdc
+	cp -p $(ECO_BASE_RESULTS)/$(ECO_BASE_STAGE).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_BASE_DB=base.odb ECO_BASE_SDC=base.sdc ECO_BASE_STAGE=$(ECO_BASE_STAGE) \
+	  ECO_BASE_NAME=$(ECO_BASE_VARIANT)/$(ECO_BASE_STAGE).odb ECO_INSTANCES=$(ECO_INSTANCES) \
+	  ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco.rpt \
+	  ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	  > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@cat $(ECO_REPORTS)/eco.rpt
+
+# Write the final database, DEF, netlist, SPEF and GDS of a routed ECO
+eco-final:
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_DIR)/final.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/final.log; exit 1; }
+	cp -p $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	@ls $(ECO_RESULTS)/6_final.*
+
+# Judge the ECO revision
+eco-signoff:
+	signoff run signoff/paroquet_rx_eco.toml
+
+include tools/eco.mk
