@@ -273,7 +273,7 @@ if {$stage eq "floorplan"} {
       }
       set next "NULL"
       set frontier [list $net]
-      for {set depth 0} {$depth < 8 && $next eq "NULL" && [llength $frontier]} {incr depth} {
+      for {set depth 0} {$depth < 16 && $next eq "NULL" && [llength $frontier]} {incr depth} {
         set buffered {}
         foreach search $frontier {
           foreach iterm [$search getITerms] {
