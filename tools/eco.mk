@@ -4,7 +4,8 @@
 # below. Two clocks are compared, so the control rule is off and crossings
 # are left to the sign-off check. The demapper picks one of three a-priori
 # buffers by two bits, which the reference reads as x at the fourth value,
-# so an x of the reference may take any value.
+# so an x of the reference may take any value. Both resets are named, so
+# that the reference's registers are compared from their reset state.
 EQUIV_ECO_DIR ?= $(ECO_DIR)/equiv
 ECO_EQUIV_NETLIST ?= $(ECO_RESULTS)/eco.v
 ECO_EQUIV_SOURCES ?= $(ECO_SOURCES)
@@ -35,6 +36,8 @@ eco-equiv:
 	  "clock: ['core_clk', 'fabric_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
+	  "reset: {core_rst_n: 0, fabric_rst_n: 0}" \
+	  "reset_cycles: 4" \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 3600" \
 	  "threads: 4" \
