@@ -205,6 +205,7 @@ def main():
     if args.debug:
         write_debug(args.debug, "vectors", histories)
         write_debug(args.debug, "malformed", stream_histories)
+    __import__("runpy").run_path(str(REPO / "tb/gen_extra.py"), run_name="__main__")
     print(f"wrote the vectors to {args.out}")
 
 
