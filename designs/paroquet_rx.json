@@ -78,7 +78,9 @@
       "+test=malformed",
       "+test=config_sweep",
       "+test=passes",
-      "+test=registers"
+      "+test=registers",
+      "+test=crafted",
+      "+test=reset_release"
     ],
     "timescale": "1ns/1ps"
   },

@@ -19,7 +19,7 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
 
 # Runs of the sign-off bench, one plusargs set each
 TB_RUNS := workload core_reset_input core_reset_output fabric_reset backpressure \
-  framing_short malformed config_sweep passes registers
+  framing_short malformed config_sweep passes registers crafted reset_release
 TB_SEED ?= 1
 
 # LANES 6 does not divide 128, so its own top runs the workload and a framing case

@@ -89,6 +89,7 @@ module prx_bench #(
   localparam int INPUT_VECTORS = 0;
   localparam int INPUT_MALFORMED = 1;
   localparam int VECTORS = 4;
+  localparam int CRAFTED = 4;
   localparam int MAX_RECORDS = 64;
   localparam int RECORD_WORDS = 14;
   localparam int MALFORMED_LIMIT = 8192;
@@ -97,7 +98,7 @@ module prx_bench #(
   localparam logic [68:0] NO_BEAT = '1;
   localparam int JUNK = 16'hFFFF;
 
-  logic [63:0] sample_memory [VECTORS * BURST_BEATS];
+  logic [63:0] sample_memory [(VECTORS + 1) * BURST_BEATS];
   logic [31:0] record_memory [MAX_RECORDS * RECORD_WORDS];
   logic [68:0] malformed_beats [MALFORMED_LIMIT];
   logic [31:0] malformed_blocks [MALFORMED_BURSTS * BLOCK_BEATS];
@@ -303,6 +304,7 @@ module prx_bench #(
       malformed_blocks[index] = 32'd0;
     end
     $readmemh({folder, "/samples.hex"}, sample_memory);
+    $readmemh({folder, "/crafted.hex"}, sample_memory, CRAFTED * BURST_BEATS);
     $readmemh({folder, "/blocks.hex"}, record_memory);
     $readmemh({folder, "/malformed.beats"}, malformed_beats);
     $readmemh({folder, "/malformed.blocks"}, malformed_blocks);
@@ -318,6 +320,12 @@ module prx_bench #(
     end
     if (record_count == 0) begin
       fail("no reference records were read");
+    end
+
+    // Append the records of the crafted vectors
+    $readmemh({folder, "/crafted.blocks"}, record_memory, record_count * RECORD_WORDS);
+    while (record_count < MAX_RECORDS && record_memory[record_count * RECORD_WORDS] !== '1) begin
+      record_count++;
     end
     for (int block = 0; block < MALFORMED_BURSTS; block++) begin
       if (malformed_blocks[block * BLOCK_BEATS + 8][3:0] !== 4'd6) begin
@@ -1699,6 +1707,89 @@ module prx_bench #(
     read_counters();
   endtask
 
+  // Bursts whose blocks turn on single LSBs. The crafted burst ties tones 0
+  // and 8 of each symbol of hop 0 on a rounding edge, with every other
+  // symbol zero, so each of its bit 0 decisions follows one LSB of the
+  // derotator and FFT. Closed after 480 beats, it shows a first word of
+  // symbol 0 or 1 that is not read from the macro, because both symbols
+  // decide otherwise without their first beat.
+  task automatic run_crafted();
+    watchdog_cycles = 6 * BUDGET_CYCLES;
+    power_up();
+
+    // Send two noisy bursts at one pass, then the crafted burst at two
+    write_config(1, 8'h40);
+    wait_cycles(60);
+    queue_burst(INPUT_VECTORS, 0);
+    queue_burst(INPUT_VECTORS, 1);
+    wait_blocks(2);
+    write_config(2, 8'h40);
+    wait_cycles(60);
+    queue_burst(INPUT_VECTORS, CRAFTED);
+    wait_blocks(3);
+
+    // Send it at one pass, whole and closed after beat 479
+    write_config(1, 8'h40);
+    wait_cycles(60);
+    queue_burst(INPUT_VECTORS, CRAFTED);
+    queue_burst(INPUT_VECTORS, CRAFTED, 0, 0, 1'b0, 480);
+    wait_blocks(5);
+    read_counters();
+  endtask
+
+  // Core and fabric resets that overlap, with the fabric release moved in
+  // 4 ns steps against the core release. Beats are dropped while the fabric
+  // is in reset, so a status copy kept from before the fabric reset shows
+  // as a count that is too old in the first read after the release.
+  task automatic run_reset_release();
+    watchdog_cycles = 4 * BUDGET_CYCLES;
+    power_up();
+    for (int step = 0; step < 31; step++) begin
+      real offset;
+      offset = -60.0 + 4.0 * step;
+
+      // Drop beats with the fabric running, then while it is in reset
+      queue_junk(8, 5);
+      wait_source_empty();
+      wait_cycles(100);
+      @(posedge fabric_clk);
+      #3.1;
+      fabric_reset_assert();
+      queue_junk(12, 5);
+      wait_source_empty();
+      wait_cycles(60);
+
+      // Release the core, then the fabric after the offset, and read at once
+      @(posedge core_clk);
+      #(core_period * 0.3);
+      core_reset_assert();
+      repeat (3) @(posedge core_clk);
+      #(core_period * 0.6 + 60.0);
+      ahb_hold = 1'b1;
+      void'(ahb_issue(1'b0, ADDR_DROPPED_BEATS, 32'd0));
+      void'(ahb_issue(1'b0, ADDR_STATUS, 32'd0));
+      void'(ahb_issue(1'b0, ADDR_DROPPED_BEATS, 32'd0));
+      if (offset < 0.0) begin
+        #(60.0 + offset);
+        fabric_reset_release();
+        #(-offset);
+        core_reset_release();
+      end else begin
+        #60.0;
+        core_reset_release();
+        #(offset);
+        fabric_reset_release();
+      end
+      ahb_hold = 1'b0;
+      ahb_drain();
+      $display("reset release step %0d: fabric %0.1f ns after the core, reads done", step, offset);
+      wait_cycles(80);
+    end
+    queue_burst(INPUT_VECTORS, 3);
+    wait_blocks(1);
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------------
   // Start
 
@@ -1741,6 +1832,8 @@ module prx_bench #(
       "config_sweep": run_config_sweep();
       "passes": run_passes();
       "registers": run_registers();
+      "crafted": run_crafted();
+      "reset_release": run_reset_release();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
