@@ -41,10 +41,12 @@ sample macro is ``u_sample_store/u_sram_0/u_macro``, of a posterior macro
 output in a register, so read data is valid two cycles after the cycle that
 presents the address.
 
-The top has one parameter, ``LANES`` (2 to 8, default 8). Scan chains 0 to
-15 of the top pass straight through the lanes: lane ``k`` chain ``j`` is top
-chain ``2k + j``. Chains 16 to 31 hold the top's own flops and are stitched
-after placement. Unused chain outputs are tied low.
+The top has one parameter, ``LANES`` (2 to 8, default 4). Scan chains 0
+to ``2 LANES - 1`` of the top pass straight through the lanes: lane ``k``
+chain ``j`` is top chain ``2k + j``. The chains above them hold the top's
+own flops, stitched by location after placement, with the ``fabric_clk``
+flops on chain 31 alone. At four lanes the longest chain is a lane's, 675
+flops.
 
 Posterior array
 ---------------
