@@ -4,7 +4,7 @@ Verification
 The top-level testbench drives ``paroquet_rx`` only at its ports and judges it
 only by what the interface specification says is seen there. It is written
 from that specification and from the reference model's vectors, never from
-the RTL. The design stands once as ``dut`` with its default ``LANES`` of 8.
+the RTL. The design stands once as ``dut`` with its default ``LANES`` of 4.
 
 The bench top ``paroquet_rx_tb`` (``tb/paroquet_rx_tb.sv``) holds the design
 and the bench module ``prx_bench`` (``tb/prx_bench.sv``). The bench module
@@ -58,7 +58,17 @@ described in their own README. The bench reads:
 * ``blocks.hex``, the records of the blocks that each vector gives at a pass
   count, an LLR_SCALE and a stored length,
 * ``malformed.beats`` and ``malformed.blocks``, the model's malformed stream
-  and its six blocks.
+  and its six blocks,
+* ``crafted.hex`` and ``crafted.blocks``, vector 4 and its three records,
+  which ``tb/gen_extra.py`` writes from the model.
+
+Vector 4 is zero except in hop 0. Each of its eight symbols ties tones 0 and
+8 for the largest metric, with a sample on the derotator's rounding edge and
+tone 0's bin on the FFT's final rounding edge. Every other bit has an LLR of
+zero, so the check messages are zero in the first pass and each bit 0 is
+decided by the sign of its own channel LLR. An error of one LSB in the
+derotator or the FFT of any lane then changes the block, which the four noisy
+vectors hide because they decode correctly either way.
 
 The bench frames every accepted beat by the rules of the interface
 specification (section Sample stream) with a small model of its own. It
@@ -190,9 +200,22 @@ Plusargs                   What it does                                         
                            states and IDLE transfers to this slave, which
                            must change nothing; STATUS and BURSTS read every
                            100 cycles over one burst
+``+test=crafted``          vectors 0 and 1 at PASSES 1, vector 4 at PASSES 2,    R3
+                           then vector 4 at PASSES 1 whole and closed by TLAST
+                           after 480 beats; the short burst's symbols 0 and 1
+                           decide otherwise without their first beat, so a
+                           first word that is not read from the macro shows
+``+test=reset_release``    31 rounds of beats dropped with the fabric running,   R4, R8
+                           a fabric reset, more beats dropped, a core reset,
+                           and both releases with the fabric's moved from 60
+                           ns before to 60 ns after the core's in 4 ns steps;
+                           DROPPED_BEATS and STATUS are read in the first
+                           fabric cycles after the release, so a status copy
+                           from before the fabric reset shows as too old
 =========================  ====================================================  ==========
 
-PASSES 6 at LLR_SCALE 0x40 is covered by every run but ``passes``.
+PASSES 6 at LLR_SCALE 0x40 is covered by every run but ``passes`` and
+``crafted``.
 
 Six lanes
 ---------
@@ -212,17 +235,18 @@ Finding   Coverage here
 R1        every block bit-exact in every run; the per-layer posterior
           comparison and the schedule script are unit tests of the decoder
 R2        ``make test-lanes6``, a full burst at LANES 6 bit-exact
-R3        ``framing_short``, ``malformed``, ``core_reset_input`` and
-          ``core_reset_output``
-R4        ``fabric_reset`` (release swept across the fabric period) and
-          ``registers``
+R3        ``framing_short``, ``malformed``, ``core_reset_input``,
+          ``core_reset_output`` and the burst of ``crafted`` closed after
+          480 beats
+R4        ``fabric_reset`` (release swept across the fabric period),
+          ``reset_release`` and ``registers``
 R5        not a bench item (power grid of the lane)
 R6        the posterior array's own assertion, which the four-state
-          simulator evaluates in every run; the bench runs LANES 8 and 6
+          simulator evaluates in every run; the bench runs LANES 4 and 6
 R7        every block bit-exact; the check-state comparison is a unit test
 R8        ``config_sweep``, ``passes``, and the counter reads after each
-          reset in ``core_reset_input``, ``core_reset_output`` and
-          ``fabric_reset``
+          reset in ``core_reset_input``, ``core_reset_output``,
+          ``fabric_reset`` and ``reset_release``
 R9 - R11  not bench items (ECO, utilization, placement)
 ========  ===================================================================
 
@@ -244,25 +268,79 @@ block beat changed while stalled              backpressure    stalled beat chang
 BURSTS never counting                         workload        BURSTS read 0x00000000, expected 3 to 4
 CONFIG read without the write in the data     registers       CONFIG read 0x00004006, expected
 phase before it                                               0x00002a03
+bit 4 of beat 0 flipped in the record of      crafted         beat 0 expected 00000010 seen 00000000
+vector 4 closed after 480 beats
+status copy taken only while the request is   reset_release   DROPPED_BEATS read 0x00000008 at cycle
+low (a sign-off mutant)                                       6840, expected 0 to 0
 ============================================  ==============  ==========================================
 
 Results
 -------
 
-At the RTL of commit 408a3cc every run passes in both simulators, with no
-assertion failing, and the two LANES 6 cases pass in Verilator. All ten runs
-together take about 2.1 s of CPU time in Verilator (config_sweep 0.53 s, the
-workload 0.18 s), and the whole ``make test-bench`` about 35 s with both
-builds. ``signoff run signoff/paroquet_rx.toml --only design,bench`` passes
-its bench check (14 of 14 items in 15 s) and reads the figures
-``bench_lanes`` 8 and ``bench_burst_cycles`` 4,561.
+At the RTL of commit fdc2edc every run passes in both simulators, with no
+assertion failing, and the two LANES 6 cases pass in Verilator. All twelve
+runs together take about 7 s in Verilator (config_sweep 1.7 s, crafted and
+reset_release 0.2 s each), and the whole ``make test-bench`` about 65 s with
+both builds. ``signoff run signoff/paroquet_rx.toml --only bench,mutants``
+passes its bench check (16 of 16 items in 24 s) and reads the figures
+``bench_lanes`` 4 and ``bench_burst_cycles`` 7,591.
 
 ==========================  ===============  ==========  =========
 Figure                      Core cycles      Budget      LANES
 ==========================  ===============  ==========  =========
-``FIGURE burst_cycles``     4,561            4,784       8
-``FIGURE burst_cycles``     5,671            5,978       6
+``FIGURE burst_cycles``     7,591            8,368       4
+``FIGURE burst_cycles``     5,659            5,978       6
 ==========================  ===============  ==========  =========
+
+Mutants
+-------
+
+The mutants check of sign-off passes with 26 of 30 mutants caught over all
+modules and 17 of 20 in control logic. Before ``crafted`` and
+``reset_release`` the bench caught 24 of 30, which is under the bar of 26.
+The three mutants that the new runs catch are listed below with the run
+that catches each.
+
+=============================================  ===============  ==============================================
+Mutant                                         Caught by        How it shows
+=============================================  ===============  ==============================================
+derotator of lane 1, bit 0 of the sine term    crafted          symbol 1 of vector 4 decides bit 0 as 1, and
+inverted (an LSB error in every sample)                         UNSATISFIED rises from 0
+status copy taken while the request is low     reset_release    the first read after a fabric release returns
+instead of on each toggle                                       the copy from before the fabric reset
+pair 0's stored-length flags loaded except     crafted          symbol 0's first word of a short burst is
+at the round start                                              taken from the macro output of an earlier read
+=============================================  ===============  ==============================================
+
+The surviving mutants change nothing that the ports can show at LANES 4.
+The check could not prove that within its time, so each stays a listed miss:
+
+* The demapper lane's parking space (``tail`` of lane 1 stuck at 1, and a
+  bit of the second entry of lane 3 stuck at 1). A lane parks a bin only
+  when its finished word waits for the write port as the next symbol's bins
+  arrive. At LANES 4 the two lanes of a pair finish in the same cycle and
+  the pairs 2 cycles apart, so a word waits at most one cycle and is taken
+  in the cycle in which the next bin reaches the assembly stage. The round
+  engine keeps the pair offsets and at least 32 cycles between rounds, so
+  no input changes this. A probe of the workload, backpressure and passes
+  runs saw no bin parked. The space is used at LANES 6 and 8.
+* A position of the demapper's LLR collection whose done flag is set by the
+  wrong position (``hit_ahead`` of position 6 matching position 2). Lanes of
+  a pair deliver positions j and j + 1 in the same cycle, so the hop's words
+  still wait for position 7, and the LLRs themselves are loaded by the
+  correct position.
+* ``running`` stuck at 0 in the re-estimator's clock gate enable. Every
+  start of a hop either needs ``armed`` or sets it in the same cycle, and
+  ``armed`` falls only with the end of hop 15, together with ``running``, or
+  at the first pass of a burst, which cannot start while the re-estimator
+  runs because the pass that it feeds needs hop 15's estimate first.
+* The re-estimator's copy of the old estimate loaded in every step but
+  step 23. The estimate of the running hop changes only at the end of that
+  hop, so the copy taken in step 22 is the same.
+* Lane 1's clock enable held on outside the lane phase, and ``first_1`` of
+  the demapper lane left without reset. The lane's outputs are qualified by
+  ``bin_valid``, which stays low without samples, and ``first_1`` is loaded
+  in the demapper's first clock of a pass, long before the first bin.
 
 The bench found two faults in earlier RTL, both since fixed:
 
@@ -304,7 +382,7 @@ What is not checked
   ports. It is used only to bound the CONFIG outcome.
 * STATUS PASSES and LLR_SCALE while the core is idle, and BUSY after a
   block has formed but before it is sent.
-* LANES 2 and 4, and a burst at PASSES 6 with LLR_SCALE other than 0x40,
+* LANES 2 and 8, and a burst at PASSES 6 with LLR_SCALE other than 0x40,
   for which there is no record.
 * Scan shift, clock gating and the posterior array's internal schedule,
   which belong to the unit tests and to sign-off.
