@@ -304,12 +304,13 @@ that catches each.
 =============================================  ===============  ==============================================
 Mutant                                         Caught by        How it shows
 =============================================  ===============  ==============================================
-derotator of lane 1, bit 0 of the sine term    crafted          symbol 1 of vector 4 decides bit 0 as 1, and
-inverted (an LSB error in every sample)                         UNSATISFIED rises from 0
+derotator of lane 1, bit 0 of the sine term    crafted          symbols 1 and 5 of vector 4 decide bit 0 as 1,
+inverted (an LSB error in every sample)                         and UNSATISFIED rises from 0 to 12
 status copy taken while the request is low     reset_release    the first read after a fabric release returns
 instead of on each toggle                                       the copy from before the fabric reset
-pair 0's stored-length flags loaded except     crafted          symbol 0's first word of a short burst is
-at the round start                                              taken from the macro output of an earlier read
+pair 0's stored-length flags loaded except     crafted          the first words of symbols 0 and 1 of the short
+at the round start                                              burst come from an earlier read, which turns
+                                                                both bit 0 decisions
 =============================================  ===============  ==============================================
 
 The surviving mutants change nothing that the ports can show at LANES 4.
