@@ -3,7 +3,15 @@
 # Load a placed stage of the top flow
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_STAGE_DB) $::env(TOP_STAGE_SDC)
-estimate_parasitics -placement
+
+# Estimate wires from the placement, or from the global routes once they exist
+if {$::env(TOP_PARASITICS) eq "global_routing" && ![catch {estimate_parasitics -global_routing}]} {
+  puts "parasitics: global routes"
+} else {
+  set_wire_rc -clock -layer Metal5
+  estimate_parasitics -placement
+  puts "parasitics: placement"
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit $::env(TOP_CAPTURE_LIMIT_UM)

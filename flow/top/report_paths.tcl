@@ -2,7 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_STAGE_DB) $::env(TOP_STAGE_SDC)
-estimate_parasitics -placement
+
+# Estimate wires from the placement, or from the global routes once they exist
+if {$::env(TOP_PARASITICS) eq "global_routing" && ![catch {estimate_parasitics -global_routing}]} {
+  puts "parasitics: global routes"
+} else {
+  set_wire_rc -clock -layer Metal5
+  estimate_parasitics -placement
+  puts "parasitics: placement"
+}
 set report $::env(TOP_REPORT)
 
 # Report the decoder forward first
@@ -22,7 +30,11 @@ report_checks -from $starts -to $ends -path_delay max -format full_clock_expande
 report_checks -from $starts -to $ends -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -format end -digits 3 >> $report
 
-# Then the worst paths of the design
+# Then the worst paths of core_clk's group and of the design
+# In the flow scan_en and scan_mode are free with half a period of input
+# delay, so their paths through the scan multiplexers and the reset bypass
+# are among these. Sign-off holds both constant or shifts at 40 ns.
+report_checks -path_delay max -path_group core_clk -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 >> $report
 report_worst_slack -max -digits 3 >> $report

@@ -1,0 +1,343 @@
+# Top clock tree
+
+# core_clk enters on the west edge at the middle of the decoder band. A
+# root buffer beside the pin feeds three trunks, each a run of buffers
+# along the long axis that splits into balanced halves, so that every leaf
+# of a trunk sees the same length of wire and the same number of buffers:
+#   main     decoder band, from the pin to the middle of the core, 16 leaves
+#            over the core's length, for every sink not named below
+#   decoder  the same shape behind the decoder datapath's clock gate, which
+#            stands at the root, for the 7,000 or so registers behind it
+#   north    up the free strip at the west end and along the capture band,
+#            4 nodes over the lane row at the lanes' clock pins and 8 leaves
+# The tree builder then clusters the sinks under each leaf. Clock wires are
+# estimated on Metal5, since the router keeps them on Metal4 and Metal5. The capture
+# band's two lowest rows are left free of fences for the north trunk.
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+set_wire_rc -clock -layer Metal5
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set ::trunk_master [[ord::get_db] findMaster $::env(TOP_TRUNK_CELL)]
+set ::clock_cells {}
+set ::nodes {}
+
+# Add a placed clock buffer after a net
+proc clock_buffer {name net x y {master ""}} {
+  set block [ord::get_db_block]
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
+  set inst [odb::dbInst_create $block $master clock_$name]
+  set output [odb::dbNet_create $block clock_${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  set core [$block getCoreArea]
+  set site [expr {round(0.48 * $::dbu)}]
+  set row [expr {round(3.78 * $::dbu)}]
+  set x [expr {[$core xMin] + (round($x * $::dbu) - [$core xMin]) / $site * $site}]
+  set y [expr {[$core yMin] + (round($y * $::dbu) - [$core yMin]) / $row * $row}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::clock_cells $inst
+  return $output
+}
+
+# Buffer a net along a path of corner points, one buffer a step
+# The last buffer stands at the path's end.
+proc clock_run {net points prefix} {
+  set length 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set count [expr {max(1, int(ceil($length / $::env(TOP_TRUNK_STEP) - 1e-6)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set remaining [expr {$length * $index / $count}]
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$remaining <= $segment + 1e-6 || $segment == 0} {
+        set share [expr {$segment > 0 ? $remaining / $segment : 0.0}]
+        set x [expr {$x0 + ($x1 - $x0) * $share}]
+        set y [expr {$y0 + ($y1 - $y0) * $share}]
+        break
+      }
+      set remaining [expr {$remaining - $segment}]
+    }
+    set net [clock_buffer ${prefix}_$index $net $x $y]
+  }
+  return $net
+}
+
+# Split a trunk into balanced halves down to its leaves
+# Only halves that hold a sink are built. Every node is recorded by level,
+# and each leaf as {net x_min x_max}.
+proc clock_split {net x y x_min x_max levels prefix sink_xs} {
+  dict lappend ::nodes [regsub {[we]+$} $prefix {}].$levels [list $net $x]
+  if {$levels == 0} {
+    return [list [list $net $x_min $x_max]]
+  }
+  set middle [expr {($x_min + $x_max) / 2.0}]
+  set leaves {}
+  foreach {low high side} [list $x_min $middle w $middle $x_max e] {
+    set inside 0
+    foreach sink_x $sink_xs {
+      if {$sink_x >= $low && $sink_x < $high} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    set centre [expr {($low + $high) / 2.0}]
+    set branch [clock_run $net [list $x $y $centre $y] $prefix$side]
+    lappend leaves {*}[clock_split $branch $centre $y $low $high [expr {$levels - 1}] $prefix$side $sink_xs]
+  }
+  return $leaves
+}
+
+proc centre_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Find the root, the decoder's gate and every sink
+lassign [dict get $::floorplan core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $::floorplan decoder] decoder_y0 decoder_y1
+lassign [dict get $::floorplan lane_row] lane_y0 lane_y1
+set lane_x0 [dict get $::floorplan lane_x0]
+set lane_x1 [expr {$lane_x0 + [dict get $::floorplan lane_count] * [dict get $::floorplan lane_pitch]}]
+set pin_net [[$block findBTerm core_clk] getNet]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $::dbu}]
+set decoder_gate [$block findInst u_ldpc.u_clock_gate.u_cell]
+if {$decoder_gate eq "NULL"} {
+  error "cts: no decoder clock gate u_ldpc.u_clock_gate.u_cell"
+}
+set gated_net [[$decoder_gate findITerm GCLK] getNet]
+set sinks [input_pins $pin_net]
+set gated_sinks [input_pins $gated_net]
+puts "cts: [llength $sinks] sinks on core_clk, [llength $gated_sinks] behind the decoder's gate"
+
+# Find the registers on the two stream ports' paths
+# They get branches of their own, so that their arrival can be set apart
+# from the rest for the neighbours' budgets. The search runs through logic
+# to the first register either way. Only registers on the free clock are
+# taken, since moving a gated one would bypass its gate.
+proc port_registers {pattern clock_net} {
+  set registers {}
+  set seen {}
+  set frontier {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend frontier [list [$bterm getNet] [expr {[$bterm getIoType] eq "OUTPUT"}]]
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net backwards
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$backwards == [$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK"} {
+          continue
+        }
+        if {[$master isSequential]} {
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL" && [$clock getNet] eq $clock_net && [string match *df* [$master getName]]} {
+            dict set registers [$inst getName] $clock
+          }
+          continue
+        }
+        foreach term [$inst getITerms] {
+          if {[$term getNet] ne "NULL"
+              && (($backwards && [$term isInputSignal]) || (!$backwards && [$term isOutputSignal]))} {
+            lappend next [list [$term getNet] $backwards]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $registers]
+}
+set sample_ports [port_registers s_axis_* $pin_net]
+set block_ports [port_registers m_axis_* $pin_net]
+puts "cts: [llength $sample_ports] sample port registers, [llength $block_ports] block port registers"
+
+# Sort the sinks into the trunks
+# The capture band over the lane row is walled off from the decoder band by
+# the lanes and the posterior row, so its sinks take the north trunk.
+set port_pins [concat $sample_ports $block_ports]
+set lane_pins {}
+set gates {}
+set north {}
+set main {}
+foreach iterm $sinks {
+  if {[$iterm getInst] eq $decoder_gate || $iterm in $port_pins} {
+    continue
+  }
+  lassign [centre_of $iterm] x y
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$master in {prx_fft_lane RM_IHPSG13_1P_512x64_c2_bm_bist}} {
+    lappend lane_pins $iterm
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    lappend gates $iterm
+  } elseif {$y >= $lane_y1 && $x >= $lane_x0 && $x <= $lane_x1} {
+    lappend north $iterm
+  } else {
+    lappend main $iterm
+  }
+}
+puts "cts: [llength $main] main, [llength $north] north, [llength $lane_pins] lane and sample macro, [llength $gates] gate sinks"
+
+# Place the root buffer and the decoder's gate beside the pin
+set root_x [expr {$core_x0 + 4.0}]
+set root_net [clock_buffer root $pin_net $root_x $pin_y]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+[$decoder_gate findITerm CLK] connect $root_net
+$decoder_gate setLocation [expr {round(($root_x + 6.0) * $::dbu)}] [expr {round(($pin_y - 8.0) * $::dbu)}]
+set gated_net [clock_buffer decoder_gate $gated_net [expr {$root_x + 12.0}] [expr {$pin_y - 8.0}]]
+
+# Build the main and decoder trunks along the decoder band
+# Both run from the pin to the middle of the core and split TOP_TRUNK_LEVELS
+# times, four times so that every leaf covers a sixteenth of the length.
+set nodes {}
+set trunk_y [expr {($decoder_y0 + $decoder_y1) / 2.0}]
+set middle [expr {($core_x0 + $core_x1) / 2.0}]
+proc attach {leaves iterms} {
+  foreach iterm $iterms {
+    lassign [centre_of $iterm] x y
+    foreach leaf $leaves {
+      lassign $leaf net x_min x_max
+      if {$x >= $x_min && $x < $x_max} {
+        $iterm connect $net
+        break
+      }
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      error "cts: no leaf for [[$iterm getInst] getName] at $x $y"
+    }
+  }
+}
+set main_y [expr {$trunk_y + 10.0}]
+set net [clock_run $root_net [list $root_x $pin_y $root_x $main_y $middle $main_y] main]
+set main_leaves [clock_split $net $middle $main_y $core_x0 [expr {$core_x1 + 1}] $::env(TOP_TRUNK_LEVELS) main \
+  [lmap iterm [concat $main $block_ports $gates] {lindex [centre_of $iterm] 0}]]
+attach $main_leaves $main
+
+# Take the clock gates from the nodes three levels above the leaves
+# The demapper's registers sit behind two gates and their trees, so the
+# gates skip the last three trunk buffers and bring those registers back to
+# about the arrival of the free ones.
+proc attach_to_nodes {iterms level what} {
+  foreach iterm $iterms {
+    set x [lindex [centre_of $iterm] 0]
+    set best ""
+    foreach node [dict get $::nodes $level] {
+      if {$best eq "" || abs([lindex $node 1] - $x) < abs([lindex $best 1] - $x)} {
+        set best $node
+      }
+    }
+    $iterm connect [lindex $best 0]
+    puts [format "cts: %s clocked from the %s node at %.1f um" [[$iterm getInst] getName] $what [lindex $best 1]]
+  }
+}
+attach_to_nodes $gates main.3 main
+
+foreach iterm $gated_sinks {
+  $iterm disconnect
+}
+set decoder_y [expr {$trunk_y - 10.0}]
+set net [clock_run $gated_net [list [expr {$root_x + 6.0}] $decoder_y $middle $decoder_y] decoder]
+set decoder_leaves [clock_split $net $middle $decoder_y $core_x0 [expr {$core_x1 + 1}] $::env(TOP_TRUNK_LEVELS) decoder \
+  [lmap iterm $gated_sinks {lindex [centre_of $iterm] 0}]]
+attach $decoder_leaves $gated_sinks
+
+# Build the north trunk over the lane row
+# Its nodes two levels down stand over the lanes' clock pins, which are
+# taken from there, ahead of the capture band's own leaves, because each
+# lane's tree adds about 0.8 ns inside it. The sample macros are taken from
+# the same nodes, so that they are clocked early and their 6.4 ns read has
+# room before the capture registers.
+set strip_x [expr {($core_x0 + $post_x0 - $halo) / 2.0}]
+set north_y [expr {$lane_y1 + $halo + $row_height}]
+set north_middle [expr {($lane_x0 + $lane_x1) / 2.0}]
+set net [clock_run $root_net [list $root_x $pin_y $strip_x $pin_y $strip_x $north_y $north_middle $north_y] north]
+set north_leaves [clock_split $net $north_middle $north_y $lane_x0 $lane_x1 3 north \
+  [concat [lmap iterm [concat $north $sample_ports] {lindex [centre_of $iterm] 0}] \
+    [lmap iterm $lane_pins {lindex [centre_of $iterm] 0}]]]
+attach $north_leaves $north
+attach_to_nodes $lane_pins north.1 north
+
+# Give the port registers branches of their own
+# Each branch is a delay cell and a buffer at the registers' centre on the
+# leaf that covers them. The registers' leaves alone gave 2.1 ns (blocks)
+# and 2.3 ns (samples) at the slow corner, and the delay cells bring both
+# to the neighbours' 2.7 ns.
+proc port_branch {name iterms leaves delay} {
+  if {![llength $iterms]} {
+    error "cts: no $name registers found"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [centre_of $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  foreach leaf $leaves {
+    lassign $leaf net x_min x_max
+    if {$x >= $x_min && $x < $x_max} {
+      break
+    }
+  }
+  set net [clock_buffer ${name}_delay $net $x $y [[ord::get_db] findMaster $delay]]
+  set net [clock_buffer $name $net $x $y]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "cts: %d %s registers at %.1f %.1f" [llength $iterms] $name $x $y]
+  return $net
+}
+set port_nets [list [port_branch sample_port $sample_ports $north_leaves $::env(TOP_SAMPLE_PORT_DELAY)] \
+  [port_branch block_port $block_ports $main_leaves $::env(TOP_BLOCK_PORT_DELAY)]]
+
+# Keep the trunks as built and hand the leaves to the tree builder
+# The other clock gates' outputs and the fabric clock are built by it too.
+foreach inst $::clock_cells {
+  $inst setDoNotTouch 1
+}
+set tree_nets [concat [lmap leaf [concat $main_leaves $decoder_leaves $north_leaves] {lindex $leaf 0}] $port_nets]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $decoder_gate} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+lappend tree_nets [[$block findBTerm fabric_clk] getNet]
+set ::env(CTS_ARGS) [list -clk_nets [lmap net $tree_nets {$net getName}] \
+  -sink_clustering_size 8 -max_skew $::env(TOP_LEAF_SKEW)]
+global_connect
+puts "cts: [llength $::clock_cells] trunk buffers, [llength $tree_nets] nets for the tree builder"
