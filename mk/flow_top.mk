@@ -5,7 +5,9 @@ TOP_VARIANT ?= base
 TOP_NETLIST ?= $(BUILD)/synth/paroquet_rx/synth.v
 TOP_SDC ?= constraints/paroquet_rx.sdc
 TOP_LANE_SOURCE ?= $(BUILD)/lane/views
-TOP_CORES ?= 4
+TOP_LANE_GDS ?= $(or $(wildcard $(TOP_LANE_SOURCE)/prx_fft_lane.gds),$(BUILD)/lane/results/ihp-sg13g2/prx_fft_lane/base/6_final.gds)
+TOP_CORES ?= 8
+TOP_CPUS ?= 7-14
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/paroquet_rx/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/paroquet_rx/$(TOP_VARIANT)
 TOP_OUT = $(TOP_WORK)/$(TOP_VARIANT)
@@ -13,11 +15,12 @@ TOP_LANE_VIEWS = $(TOP_OUT)/lane_views
 
 # The flow runs from its own Makefile on the copied netlist, with the
 # synthesis targets marked as made so that it never resynthesizes.
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# It runs pinned to its own cores, since other flows share the machine.
+TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP_WORK)) \
   FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
-  SDC_FILE=$(abspath $(TOP_SDC)) \
+  SDC_FILE=$(abspath $(TOP_SDC)) SIGNOFF_SDC=$(SIGNOFF_SDC) $(TOP_PNR_SETTINGS) \
   -o $(abspath $(TOP_RESULTS))/1_1_yosys_canonicalize.rtlil \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
@@ -27,8 +30,9 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
   $(TOP_LANE_VIEWS)/prx_fft_lane.lef
 
-.PHONY: top-netlist top-floorplan top-place top-cts top-route check-floorplan check-floorplan-selftest \
-  top-utilization top-sram-capture top-paths top-picture
+.PHONY: top-netlist top-floorplan top-place top-cts top-grt top-route top-finish check-floorplan \
+  check-floorplan-selftest top-utilization top-sram-capture top-paths top-picture top-clock-check \
+  top-clock-check-selftest
 
 # Copy the netlist, constraints and lane views in
 # The lane's views are copied once for each run, so that every later check
@@ -36,6 +40,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 top-netlist:
 	@mkdir -p $(TOP_RESULTS) $(TOP_OUT) $(TOP_LANE_VIEWS)
 	cp -p $(TOP_LANE_SOURCE)/prx_fft_lane.lef $(TOP_LANE_SOURCE)/prx_fft_lane_*.lib $(TOP_LANE_VIEWS)/
+	cp -p $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/prx_fft_lane.gds
 	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -50,13 +55,16 @@ endef
 $(eval $(call top_stage,floorplan,2_floorplan))
 $(eval $(call top_stage,place,3_place))
 $(eval $(call top_stage,cts,4_cts))
+$(eval $(call top_stage,grt,5_1_grt))
 $(eval $(call top_stage,route,5_route))
+$(eval $(call top_stage,finish,6_final))
 
 TOP_STAGE ?= place
 TOP_DEF ?= $(TOP_OUT)/$(TOP_STAGE).def
 TOP_LANE_DEF ?=
 TOP_LANE_AREA_UM2 ?= $(shell awk '/^area/ {print $$2}' $(BUILD)/synth/prx_fft_lane/area.rpt 2>/dev/null)
-TOP_LANE_CHAIN_FLOPS ?=
+# A lane's two chains share its registers, so each counts half of them
+TOP_LANE_CHAIN_FLOPS ?= $(shell awk '/^total/ {print int(($$3 + 1) / 2)}' $(BUILD)/synth/prx_fft_lane/units.rpt 2>/dev/null)
 export TOP_LANE_DEF TOP_LANE_AREA_UM2 TOP_LANE_CHAIN_FLOPS
 
 # Hold the layout to the floorplan
@@ -73,8 +81,20 @@ top-utilization:
 
 # Report each SRAM output's distance to its capture register and the read slack
 TOP_CAPTURE_LIMIT_UM ?= 100
+# The stage's database and constraints, named as the flow names them
+TOP_DB_STAGE = $(or $(filter-out place cts grt route finish,$(TOP_STAGE)),$(TOP_DB_STAGE_$(TOP_STAGE)))
+TOP_DB_STAGE_place = 3_place
+TOP_DB_STAGE_cts = 4_cts
+TOP_DB_STAGE_grt = 5_1_grt
+TOP_DB_STAGE_route = 5_route
+TOP_DB_STAGE_finish = 6_final
+TOP_SDC_STAGE_grt = 5_1_grt
+TOP_SDC_STAGE = $(if $(filter grt,$(TOP_STAGE)),4_cts,$(TOP_DB_STAGE))
+TOP_PARASITICS = $(if $(filter place cts,$(TOP_STAGE)),placement,global_routing)
+
 top-sram-capture:
-	TOP_STAGE_DB=3_place.odb TOP_STAGE_SDC=3_place.sdc TOP_CAPTURE_LIMIT_UM=$(TOP_CAPTURE_LIMIT_UM) \
+	TOP_STAGE_DB=$(TOP_DB_STAGE).odb TOP_STAGE_SDC=$(TOP_SDC_STAGE).sdc TOP_CAPTURE_LIMIT_UM=$(TOP_CAPTURE_LIMIT_UM) \
+	  TOP_PARASITICS=$(TOP_PARASITICS) \
 	  TOP_REPORT=$(abspath $(TOP_OUT))/sram_capture.rpt \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/sram_capture.tcl) RUN_LOG_NAME_STEM=sram_capture \
 	  > $(TOP_OUT)/sram_capture.log 2>&1 || { tail -30 $(TOP_OUT)/sram_capture.log; exit 1; }
@@ -84,12 +104,12 @@ top-sram-capture:
 TOP_FORWARD_FROM ?= u_ldpc.forward_* u_post_array.u_sram_*.rd_data*
 TOP_FORWARD_TO ?= u_ldpc.g_lane*
 top-paths:
-	TOP_STAGE_DB=3_place.odb TOP_STAGE_SDC=3_place.sdc \
+	TOP_STAGE_DB=$(TOP_DB_STAGE).odb TOP_STAGE_SDC=$(TOP_SDC_STAGE).sdc TOP_PARASITICS=$(TOP_PARASITICS) \
 	  TOP_FORWARD_FROM="$(TOP_FORWARD_FROM)" TOP_FORWARD_TO="$(TOP_FORWARD_TO)" \
-	  TOP_REPORT=$(abspath $(TOP_OUT))/paths.rpt \
+	  TOP_REPORT=$(abspath $(TOP_OUT))/paths_$(TOP_STAGE).rpt \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/report_paths.tcl) RUN_LOG_NAME_STEM=report_paths \
-	  > $(TOP_OUT)/paths.log 2>&1 || { tail -30 $(TOP_OUT)/paths.log; exit 1; }
-	@grep -m1 -B2 -A3 "slack" $(TOP_OUT)/paths.rpt
+	  > $(TOP_OUT)/paths_$(TOP_STAGE).log 2>&1 || { tail -30 $(TOP_OUT)/paths_$(TOP_STAGE).log; exit 1; }
+	@grep -m1 -B2 -A3 "slack" $(TOP_OUT)/paths_$(TOP_STAGE).rpt
 
 # Draw the layout
 top-picture:
@@ -108,3 +128,19 @@ check-floorplan-selftest:
 	  echo "check_floorplan: the bad layout passed"; exit 1; fi
 	@grep "FAIL" $(TOP_OUT)/selftest.log
 	@echo "check_floorplan: the bad layout failed as it must"
+
+# Check the core clock's arrival at every register, SRAM and lane
+top-clock-check:
+	TOP_STAGE_DB=$(TOP_DB_STAGE).odb TOP_STAGE_SDC=$(TOP_SDC_STAGE).sdc TOP_PARASITICS=$(TOP_PARASITICS) \
+	  TOP_CLOCK_LIMIT=3.0 TOP_PORT_TARGET=2.7 TOP_PORT_TOLERANCE=0.3 \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_check.tcl) RUN_LOG_NAME_STEM=clock_check \
+	  > $(TOP_OUT)/clock_check_$(TOP_STAGE).log 2>&1; status=$$?; \
+	  grep "^clock_check:" $(TOP_OUT)/clock_check_$(TOP_STAGE).log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^clock_check: all passed" $(TOP_OUT)/clock_check_$(TOP_STAGE).log; then exit 1; fi
+
+# Show that the check fails on a layout with no clock tree
+top-clock-check-selftest:
+	@if $(MAKE) --no-print-directory top-clock-check TOP_STAGE=place > $(TOP_OUT)/clock_check_selftest.log 2>&1; then \
+	  echo "clock_check: the placement without a tree passed"; exit 1; fi
+	@grep "FAIL" $(TOP_OUT)/clock_check_selftest.log
+	@echo "clock_check: the placement without a tree failed as it must"

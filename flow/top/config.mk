@@ -3,6 +3,7 @@
 export DESIGN_NAME = paroquet_rx
 export DESIGN_NICKNAME = paroquet_rx
 export PLATFORM = ihp-sg13g2
+export LOAD_ADDITIONAL_FILES = 0
 
 export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
@@ -32,20 +33,24 @@ export TOP_HALO ?= 20
 export TOP_ROW_GAP ?= 50
 export TOP_SAMPLE_GAP ?= 150
 export TOP_CAPTURE_BAND ?= 60
-export TOP_DECODER_BAND ?= 260
+# The decoder band takes what the lane row leaves of the core's height, down
+# to a channel of two halos under the lanes, because the decoder's cells
+# alone need about 1.5 mm2 at the placement density.
+export TOP_DECODER_BAND ?= 345
 export TOP_WEST_BAND ?= 240
 export TOP_LANE_GAP ?= 0
 
 # Outline
 # The core is sized from the flat logic area (standard cells of every level)
 # and the SRAMs' area at the starting utilization, as a 4:1 rectangle, but
-# never lower than its five bands. The logic area is the plan's estimate
-# until the outline is fixed at RTL freeze.
-export TOP_LOGIC_AREA_UM2 ?= 1800000
+# never lower than its five bands. The logic area is taken from the top's
+# unit report and the lane's synthesized area. Each top register grows by
+# the scan flop's extra area (sg13g2_sdfrbpq_1 against sg13g2_dfrbpq_1).
 export TOP_UTILIZATION ?= 0.57
 export TOP_ASPECT ?= 4
 export TOP_MARGIN_X ?= 9.60
 export TOP_MARGIN_Y ?= 11.34
+export TOP_SCAN_FLOP_EXTRA_UM2 ?= 14.52
 TOP_OUTLINE_ARGS = $(SYNTH_NETLIST_FILES) $(SRAM_LEFS) $(LANE_VIEWS)/prx_fft_lane.lef
 export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die $(TOP_OUTLINE_ARGS))
 export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core $(TOP_OUTLINE_ARGS))
@@ -54,8 +59,10 @@ export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/capture.tcl
-export TOP_CAPTURE_DEPTH ?= 20
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/fences.tcl
+# The fences stop two rows short of the lanes' halo, which keeps those rows
+# of the sample capture band for the north clock trunk and repair buffers.
+export TOP_CAPTURE_DEPTH ?= 12
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 # The halo is kept by cutting the rows, so the macro placer, which only
 # skips the fixed macros, is told to add no halo blockages of its own.
@@ -76,7 +83,7 @@ export TOP_SRAM_M5_WIDTH ?= 2.00
 # Scan
 export FLOW_COMMON = $(PROJECT_DIR)/flow/common
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_placed.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.62
@@ -84,9 +91,30 @@ export GPL_TIMING_DRIVEN ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Clock tree and repair
+# The trunk and its branches are built by cts.tcl before the tree builder,
+# which then only clusters the sinks under each branch. The kit's fanout
+# limit of 8 binds the leaves. Repair runs after the SDC is read again with
+# the built tree, so that the port budgets count from the real arrival.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE := $(SDC_FILE)
+export TOP_TRUNK_CELL ?= sg13g2_buf_16
+# On Metal4 and Metal5 a buffer every 1.25 mm keeps the edges sharp, and
+# each buffer less takes about 0.1 ns off the insertion delay.
+export TOP_TRUNK_STEP ?= 1250
+export TOP_TRUNK_LEVELS ?= 4
+export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd2_1
+export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd3_1
+export TOP_LEAF_SKEW ?= 0.15
 export HOLD_SLACK_MARGIN ?= 0.1
 export SETUP_SLACK_MARGIN ?= 0.0
+export TNS_END_PERCENT ?= 100
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Finish
+# Decap cells break Metal1 spacing, so only fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,4 +1,4 @@
-# SRAM capture bands
+# Top placement fences
 
 # Fence each SRAM's capture cells into the band that faces its pins
 # The placer otherwise pulls the registers towards their loads, up to 1.4 mm
@@ -69,3 +69,42 @@ foreach inst [$block getInsts] {
   incr fenced [dict size $members]
 }
 puts "capture: $fenced cells fenced beside their SRAMs"
+
+# Keep the decoder's registers in the band between the posterior rows
+# The placer otherwise puts the decoder east of the rows, next to the
+# check-state macros, and the demapper in the band, so the forward's
+# rotation runs from every posterior macro to the east end. Only the
+# registers are fenced, and the logic between them follows. The fence
+# stops at the capture bands of both posterior rows.
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+lassign [dict get $::floorplan decoder] band_y0 band_y1
+set margin [expr {$halo + $::env(TOP_CAPTURE_DEPTH)}]
+set decoder_box [list $post_x0 [expr {$band_y0 + $margin}] [dict get $::floorplan south_row_x1] [expr {$band_y1 - $margin}]]
+set region [odb::dbRegion_create $block decoder_band]
+odb::dbBox_create $region {*}[lmap value $decoder_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region decoder_band]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match u_ldpc.* [$inst getName]] && [[$inst getMaster] isSequential]
+      && [$inst getGroup] eq "NULL" && ![string match *slgcp* [[$inst getMaster] getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts [format "fences: %d decoder registers in %.1f %.1f %.1f %.1f" $fenced {*}$decoder_box]
+
+# Put the core reset synchronizer at the middle of the decoder band
+# Its output resets every core register, and from the west end the farthest
+# registers at the east end missed the recovery check by about 1 ns.
+set centre_x [expr {([lindex [dict get $::floorplan core] 0] + [lindex [dict get $::floorplan core] 2]) / 2.0}]
+set centre_y [expr {($band_y0 + $band_y1) / 2.0}]
+set region [odb::dbRegion_create $block core_reset]
+odb::dbBox_create $region [expr {round(($centre_x - 30) * $dbu)}] [expr {round(($centre_y - 30) * $dbu)}] \
+  [expr {round(($centre_x + 30) * $dbu)}] [expr {round(($centre_y + 30) * $dbu)}]
+set group [odb::dbGroup_create $region core_reset]
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts [format "fences: core reset synchronizer at %.1f %.1f" $centre_x $centre_y]

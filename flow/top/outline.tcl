@@ -5,7 +5,6 @@
 # TOP_* settings in the environment.
 lassign $argv rectangle netlist
 set lefs [lrange $argv 2 end]
-set logic_area $::env(TOP_LOGIC_AREA_UM2)
 set utilization $::env(TOP_UTILIZATION)
 set aspect $::env(TOP_ASPECT)
 set margin_x $::env(TOP_MARGIN_X)
@@ -23,18 +22,36 @@ foreach lef $lefs {
   }
 }
 
-# Count the SRAMs in the netlist
-# A lane's cells are part of the flat logic area, so its outline only sets
-# the height of the lane band.
+# Count the SRAMs and lanes in the netlist
 set text [read [set channel [open $netlist]]]
 close $channel
 set macro_area 0.0
+set lane_count 0
 dict for {name size} $sizes {
-  if {$name eq "prx_fft_lane"} {
-    continue
-  }
   set count [llength [regexp -all -inline "\\m$name\\s" $text]]
-  set macro_area [expr {$macro_area + $count * [lindex $size 0] * [lindex $size 1]}]
+  if {$name eq "prx_fft_lane"} {
+    set lane_count $count
+    set lane_outline [expr {[lindex $size 0] * [lindex $size 1]}]
+  } else {
+    set macro_area [expr {$macro_area + $count * [lindex $size 0] * [lindex $size 1]}]
+  }
+}
+
+# Take the flat logic area from synthesis
+# The unit report's total holds the SRAMs and the lane outlines, which are
+# taken off again. Each lane counts with its own synthesized cells, and
+# every top register grows by the scan flop's extra area.
+if {[info exists ::env(TOP_LOGIC_AREA_UM2)] && $::env(TOP_LOGIC_AREA_UM2) ne ""} {
+  set logic_area $::env(TOP_LOGIC_AREA_UM2)
+} else {
+  set units [read [set channel [open [file join [file dirname $netlist] units.rpt]]]]
+  close $channel
+  if {![regexp -line {^total\s+([0-9]+)\s+([0-9]+)\s+[0-9]+\s+([0-9.]+)} $units -> cells flops total_area]} {
+    error "outline: no total row in the unit report beside $netlist"
+  }
+  set top_cells [expr {$total_area - $macro_area - $lane_count * $lane_outline}]
+  set logic_area [expr {$top_cells + $flops * $::env(TOP_SCAN_FLOP_EXTRA_UM2)
+    + $lane_count * $::env(TOP_LANE_AREA_UM2)}]
 }
 
 # Size the core at the starting utilization, long side east to west
