@@ -143,76 +143,76 @@ Runs
 Each run starts from both resets at once, as at power-up. Sign-off runs them
 with the plusargs in the first column.
 
-=========================  ====================================================  ==========
-Plusargs                   What it does                                          Review
-=========================  ====================================================  ==========
-``+test=workload``         four bursts (vectors 0 to 3), one every 7 x 4096 /    R1, R7
-                           LANES + 1200 cycles at one beat a cycle, sink always
-                           ready; prints ``FIGURE lanes`` and
-                           ``FIGURE burst_cycles`` (the largest time from a
-                           burst's last beat to its status beat); gives the
-                           activity for power
-``+test=core_reset_input`` a good burst, then a core reset alone at beat 500     R3, R8
-                           of the next; hop 0 of a new burst is offered from
-                           the first cycle after the release; three good
-                           bursts decode; counters read in the first fabric
-                           cycle after the release and 400 ns later
-``+test=core_reset_output`` a core reset alone while the first block is half     R3, R8
-                           sent and held by the sink, with the second burst
-                           stored; 37 junk beats of hop 5 (one with TLAST)
-                           ahead of hop 0; three good bursts; counters read
-                           in the first fabric cycle after the release
-``+test=fabric_reset``     nine fabric resets alone while a burst decodes, the   R4, R8
-                           release moved from 0.4 to 19.6 ns after a fabric
-                           edge; each is followed by a CONFIG write and
-                           read-back issued in the first and second fabric
-                           cycles and reads of BURSTS and DROPPED_BEATS; a
-                           fabric reset during the next burst's input; a burst
-                           whose CONFIG was set to PASSES 5 before a fabric
-                           reset must run at the reset values
-``+test=backpressure``     four bursts with 30% gaps on the input; the output    R3
-                           held off for two budget periods so that both
-                           buffers fill, then ready 40% of cycles
-``+test=framing_short``    a burst of vector 0 closed by TLAST on beat 999,      R3
-                           then three good bursts that must decode without
-                           flags
-``+test=malformed``        the model's malformed stream (junk before hop 0, a    R3
-                           short, a long and a hop-index burst and good bursts
-                           after each); then a burst whose first hop carries
-                           index 1 and last hop index 0, a burst of 1,064
-                           beats whose extra beats carry hop 0, 20 junk beats
-                           and a good burst
-``+test=config_sweep``     53 bursts of vector 2 with the core idle; CONFIG      R8
-                           alternates between PASSES 1 at 0x40 and PASSES 2 at
-                           0x20, written so that the last beat comes from 44
-                           cycles after the write to 8 cycles before it, in
-                           one-cycle steps
-``+test=passes``           eleven bursts at PASSES 1 to 5, 7 and 8 and at        R8
-                           LLR_SCALE 0x00, 0x20, 0x40 and 0xFF, written as 0,
-                           9 and 15 where they saturate; every second write
-                           lands 20 cycles before the last beat, so either
-                           configuration is right but never a mix; STATUS read
-                           inside each burst
-``+test=registers``        every register and two unmapped addresses; writes     R4
-                           and reads back to back; byte and halfword writes;
-                           writes to read-only and unmapped addresses; writes
-                           for another slave (HSEL low) with random wait
-                           states and IDLE transfers to this slave, which
-                           must change nothing; STATUS and BURSTS read every
-                           100 cycles over one burst
-``+test=crafted``          vectors 0 and 1 at PASSES 1, vector 4 at PASSES 2,    R3
-                           then vector 4 at PASSES 1 whole and closed by TLAST
-                           after 480 beats; the short burst's symbols 0 and 1
-                           decide otherwise without their first beat, so a
-                           first word that is not read from the macro shows
-``+test=reset_release``    31 rounds of beats dropped with the fabric running,   R4, R8
-                           a fabric reset, more beats dropped, a core reset,
-                           and both releases with the fabric's moved from 60
-                           ns before to 60 ns after the core's in 4 ns steps;
-                           DROPPED_BEATS and STATUS are read in the first
-                           fabric cycles after the release, so a status copy
-                           from before the fabric reset shows as too old
-=========================  ====================================================  ==========
+===========================  ====================================================  ==========
+Plusargs                     What it does                                          Review
+===========================  ====================================================  ==========
+``+test=workload``           four bursts (vectors 0 to 3), one every 7 x 4096 /    R1, R7
+                             LANES + 1200 cycles at one beat a cycle, sink always
+                             ready; prints ``FIGURE lanes`` and
+                             ``FIGURE burst_cycles`` (the largest time from a
+                             burst's last beat to its status beat); gives the
+                             activity for power
+``+test=core_reset_input``   a good burst, then a core reset alone at beat 500     R3, R8
+                             of the next; hop 0 of a new burst is offered from
+                             the first cycle after the release; three good
+                             bursts decode; counters read in the first fabric
+                             cycle after the release and 400 ns later
+``+test=core_reset_output``  a core reset alone while the first block is half      R3, R8
+                             sent and held by the sink, with the second burst
+                             stored; 37 junk beats of hop 5 (one with TLAST)
+                             ahead of hop 0; three good bursts; counters read
+                             in the first fabric cycle after the release
+``+test=fabric_reset``       nine fabric resets alone while a burst decodes, the   R4, R8
+                             release moved from 0.4 to 19.6 ns after a fabric
+                             edge; each is followed by a CONFIG write and
+                             read-back issued in the first and second fabric
+                             cycles and reads of BURSTS and DROPPED_BEATS; a
+                             fabric reset during the next burst's input; a burst
+                             whose CONFIG was set to PASSES 5 before a fabric
+                             reset must run at the reset values
+``+test=backpressure``       four bursts with 30% gaps on the input; the output    R3
+                             held off for two budget periods so that both
+                             buffers fill, then ready 40% of cycles
+``+test=framing_short``      a burst of vector 0 closed by TLAST on beat 999,      R3
+                             then three good bursts that must decode without
+                             flags
+``+test=malformed``          the model's malformed stream (junk before hop 0, a    R3
+                             short, a long and a hop-index burst and good bursts
+                             after each); then a burst whose first hop carries
+                             index 1 and last hop index 0, a burst of 1,064
+                             beats whose extra beats carry hop 0, 20 junk beats
+                             and a good burst
+``+test=config_sweep``       53 bursts of vector 2 with the core idle; CONFIG      R8
+                             alternates between PASSES 1 at 0x40 and PASSES 2 at
+                             0x20, written so that the last beat comes from 44
+                             cycles after the write to 8 cycles before it, in
+                             one-cycle steps
+``+test=passes``             eleven bursts at PASSES 1 to 5, 7 and 8 and at        R8
+                             LLR_SCALE 0x00, 0x20, 0x40 and 0xFF, written as 0,
+                             9 and 15 where they saturate; every second write
+                             lands 20 cycles before the last beat, so either
+                             configuration is right but never a mix; STATUS read
+                             inside each burst
+``+test=registers``          every register and two unmapped addresses; writes     R4
+                             and reads back to back; byte and halfword writes;
+                             writes to read-only and unmapped addresses; writes
+                             for another slave (HSEL low) with random wait
+                             states and IDLE transfers to this slave, which
+                             must change nothing; STATUS and BURSTS read every
+                             100 cycles over one burst
+``+test=crafted``            vectors 0 and 1 at PASSES 1, vector 4 at PASSES 2,    R3
+                             then vector 4 at PASSES 1 whole and closed by TLAST
+                             after 480 beats; the short burst's symbols 0 and 1
+                             decide otherwise without their first beat, so a
+                             first word that is not read from the macro shows
+``+test=reset_release``      31 rounds of beats dropped with the fabric running,   R4, R8
+                             a fabric reset, more beats dropped, a core reset,
+                             and both releases with the fabric's moved from 60
+                             ns before to 60 ns after the core's in 4 ns steps;
+                             DROPPED_BEATS and STATUS are read in the first
+                             fabric cycles after the release, so a status copy
+                             from before the fabric reset shows as too old
+===========================  ====================================================  ==========
 
 PASSES 6 at LLR_SCALE 0x40 is covered by every run but ``passes`` and
 ``crafted``.
