@@ -122,7 +122,7 @@ proc scan::serpentine {insts} {
     set position [expr {$index % 2 ? -$across : $across}]
     lappend keyed [list $index $position $inst]
   }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
 # Find the net that drives an output port, through port buffers
