@@ -7,6 +7,7 @@ namespace eval scan {
   }
   variable port_buffer sg13g2_buf_2
   variable band_um 15.0
+  variable band_axis short
 }
 
 # Swap every plain flop for its scan twin
@@ -102,11 +103,17 @@ proc scan::sole_successor {inst} {
 
 # Order flops along a serpentine
 # The bands run across the short side of the area, so that consecutive
-# segments of the order stay compact when they are cut into chains.
+# segments of the order stay compact when they are cut into chains. With
+# band_axis set to long they run along the long side instead, which keeps
+# links from crossing rows of hard macros that span the long side.
 proc scan::serpentine {insts} {
   variable band_um
+  variable band_axis
   set die [[ord::get_db_block] getDieArea]
   set tall [expr {[$die dy] > [$die dx]}]
+  if {$band_axis eq "long"} {
+    set tall [expr {!$tall}]
+  }
   set band [expr {int($band_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set keyed {}
   foreach inst $insts {
