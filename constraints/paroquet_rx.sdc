@@ -52,7 +52,11 @@ if {$mode eq "func"} {
 }
 
 # Drive and load the ports
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# HANDOFF_NO_DRIVERS drops the drivers when the hand-off timing views are
+# written, because write_timing_model would count the driver into every arc.
+if {![info exists ::env(HANDOFF_NO_DRIVERS)] || !$::env(HANDOFF_NO_DRIVERS)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
 set_load 0.040 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_load 0.015 [get_ports {scan_out[*]}]

@@ -35,10 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has the ports alone"
 
 # Port budgets in the shift mode, where the locked functional entries do not apply
+# The tester drives and samples the scan ports a quarter period from the clock
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 25.0]
-output_ns = [0.0, 25.0]
+input_pct = [0, 25]
+output_pct = [0, 25]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
