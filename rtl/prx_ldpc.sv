@@ -43,12 +43,14 @@ module prx_ldpc (
   logic [4:0]   capture_offset;
   logic         subtract_valid;
   logic [7:0]   subtract_step;
-  logic [4:0]   subtract_offset;
   logic         search_valid;
   logic [7:0]   search_step;
 
-  logic         forward_hit_new;
-  logic         forward_hit_old;
+  logic         hit_new;
+  logic         hit_old;
+  logic [7:0]   forward_use_new;
+  logic [7:0]   forward_use_old;
+  logic [7:0]   forward_use_memory;
   logic         forward_new_valid;
   logic [3:0]   forward_new_column;
   logic [255:0] forward_new_data;
@@ -75,14 +77,13 @@ module prx_ldpc (
   logic [4:0]   message_visit;
   logic [2:0]   message_position;
   logic [3:0]   message_column;
-  logic [2:0]   message_slot;
+  logic [7:0]   message_selects [0:7];
   logic [2:0]   message_entry;
   logic [2:0]   store_entry;
   logic [4:0]   message_shift;
   logic         write_valid;
   logic         write_last;
   logic [3:0]   write_column;
-  logic [4:0]   write_shift;
   logic [255:0] updated_word;
 
   logic         check_rd_en;
@@ -204,7 +205,6 @@ module prx_ldpc (
       capture_offset <= 5'd0;
       subtract_valid <= 1'b0;
       subtract_step <= 8'd0;
-      subtract_offset <= 5'd0;
       search_valid <= 1'b0;
       search_step <= 8'd0;
     end else begin
@@ -214,7 +214,6 @@ module prx_ldpc (
       capture_offset <= read_offset;
       subtract_valid <= capture_valid;
       subtract_step <= capture_step;
-      subtract_offset <= capture_offset;
       search_valid <= subtract_valid;
       search_step <= subtract_step;
     end
@@ -224,17 +223,31 @@ module prx_ldpc (
   // A read sees a write through the memory only when the write landed a
   // cycle earlier, so the writes in the read's own cycle and the next one
   // are matched here, a cycle ahead of the subtraction.
+  assign hit_new = write_valid && (write_column == capture_column);
+  assign hit_old = forward_new_valid && (forward_new_column == capture_column);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      forward_hit_new <= 1'b0;
-      forward_hit_old <= 1'b0;
       forward_new_valid <= 1'b0;
       forward_new_column <= 4'd0;
     end else begin
-      forward_hit_new <= write_valid && (write_column == capture_column);
-      forward_hit_old <= forward_new_valid && (forward_new_column == capture_column);
       forward_new_valid <= write_valid;
       forward_new_column <= write_column;
+    end
+  end
+
+  // Register the select once for each macro's 32 bits
+  // The copies keep the select beside its macro, so that no flop drives the
+  // whole word across the band.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      forward_use_new <= 8'd0;
+      forward_use_old <= 8'd0;
+      forward_use_memory <= 8'hFF;
+    end else begin
+      forward_use_new <= {8{hit_new}};
+      forward_use_old <= {8{!hit_new && hit_old}};
+      forward_use_memory <= {8{!hit_new && !hit_old}};
     end
   end
 
@@ -243,13 +256,20 @@ module prx_ldpc (
     forward_old_data <= forward_new_data;
   end
 
-  // Select the newest posterior and rotate it onto the lanes
-  assign posterior_word = forward_hit_new ? forward_new_data : (forward_hit_old ? forward_old_data : post_rd_data);
+  // Select the newest posterior beside each macro
+  for (genvar macro = 0; macro < 8; macro++) begin : g_forward
+    assign posterior_word[32 * macro +: 32] = ({32{forward_use_new[macro]}} & forward_new_data[32 * macro +: 32])
+                                            | ({32{forward_use_old[macro]}} & forward_old_data[32 * macro +: 32])
+                                            | ({32{forward_use_memory[macro]}} & post_rd_data[32 * macro +: 32]);
+  end
 
+  // Rotate it onto the lanes
   prx_ldpc_rotate u_read_rotate (
-    .data    (posterior_word),
-    .amount  (subtract_offset),
-    .rotated (lane_word)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .next_amount (capture_offset),
+    .data        (posterior_word),
+    .rotated     (lane_word)
   );
 
   // Step through each layer's writes after its last minimum search
@@ -301,25 +321,32 @@ module prx_ldpc (
       message_visit <= 5'd0;
       message_position <= 3'd0;
       message_column <= 4'd0;
-      message_slot <= 3'd0;
       message_entry <= 3'd0;
       message_shift <= 5'd0;
       write_valid <= 1'b0;
       write_last <= 1'b0;
       write_column <= 4'd0;
-      write_shift <= 5'd0;
     end else begin
       message_valid <= select_valid;
       message_visit <= select_visit;
       message_position <= select_position;
       message_column <= select_column;
-      message_slot <= select_slot;
       message_entry <= select_entry;
       message_shift <= 5'd0 - select_offset;
       write_valid <= message_valid;
       write_last <= message_valid && (message_visit == 5'd15) && (message_position == 3'd7);
       write_column <= message_column;
-      write_shift <= message_shift;
+    end
+  end
+
+  // Decode the message slot for every four lanes
+  // Each copy drives only its own lanes' sign and magnitude selects, which
+  // sit on the message and add path.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      message_selects <= '{default: 8'd1};
+    end else begin
+      message_selects <= '{default: 8'b1 << select_slot};
     end
   end
 
@@ -370,7 +397,7 @@ module prx_ldpc (
       .search_slot    (search_step[2:0]),
       .select_entry   (select_entry),
       .select_bypass  (select_bypass),
-      .message_slot   (message_slot),
+      .message_select (message_selects[lane / 4]),
       .updated        (updated_word[8 * lane +: 8]),
       .prefetch_load  (prefetch_valid && prefetch_word == 3'(lane / 4)),
       .prefetch_state (check_rd_data[24 * (lane % 4) +: 24]),
@@ -383,9 +410,11 @@ module prx_ldpc (
 
   // Rotate back and write
   prx_ldpc_rotate u_write_rotate (
-    .data    (updated_word),
-    .amount  (write_shift),
-    .rotated (post_wr_data)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .next_amount (message_shift),
+    .data        (updated_word),
+    .rotated     (post_wr_data)
   );
 
   assign post_wr_en = write_valid;

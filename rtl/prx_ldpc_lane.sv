@@ -13,7 +13,7 @@ module prx_ldpc_lane (
   input  logic [2:0]  search_slot,
   input  logic [2:0]  select_entry,
   input  logic        select_bypass,
-  input  logic [2:0]  message_slot,
+  input  logic [7:0]  message_select,
   output logic [7:0]  updated,
   input  logic        prefetch_load,
   input  logic [23:0] prefetch_state,
@@ -48,7 +48,10 @@ module prx_ldpc_lane (
   logic [7:0]  signs_next;
   logic        product_next;
   logic [8:0]  selected;
-  logic [6:0]  new_message;
+  logic [7:0]  index_select;
+  logic        new_second;
+  logic [5:0]  new_magnitude;
+  logic        new_sign;
   logic [8:0]  total;
   logic [7:0]  saturated;
 
@@ -159,8 +162,13 @@ module prx_ldpc_lane (
   end
 
   // Add the new message back and saturate
-  assign new_message = check_message(final_state, message_slot);
-  assign total = selected + {{2{new_message[6]}}, new_message};
+  // A negative message is added as its complement with a carry in, so that
+  // no negation sits in front of the adder.
+  assign index_select = 8'b1 << final_state[14:12];
+  assign new_second = |(index_select & message_select);
+  assign new_magnitude = new_second ? final_state[11:6] : final_state[5:0];
+  assign new_sign = final_state[23] ^ (|(final_state[22:15] & message_select));
+  assign total = selected + {{3{new_sign}}, new_magnitude ^ {6{new_sign}}} + 9'(new_sign);
 
   prx_post_sat u_sat (
     .sum       (total),
