@@ -65,6 +65,20 @@ module prx_ldpc_lane (
     check_message = sign ? (7'd0 - {1'b0, mag}) : {1'b0, mag};
   endfunction
 
+  // Nine-bit sum in two halves, the upper half formed for both carries
+  // Synthesis sizes a single sum by its own estimate, which does not see
+  // the band's wires, and builds a ripple chain of about 3 ns here. The two
+  // upper sums are kept apart, so the chain is cut in two.
+  function automatic logic [8:0] split_add(input logic [8:0] a, input logic [8:0] b, input logic carry_in);
+    logic [4:0] low;
+    logic [4:0] high_zero;
+    logic [4:0] high_one;
+    low = {1'b0, a[3:0]} + {1'b0, b[3:0]} + 5'(carry_in);
+    high_zero = a[8:4] + b[8:4];
+    high_one = a[8:4] + b[8:4] + 5'd1;
+    split_add = {low[4] ? high_one : high_zero, low[3:0]};
+  endfunction
+
   // Hold the next layer's state and take it over at the layer boundary
   always_ff @(posedge clk) begin
     if (prefetch_load) begin
@@ -86,7 +100,7 @@ module prx_ldpc_lane (
   end
 
   // Subtract the old message at full width
-  assign difference_next = {posterior[7], posterior} + old_negated;
+  assign difference_next = split_add({posterior[7], posterior}, old_negated, 1'b0);
 
   always_ff @(posedge clk) begin
     difference <= difference_next;
@@ -168,7 +182,7 @@ module prx_ldpc_lane (
   assign new_second = |(index_select & message_select);
   assign new_magnitude = new_second ? final_state[11:6] : final_state[5:0];
   assign new_sign = final_state[23] ^ (|(final_state[22:15] & message_select));
-  assign total = selected + {{3{new_sign}}, new_magnitude ^ {6{new_sign}}} + 9'(new_sign);
+  assign total = split_add(selected, {{3{new_sign}}, new_magnitude ^ {6{new_sign}}}, new_sign);
 
   prx_post_sat u_sat (
     .sum       (total),
