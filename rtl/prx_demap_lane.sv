@@ -336,7 +336,7 @@ module prx_demap_lane #(
 
     // the lowest lane is always written first
     always_ff @(posedge clk) begin
-      if (valid_1) begin
+      if (rst_n && valid_1) begin
         assert (open);
       end
     end
@@ -402,7 +402,7 @@ module prx_demap_lane #(
 
     // the parking space must never overflow
     always_ff @(posedge clk) begin
-      if (park && !unpark) begin
+      if (rst_n && park && !unpark) begin
         assert (count < 4'(DEPTH));
       end
     end

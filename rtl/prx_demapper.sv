@@ -138,11 +138,13 @@ module prx_demapper #(
     assign apriori[k] = apriori_word[32 * apriori_symbol[k][2:0] +: 32];
 
     // a symbol's a-priori must be in its buffer when its first bin arrives
+    // The check is held off in reset, where the registers that it reads
+    // may still hold their power-up values.
     logic [4:0] request_hop;
     assign request_hop = {1'b0, apriori_symbol[k][6:3]};
 
     always_ff @(posedge clk) begin
-      if (apriori_request[k]) begin
+      if (core_rst_n && apriori_request[k]) begin
         assert (request_hop < fetch_hop);
         assert (request_hop + 5'd3 > fetch_hop || (request_hop + 5'd3 == fetch_hop && !posterior_arrives && !channel_arrives));
       end

@@ -166,7 +166,7 @@ module prx_reestimator (
 
   // reads stay in slots 0 to 8
   always_ff @(posedge clk) begin
-    if (reest_rd_en) begin
+    if (core_rst_n && reest_rd_en) begin
       assert (round_slot <= 5'd8);
     end
   end
