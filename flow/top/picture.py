@@ -1,40 +1,58 @@
 # Layout picture
 
 import os
+import re
 
 import pya
 
-# Read the layout with its abstracts
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = [os.path.abspath(path) for path in os.environ["TOP_LEFS"].split()]
-options.lefdef_config.read_lef_with_def = False
+# Read every master's size from the LEFs
+sizes = {}
+for path in os.environ["TOP_LEFS"].split():
+    with open(path) as lef:
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read(), re.S):
+            sizes[name] = (float(width), float(height))
+
+# Read the die and the placed components from the DEF
+with open(os.environ["TOP_DEF"]) as def_file:
+    text = def_file.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+placed = re.findall(r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components)
+
+# Draw SRAMs, lanes and standard cells on layers of their own
+layout = pya.Layout()
+layout.dbu = 0.01
+top = layout.create_cell("picture")
+layers = {name: layout.layer(number + 1, 0) for number, name in enumerate(("die", "cell", "sram", "lane"))}
+top.shapes(layers["die"]).insert(pya.DBox(*die))
+for master, x, y, orientation in placed:
+    if master not in sizes or "fill" in master:
+        continue
+    width, height = sizes[master]
+    if orientation in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    kind = "sram" if master.startswith("RM_IHPSG13") else "lane" if master == "prx_fft_lane" else "cell"
+    x0 = float(x) / units
+    y0 = float(y) / units
+    top.shapes(layers[kind]).insert(pya.DBox(x0, y0, x0 + width, y0 + height))
+
+# Save the image
+outline_file = os.environ["TOP_IMAGE"] + ".oas"
+layout.write(outline_file)
 view = pya.LayoutView()
-view.load_layout(os.environ["TOP_DEF"], options, True)
-layout = view.active_cellview().layout()
-top = view.active_cellview().cell
-
-# Draw each macro's outline on a layer of its own
-outline = layout.layer(pya.LayerInfo(1000, 0, "macros"))
-cells = layout.layer(pya.LayerInfo(1001, 0, "cells"))
-for instance in top.each_inst():
-    name = instance.cell.name
-    if name.startswith("RM_IHPSG13") or name == "prx_fft_lane":
-        top.shapes(outline).insert(instance.bbox())
-    elif name.startswith("sg13g2_"):
-        top.shapes(cells).insert(instance.bbox())
-
-# Show macros, cells, pins and the TopMetal1 straps only
-for layer in view.each_layer():
-    name = layer.source_name
-    layer.visible = name.startswith("TopMetal1") or "PIN" in name
-for number, colour in ((1001, 0x40c040), (1000, 0x4060c0)):
+index = view.load_layout(outline_file, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+for number, (name, colour) in enumerate((("die", 0xf4f4f4), ("cell", 0x7fb77f), ("sram", 0x2c4a8c), ("lane", 0x9c3c5a))):
     node = pya.LayerPropertiesNode()
-    node.source = f"{number}/0@1"
+    node.source = f"{number + 1}/0@{index + 1}"
     node.fill_color = colour
-    node.frame_color = 0xffffff if number == 1000 else colour
+    node.frame_color = 0x404040 if name != "cell" else colour
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["TOP_IMAGE"], 1600, 440)
+view.save_image(os.environ["TOP_IMAGE"], 1600, 420)
+os.remove(outline_file)
 print("picture:", os.environ["TOP_IMAGE"])
