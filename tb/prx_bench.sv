@@ -999,7 +999,7 @@ module prx_bench #(
 
   // Check the slave's ready and response in every fabric cycle
   always @(posedge fabric_clk) begin
-    if (bench_ready && $realtime > 1.0) begin
+    if (bench_ready) begin
       if (!fabric_rst_n || fabric_edges_since_release < 2) begin
         if (ahb_hreadyout !== 1'b0) begin
           fail($sformatf("ahb_hreadyout is %b before the fabric reset has released", ahb_hreadyout));
@@ -1332,7 +1332,13 @@ module prx_bench #(
   endtask
 
   // Both resets at once, as at power-up
+  // They fall while both clocks run. A synchronizer that starts at 0 passes
+  // no edge on, so the registers behind it take their reset values only at
+  // the first edge of their own clock, and nothing is judged before that
+  // edge in both domains.
   task automatic power_up();
+    #0.1;
+    $display("both resets asserted");
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     core_epoch = 0;
@@ -1340,7 +1346,11 @@ module prx_bench #(
     epoch_release.push_back(NEVER);
     hreadyout_free_after = NEVER;
     core_release_time = 0.0;
-    #1.0;
+    fork
+      @(posedge core_clk);
+      @(posedge fabric_clk);
+    join
+    #0.5;
     bench_ready = 1'b1;
 
     // Check the reset values of the outputs
@@ -1349,6 +1359,27 @@ module prx_bench #(
       fail($sformatf("reset values: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b hreadyout %b hresp %b hrdata %08x",
                      s_axis_tready, m_axis_tvalid, m_axis_tlast, ahb_hreadyout, ahb_hresp, ahb_hrdata));
     end
+
+    // Release each reset and assert it again just after its second edge
+    // A register whose clock gate stays closed in reset (a lane before its
+    // first pass) would otherwise keep its start value in simulation. The
+    // synchronizer is then at 1, so the second assertion reaches every
+    // register as an edge, and no edge of the domain sees it released.
+    fork
+      begin
+        core_rst_n = 1'b1;
+        repeat (2) @(posedge core_clk);
+        #(core_period * 0.3);
+        core_rst_n = 1'b0;
+      end
+      begin
+        fabric_rst_n = 1'b1;
+        repeat (2) @(posedge fabric_clk);
+        #(FABRIC_PERIOD * 0.3);
+        fabric_rst_n = 1'b0;
+      end
+    join
+    $display("both resets asserted again at cycle %0d", core_cycle);
     repeat (6) @(posedge core_clk);
     #(core_period * 0.4);
     core_reset_release();
@@ -1796,8 +1827,8 @@ module prx_bench #(
   initial begin
     errors = 0;
     bench_ready = 1'b0;
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
