@@ -204,10 +204,13 @@ slot ``k`` of layer ``L + 1`` only when ``k >= j + D - 2``, and read slot
 The forward holds two entries, each the 256-bit word as written and its
 column. In the capture cycle the read's column is compared with the write
 of the current cycle and with the entry written a cycle before, and the
-two hit flags are registered. In the subtraction cycle the newer hit
-selects its entry, then the older hit, then the memory, and the result
-goes through the same read rotator as the memory data. The entries hold
-saturated posteriors, so the forward needs no saturation of its own.
+choice between the newer entry, the older entry and the memory is
+registered as three one-hot flags. The flags are registered once for each
+macro's 32 bits, so that each copy sits beside its macro and drives only
+the select of those bits. In the subtraction cycle each macro's 32 bits
+take the newer entry, the older one or the memory, and the whole word goes
+through the read rotator. The entries hold saturated posteriors, so the
+forward needs no saturation of its own.
 
 ``scripts/ldpc_schedule.py`` checks the code and the orders. It rejects a
 4-cycle, a row that is not dual-diagonal, an encoded word that fails a
@@ -220,6 +223,47 @@ boundary needs no forward: ``done`` follows the last write, and the next
 start reads at the earliest two cycles later. The script must fail on the
 orders in ``tests/cases/ldpc/bad_order.txt``, in which every layer is
 written in its read order, and ``make schedule`` fails if it does not.
+
+Rotators
+--------
+
+Both rotators give byte ``p`` of their output the input byte
+``(p + s) mod 32``. The read rotator's shift ``s`` is the circulant offset
+and the write rotator's is minus the offset. They are built for the
+floorplan rather than as five logarithmic stages, in which a bit could
+cross the band in several stages. The eight bytes of a macro column form a
+group: group ``x`` (0 to 3) holds bytes ``4x`` to ``4x + 3`` of macro ``x``
+and bytes ``16 + 4x`` to ``16 + 4x + 3`` of macro ``x + 4`` above it. With
+``s = 16 s4 + 4a + b``, every output byte of group ``x`` comes from group
+``(x + a) mod 4`` (the near group) or group ``(x + a + 1) mod 4`` (the far
+group).
+
+A rotation then takes two selects:
+
+#. Each output group takes its near and far groups, a 4:1 select of
+   64 bits each. This is the only select whose inputs lie in other
+   columns, so every bit crosses the band once.
+#. Output byte ``j`` of row ``h`` in the group takes byte ``(j + b) mod 4``
+   of the near group, or of the far group when ``j + b`` is 4 or more. It
+   takes it from the other row where ``x + a`` (or ``x + a + 1``) passes 3,
+   and once more with ``s4``.
+
+The selects are decoded from the next shift a cycle ahead and registered
+once for each output group:
+
+=================  =====  ===========================================================
+Register           Bits   Meaning for output group ``x``
+=================  =====  ===========================================================
+``near_select``    4      one-hot, group ``(x + a) mod 4``
+``far_select``     4      one-hot, group ``(x + a + 1) mod 4``
+``row_swap``       2      take the other row, for the near group (bit 0) and far (bit 1)
+``byte_select``    4      one-hot, ``b``
+=================  =====  ===========================================================
+
+After a reset they hold the decode of shift 0, as the offset registers
+that they replace did. The write rotator's output groups are the macro
+columns. The read rotator's output group ``x`` is lanes ``4x`` to
+``4x + 3`` and ``16 + 4x`` to ``16 + 4x + 3``.
 
 Parity sweep
 ------------
@@ -289,14 +333,20 @@ Timing
 The loop has three stages that cross the decoder band.
 
 The subtraction stage is the known risk. It starts at the capture
-registers at the posterior macros, selects between the memory and the two
-forward entries with registered hit flags, rotates 256 bits by the offset
-in five byte stages, and adds the registered old message at 9 bits. The
-rotator spans the band between the two macro rows, about 2.9 mm, so the
-wires rather than the 16 or so gate levels set this path. The column
-compare, the old message and the rotation amount are all prepared a cycle
-earlier to keep them out of it. The sum goes to the difference register
-alone. The stored copies are written from that register a cycle later.
+registers at the posterior macros and at the forward entries beside them.
+Each macro's 32 bits are selected by that macro's own copy of the forward
+flags, the word crosses the band once in the read rotator's group select,
+the byte is picked inside the group, and the registered old message is
+added at 9 bits. Every select, the old message and the rotator's controls
+are registered a cycle earlier, so only data bits cross the band in this
+cycle. The sum goes to the difference register alone. The stored copies
+are written from that register a cycle later.
+
+Both 9-bit sums of a lane (``Q`` and the write-back sum) are formed in two
+halves. The lower four bits are added with the carry in, the upper five
+bits are added twice, with and without a carry, and the lower carry picks
+one. Synthesis sizes a plain sum by its own estimate, which does not see
+the band, and built each as a ripple chain of about 3 ns.
 
 The minimum search needs no decrement on its comparison path. For negative
 ``Q`` the complement is ``|Q| - 1``. For positive ``Q`` the comparison
@@ -305,9 +355,13 @@ the decrement only forms the magnitude that a new minimum stores.
 
 The write stage runs from the lanes' posterior registers through the
 write rotator and the array's write select to the macro inputs. The
-message and add stage stays inside each lane: message select, conditional
-negation, a 9-bit add and ``prx_post_sat``. The ECO adds two or three gate
-delays to ``prx_post_sat``, and this stage must keep that slack.
+message and add stage stays inside each lane. The slot arrives one-hot
+from a register copy for every four lanes, and it picks the magnitude
+(minimum or second minimum, by the state's index) and the edge sign. A
+negative message is added as the complement of the magnitude with a carry
+into the 9-bit sum, so no negation stands in front of the adder, and the
+sum goes to ``prx_post_sat``. The ECO adds two or three gate delays to
+``prx_post_sat``, and this stage must keep that slack.
 
 ``make synth-ldpc`` synthesizes ``prx_ldpc`` alone at the slow corner,
 with 2.0 ns outside the unit on every input and output. The figures rest on
@@ -324,24 +378,28 @@ tables looked up a cycle ahead              minimum search                      
 same, 2.0 ns ports                          read data to a stored difference     -0.81       44,604  10,249
 table rows registered by layer              read data to a stored difference     -0.75       45,853  10,417
 differences stored a cycle later, 8 each    read data to ``Q - 1``               -0.20       37,393  8,144
-no second adder (current)                   rotation amount to the difference    -0.01       36,376  7,568
+no second adder                             rotation amount to the difference    -0.01       36,376  7,568
+loop restructured (current)                 table row to ``select_entries``      -0.03       40,537  7,750
 ==========================================  ===================================  ==========  ======  =========
 
 Synthesis flattens a 64-entry table into some 25 gate levels, so each
 table gives one row of eight entries for a layer (or a visit), and that
 row is registered before the slot or position is picked from it. The first
 read of a start and its row are constants, so ``start`` reaches no table.
-Every control path now has more than 0.25 ns of slack. The worst path is
-the subtraction stage's own, from the registered rotation amount, which
-fans out to 256 multiplexers in each of the five stages, through the
-rotator and the adder. Placement must be seen before that stage is
-restructured.
+Synthesis builds every path just fast enough for its worst one, so the
+worst path of a run moves by some 0.3 ns between runs of similar RTL, and
+only a placement shows the loop's wires.
 
-If the placed design misses on the subtraction stage, the remedies, in
-order, are the order of the column positions along the band, a crossbar in
-place of the logarithmic stages for the long rotations, moving the
-rotation past the subtraction, and a carry-save form of the forward's
-select and subtract. Each keeps the cycle behaviour at the ports.
+The loop is therefore judged on the placed top after timing repair
+(``runs/decoder-loop-01.rst``). The registered copies of every select, the
+crossbar and the split sums are the remedies in use. The order of the
+macro columns along the band cannot shorten the crossing, because each
+output group needs every column for one shift or another. Moving the
+rotation past the subtraction, or a carry-save form of the forward's add
+and subtract, would keep the crossing and the adder in the same cycle, so
+neither is used. The loop's paths stay inside a lane or cross the band
+once only if placement keeps each lane group and its rotator controls
+beside its macro column.
 
 Saturation instances
 --------------------
