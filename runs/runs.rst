@@ -6,17 +6,18 @@ run reached it (setup at the slow corner, hold at the fast corner), else the
 flow's, and for synthesis its own estimate. Overflow is the final global
 route's, DRC counts router and deck markers, and area is the cell area.
 
-=============  =====  =========  ========  ========  =========  ========  ===  ==========
-Run            Level  Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
-=============  =====  =========  ========  ========  =========  ========  ===  ==========
-lane-01        lane   GDS        +1.136    0         +0.061     0         0    138,150
-lane-02        lane   GDS        +1.553    0         +0.056     0         0    150,490
-lane-03        lane   GDS        +1.341    0         +0.086     32        0    150,167
-lane-04        lane   GDS        +1.33     0         n/a        27        0    149,980
-synth-01       top    synthesis  -0.70     n/a       n/a        n/a       n/a  5,485,685
-synth-01       lane   synthesis  +0.59     n/a       n/a        n/a       n/a  124,156
-rtl-timing-01  top    synthesis  +0.09     n/a       n/a        n/a       n/a  2,893,257
-top-01         top    floorplan  n/a       n/a       n/a        n/a       n/a  n/a
-top-02         top    placement  -7.008    -49397    -0.469     n/a       n/a  2,638,499
-top-03         top    placement  n/a       n/a       n/a        n/a       n/a  n/a
-=============  =====  =========  ========  ========  =========  ========  ===  ==========
+===============  =====  ==========  ========  ========  =========  ========  ===  ==========
+Run              Level  Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+===============  =====  ==========  ========  ========  =========  ========  ===  ==========
+lane-01          lane   GDS         +1.136    0         +0.061     0         0    138,150
+lane-02          lane   GDS         +1.553    0         +0.056     0         0    150,490
+lane-03          lane   GDS         +1.341    0         +0.086     32        0    150,167
+lane-04          lane   GDS         +1.33     0         n/a        27        0    149,980
+synth-01         top    synthesis   -0.70     n/a       n/a        n/a       n/a  5,485,685
+synth-01         lane   synthesis   +0.59     n/a       n/a        n/a       n/a  124,156
+rtl-timing-01    top    synthesis   +0.09     n/a       n/a        n/a       n/a  2,893,257
+top-01           top    floorplan   n/a       n/a       n/a        n/a       n/a  n/a
+top-02           top    placement   -7.008    -49397    -0.469     n/a       n/a  2,638,499
+top-03           top    placement   n/a       n/a       n/a        n/a       n/a  n/a
+decoder-loop-01  top    clock tree  -1.11     -328      +0.10      n/a       n/a  1,880,930
+===============  =====  ==========  ========  ========  =========  ========  ===  ==========
