@@ -3,8 +3,10 @@
 # Stitch the top's own flops by location after global placement
 # Top chains 0 to 2 * LANES - 1 pass through the lanes in the netlist itself.
 # The rest hold the top's flops: chain 31 the fabric_clk flops, the others
-# the core_clk flops.
+# the core_clk flops. The bands of the order run east to west, because the
+# lane row and the posterior rows block routes across the short side.
 source $::env(FLOW_COMMON)/scan.tcl
+set scan::band_axis long
 set lane_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "prx_fft_lane"} {
