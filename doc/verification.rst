@@ -42,10 +42,23 @@ Clocks, resets and timing
 -------------------------
 
 ``core_clk`` runs at ``+period_ns`` (7.692 ns by default) and ``fabric_clk``
-at 20 ns, started 3.37 ns late so that the two never keep a fixed phase. Both
-resets are asserted at time zero and released between clock edges, the core
-first. Inputs change on the rising edge of their own clock and outputs are
-sampled at the next rising edge.
+at 20 ns, started 3.37 ns late so that the two never keep a fixed phase.
+Inputs change on the rising edge of their own clock and outputs are sampled
+at the next rising edge.
+
+Every run starts as at power-up, with both clocks running from time zero.
+Both resets are high at time zero and fall at 0.1 ns, so that the pins give
+an asserting edge. A reset synchronizer that starts at 0 passes no edge on,
+and the registers behind it then take their reset values only at the first
+edge of their own clock. The bench therefore judges nothing before the
+first edge of both clocks (13.37 ns). Registers behind a clock gate that
+stays closed in reset, such as a lane's before its first pass, would keep
+their start values in simulation. To avoid this, each reset is released and
+asserted again 0.3 periods after the second edge of its own clock, when its
+synchronizer has just released, so the synchronized reset falls as an edge.
+No clock edge sees either domain out of reset in between. Six core cycles
+later the core reset is released between edges, and the fabric reset 2.9 ns
+after it.
 
 Reference vectors
 -----------------
@@ -99,8 +112,9 @@ sample ready                   low from a core reset's assertion (checked
                                low when four bursts are held
 reset values                   ``s_axis_tready``, ``m_axis_tvalid``,
                                ``m_axis_tlast``, ``ahb_hreadyout``,
-                               ``ahb_hresp`` and ``ahb_hrdata`` are 0 while
-                               both resets are asserted
+                               ``ahb_hresp`` and ``ahb_hrdata`` are 0 from
+                               the first edge of both clocks at power-up
+                               while both resets are asserted
 AHB-Lite                       ``ahb_hresp`` is 0 in every fabric cycle;
                                ``ahb_hreadyout`` is low from a fabric reset's
                                assertion to the second fabric edge after the
@@ -277,13 +291,21 @@ low (a sign-off mutant)                                       6840, expected 0 t
 Results
 -------
 
-At the RTL of commit fdc2edc every run passes in both simulators, with no
+At the RTL of commit 3ef502c every run passes in both simulators, with no
 assertion failing, and the two LANES 6 cases pass in Verilator. All twelve
-runs together take about 7 s in Verilator (config_sweep 1.7 s, crafted and
-reset_release 0.2 s each), and the whole ``make test-bench`` about 65 s with
-both builds. ``signoff run signoff/paroquet_rx.toml --only bench,mutants``
-passes its bench check (16 of 16 items in 24 s) and reads the figures
-``bench_lanes`` 4 and ``bench_burst_cycles`` 7,591.
+runs together take 6 to 9 s in Verilator (config_sweep up to 1.9 s, crafted
+and reset_release up to 0.4 s each), and the whole ``make test-bench`` about
+60 to 70 s with both builds. ``signoff run signoff/paroquet_rx.toml --only bench`` passes
+(16 of 16 items in 22 s) and reads the figures ``bench_lanes`` 4 and
+``bench_burst_cycles`` 7,591.
+
+Sign-off's gate simulation runs every case from three random starts and from
+all ones, which also fill the bench's own uninitialised variables. The same
+starts can be given to the RTL with Verilator's ``--x-initial unique`` and
+the run options ``+verilator+rand+reset+2 +verilator+seed+N`` (or
+``+verilator+rand+reset+1`` for all ones). The twelve runs pass on the RTL
+from seeds 1 to 40 and from all ones. Gate simulation run 01 gives the
+faults that these starts found.
 
 ==========================  ===============  ==========  =========
 Figure                      Core cycles      Budget      LANES
@@ -343,7 +365,7 @@ The check could not prove that within its time, so each stays a listed miss:
   ``bin_valid``, which stays low without samples, and ``first_1`` is loaded
   in the demapper's first clock of a pass, long before the first bin.
 
-The bench found two faults in earlier RTL, both since fixed:
+The bench found three faults in earlier RTL, all since fixed:
 
 * While the input waited for the last beat of a burst (1,023 beats taken)
   with TVALID low, ``s_axis_tready`` toggled every cycle although the other
@@ -355,6 +377,11 @@ The bench found two faults in earlier RTL, both since fixed:
   after a history of CONFIG writes, with the posterior array's
   ``read_port_single`` assertion failing about 50 cycles before each block.
   The same runs were bit-exact in Verilator.
+* From random starts, the demapper's a-priori assertions failed at the
+  first clock edge in reset (seeds 8 and 9, at 4 ns), because they read
+  registers that still held their power-up values. The immediate
+  assertions of the demapper, its lanes and the re-estimator are now held
+  off while their reset is asserted.
 
 Assumptions
 -----------
