@@ -20,4 +20,5 @@ top-01           top    floorplan   n/a       n/a       n/a        n/a       n/a
 top-02           top    placement   -7.008    -49397    -0.469     n/a       n/a  2,638,499
 top-03           top    placement   n/a       n/a       n/a        n/a       n/a  n/a
 decoder-loop-01  top    clock tree  -1.11     -328      +0.10      n/a       n/a  1,880,930
+gatesim-01       lane   gate sim    n/a       n/a       n/a        n/a       n/a  n/a
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========
