@@ -223,12 +223,24 @@ proc worst {pins property} {
   return $slack
 }
 
+proc cell_area {} {
+  set area 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER"} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / double([$::block getDbUnitsPerMicron]) ** 2}]
+}
+
 proc report_saturation {revision} {
   update_parasitics
   note [format "%-4s saturation setup %.3f ns (bit 0 %.3f), hold %.3f ns (bit 0 %.3f)" $revision \
     [worst $::endpoints slack_max] [worst $::lifted slack_max] \
     [worst $::endpoints slack_min] [worst $::lifted slack_min]]
-  note [format "%-4s design setup %.3f ns, hold %.3f ns" $revision [worst_slack -max] [worst_slack -min]]
+  note [format "%-4s design setup %.3f ns (total %.1f ns), hold %.3f ns, cell area %.0f um2" $revision \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [cell_area]]
   report_checks -to $::endpoints -path_delay max -format full -digits 3 > $::env(ECO_REPORTS)/$revision.setup.rpt
   report_checks -to $::lifted -path_delay max -format full -digits 3 >> $::env(ECO_REPORTS)/$revision.setup.rpt
   report_checks -to $::endpoints -path_delay min -format full -digits 3 > $::env(ECO_REPORTS)/$revision.hold.rpt
@@ -268,6 +280,24 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
+# Go back from an output through repair buffers to the gate that computes it
+# The new gate goes in front of those buffers, so that they still drive the
+# wire to the register.
+proc logic_driver {iterm} {
+  while {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set buffer [$iterm getInst]
+    foreach other [[[$buffer findITerm A] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set iterm $other
+      }
+    }
+    if {[$iterm getInst] eq $buffer} {
+      error "eco: [$buffer getName] is driven by no gate"
+    }
+  }
+  return $iterm
+}
+
 # Add the gates that lift -128 to -127
 # The result is -128 exactly when the sum is negative and either overflows
 # (bit 7 clear) or has bits 6 to 1 clear, and then bit 0 is set. The gates
@@ -291,7 +321,15 @@ dict for {name entry} $outputs {
   foreach bit {1 2 3 4 5 6 7 8} {
     set sum($bit) [dict get $sums $bit]
   }
-  lassign [dict get $bits 0] driver output
+  set driver [logic_driver [lindex [dict get $bits 0] 0]]
+  set output [$driver getNet]
+
+  # Match the drive of the gate that bit 0 leaves
+  # Repair sizes that gate for the wire or buffer behind it, which the new
+  # gate now drives in its place.
+  regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive
+  set lift_master [expr {$drive > 1 ? "sg13g2_a21o_2" : "sg13g2_a21o_1"}]
+
   set raw [odb::dbNet_create $block "$name/eco_raw0"]
   set high [odb::dbNet_create $block "$name/eco_high_clear"]
   set low [odb::dbNet_create $block "$name/eco_low_clear"]
@@ -303,9 +341,9 @@ dict for {name entry} $outputs {
   lappend added [add_cell $module sg13g2_nor3_1 "$name/eco_nor_low" [list A $sum(3) B $sum(2) C $sum(1) Y $low]]
   lappend added [add_cell $module sg13g2_nand2_1 "$name/eco_nand_clear" [list A $high B $low Y $some]]
   lappend added [add_cell $module sg13g2_nand2_1 "$name/eco_nand_range" [list A $sum(7) B $some Y $range]]
-  lappend added [add_cell $module sg13g2_a21o_1 "$name/eco_lift" [list A1 $sum(8) A2 $range B1 $raw X $output]]
+  lappend added [add_cell $module $lift_master "$name/eco_lift" [list A1 $sum(8) A2 $range B1 $raw X $output]]
 
-  # Seed the new gates on the bit 0 driver
+  # Seed the new gates on the gate of bit 0
   lassign [[$driver getInst] getLocation] x y
   foreach inst [lrange $added end-4 end] {
     $inst setLocation $x $y
@@ -370,14 +408,17 @@ foreach {name record} $before {
   }
 }
 set distance 0
+set total 0
 foreach inst $added {
   lassign [$inst getLocation] x y
   lassign [dict get $seeds [$inst getName]] seed_x seed_y
   set distance [expr {max($distance, abs($x - $seed_x) + abs($y - $seed_y))}]
+  set total [expr {$total + abs($x - $seed_x) + abs($y - $seed_y)}]
 }
-set distance [expr {$distance / double([$block getDbUnitsPerMicron])}]
+set units [expr {double([$block getDbUnitsPerMicron])}]
 note "cells moved: $moved, resized: $resized, removed: $removed, changed: [expr {$moved + $resized}] of at most $::env(ECO_CHANGE_LIMIT)"
-note [format "farthest new gate from its bit 0 driver: %.1f um" $distance]
+note [format "new gates from the gate of their bit 0: %.1f um on average, %.1f um at most" \
+  [expr {$total / $units / [llength $added]}] [expr {$distance / $units}]]
 if {$moved + $resized > $::env(ECO_CHANGE_LIMIT) || $removed} {
   error "eco: $moved moved, $resized resized and $removed removed cells exceed the change limit"
 }
