@@ -78,7 +78,9 @@
       "+test=malformed +vectors=build/eco/tests/cases/top",
       "+test=config_sweep +vectors=build/eco/tests/cases/top",
       "+test=passes +vectors=build/eco/tests/cases/top",
-      "+test=registers +vectors=build/eco/tests/cases/top"
+      "+test=registers +vectors=build/eco/tests/cases/top",
+      "+test=crafted +vectors=build/eco/tests/cases/top",
+      "+test=reset_release +vectors=build/eco/tests/cases/top"
     ],
     "timescale": "1ns/1ps"
   },

@@ -7,7 +7,7 @@ ECO_MODEL = $(ECO_DIR)/model
 ECO_VECTORS = $(ECO_DIR)/tests/cases/top
 ECO_SOURCES = $(patsubst rtl/%,$(ECO_RTL)/%,$(TOP_SOURCES))
 
-.PHONY: eco-rtl eco-vectors eco-synth eco-dev-base eco-equiv-dev eco eco-final eco-signoff
+.PHONY: eco-rtl eco-vectors eco-design eco-bench eco-test-ldpc eco-synth eco-dev-base eco-equiv-dev eco eco-final eco-signoff
 
 # Copy the RTL and the model, then patch both
 # The copy is made afresh each time, so a patch that no longer applies to
@@ -21,10 +21,71 @@ eco-rtl:
 	@echo "eco-rtl: $(ECO_PATCH) applied to $(ECO_RTL) and $(ECO_MODEL)"
 
 # Write the revision's bench vectors from the patched model
+# The generator runs the bench's own extra cases from beside the model, so
+# they are copied too and come from the patched model as well.
 eco-vectors: eco-rtl
+	mkdir -p $(ECO_DIR)/tb
+	cp -p tb/gen_extra.py $(ECO_DIR)/tb/
 	$(PYTHON) $(ECO_MODEL)/gen_cases.py --out $(ECO_VECTORS) > $(ECO_DIR)/vectors.log 2>&1 \
 	  || { tail $(ECO_DIR)/vectors.log; exit 1; }
 	@tail -1 $(ECO_DIR)/vectors.log
+
+# Write the revision's design file from the base's
+# It names the patched copies and runs every bench test on the revision's
+# vectors, so it is written again whenever the base's design file changes.
+define ECO_DESIGN_SCRIPT
+import json, sys
+base, output, rtl, vectors, model = sys.argv[1:]
+design = json.load(open(base))
+design["files"] = [path.replace("rtl/", rtl + "/", 1) for path in design["files"]]
+design["bench"]["data"] = [vectors]
+design["bench"]["plusargs"] = [f"{args} +vectors={vectors}" for args in design["bench"]["plusargs"]]
+design["model"] = design["model"].replace("model/", model + "/", 1)
+open(output, "w").write(json.dumps(design, indent=2) + "\n")
+endef
+export ECO_DESIGN_SCRIPT
+
+eco-design:
+	$(PYTHON) -c "$$ECO_DESIGN_SCRIPT" designs/paroquet_rx.json designs/paroquet_rx_eco.json \
+	  $(ECO_RTL) $(ECO_VECTORS) $(ECO_MODEL)
+	@echo "eco-design: designs/paroquet_rx_eco.json follows designs/paroquet_rx.json"
+
+# Run every bench test on the patched RTL and the revision's vectors
+ECO_BENCH = $(ECO_DIR)/bench
+eco-bench: eco-vectors
+	mkdir -p $(ECO_BENCH)
+	$(VERILATOR) $(subst -j $(NPROC),-j $(ECO_CORES),$(TB_VERILATOR_FLAGS)) $(TB_KIT_MODELS) $(ECO_SOURCES) \
+	  $(TB_SOURCES) --top-module paroquet_rx_tb -Mdir $(ECO_BENCH)/verilator -o bench \
+	  > $(ECO_BENCH)/verilator.log 2>&1 || { grep -m 20 "%Error" $(ECO_BENCH)/verilator.log; exit 1; }
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+	  $(ECO_BENCH)/verilator/bench +test=$$run +seed=$(TB_SEED) +period_ns=7.692 +vectors=$(ECO_VECTORS) \
+	    > $(ECO_BENCH)/$$run.log 2>&1; \
+	  verdict=$$(grep -v "^- \|^FIGURE\|^$$" $(ECO_BENCH)/$$run.log | tail -1); \
+	  grep -q "ERROR\|%Error\|Assertion\|assertion failed" $(ECO_BENCH)/$$run.log && verdict="errors in the log"; \
+	  printf "eco-bench %-18s %s\n" $$run "$$verdict"; \
+	  test "$$verdict" = "BENCH PASS" || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "eco-bench: $$failed runs failed"; exit 1; }
+
+# Run the decoder's unit testbench on the patched RTL
+# The top bench never writes the saturated LLR_SCALE whose blocks differ
+# between the revisions, so the decoder's saturating case is what tells
+# them apart. The base's own cases must therefore fail here.
+ECO_LDPC = $(ECO_DIR)/ldpc
+eco-test-ldpc: eco-rtl
+	mkdir -p $(ECO_LDPC)
+	$(PYTHON) $(ECO_MODEL)/ldpc.py cases --out $(ECO_DIR)/tests/cases/ldpc > $(ECO_LDPC)/cases.log
+	sed 's|^rtl/|$(ECO_RTL)/|' tests/unit/prx_ldpc.f > $(ECO_LDPC)/prx_ldpc.f
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-fatal \
+	  $(subst tests/unit/prx_ldpc.f,$(ECO_LDPC)/prx_ldpc.f,$(LDPC_SIM_FILES)) \
+	  --top-module prx_ldpc_tb -Mdir $(ECO_LDPC)/verilator -o prx_ldpc_tb > $(ECO_LDPC)/verilator.log
+	$(ECO_LDPC)/verilator/prx_ldpc_tb +verilator+seed+1 +cases=$(ECO_DIR)/tests/cases/ldpc > $(ECO_LDPC)/eco_cases.log 2>&1 \
+	  || { tail $(ECO_LDPC)/eco_cases.log; exit 1; }
+	@tail -1 $(ECO_LDPC)/eco_cases.log
+	@if $(ECO_LDPC)/verilator/prx_ldpc_tb +verilator+seed+1 +cases=tests/cases/ldpc > $(ECO_LDPC)/base_cases.log 2>&1; then \
+	  echo "eco-test-ldpc: the base's cases passed on the patched RTL"; exit 1; fi
+	@echo "eco-test-ldpc: the base's cases fail on the patched RTL, as they must"
 
 # Synthesize the patched RTL with the base's settings
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
