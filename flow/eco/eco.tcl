@@ -50,28 +50,25 @@ if {[llength $saturations] != $::env(ECO_INSTANCES)} {
 
 # Follow an output through buffers to the register that takes it
 # The bit of a saturation output is read from that register's name, since
-# the flat database keeps no module ports.
-proc output_bit {net} {
+# the flat database keeps no module ports. The result is the bit and the
+# register's data pin.
+proc output_register {net inside} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [dict exists $inside [$inst getName]]} {
       continue
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal]} {
-          set bit [output_bit [$out getNet]]
-          if {$bit ne ""} {
-            return $bit
-          }
-        }
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set found [output_register [[$inst findITerm X] getNet] $inside]
+      if {[llength $found]} {
+        return $found
       }
-    } elseif {[regexp {\\\[([0-9]+)\\\][^\[]*$} [$inst getName] -> bit]} {
-      return $bit
+    } elseif {[$master isSequential] && [regexp {\\\[([0-9]+)\\\][^\[]*$} [$inst getName] -> bit]} {
+      return [list $bit $iterm]
     }
   }
-  return ""
+  return {}
 }
 
 # Find the outputs of an instance's cells that a net reaches
@@ -124,7 +121,10 @@ proc source_net {net} {
 # Map each instance's outputs and sum inputs to their bits
 # Inputs are told apart by the outputs that they reach: sum bit k of 0 to 6
 # reaches output k alone, bit 7 reaches outputs 0 to 6 and bit 8 all eight.
+# Output 7 equals sum bit 8, so it can also leave on that input's own net.
 set outputs {}
+set endpoints {}
+set lifted {}
 foreach module_inst $saturations {
   set name [$module_inst getHierarchicalName]
   set cells [[$module_inst getMaster] getInsts]
@@ -143,32 +143,49 @@ foreach module_inst $saturations {
       }
       set outside 0
       foreach other [$net getITerms] {
-        if {[$other isOutputSignal] == [$iterm isOutputSignal]} {
-          continue
-        }
-        if {![dict exists $inside [[$other getInst] getName]]} {
+        if {[$other isOutputSignal] != [$iterm isOutputSignal]
+            && ![dict exists $inside [[$other getInst] getName]]} {
           set outside 1
         }
       }
-      if {![$iterm isOutputSignal]} {
-        if {$outside || [llength [$net getBTerms]]} {
-          dict set inputs [$net getName] $net
-        }
-        continue
-      }
-      if {$outside} {
-        set bit [output_bit $net]
-        if {$bit eq "" || [dict exists $bits $bit]} {
-          error "eco: $name drives [$net getName], whose bit is unknown or repeated"
-        }
-        dict set bits $bit [list $iterm $net]
-        dict set bit_of_net [$net getName] $bit
+      if {[$iterm isOutputSignal] && $outside} {
+        dict set bits [$net getName] [list $iterm $net]
+      } elseif {![$iterm isOutputSignal] && ($outside || [llength [$net getBTerms]])} {
+        dict set inputs [$net getName] $net
+        dict set bits [$net getName] [list "" $net]
       }
     }
   }
-  if {[lsort -integer [dict keys $bits]] ne {0 1 2 3 4 5 6 7}} {
-    error "eco: $name has outputs for bits [lsort -integer [dict keys $bits]]"
+
+  # Keep the nets that reach a register, by bit
+  set by_bit {}
+  dict for {net_name pair} $bits {
+    set found [output_register [lindex $pair 1] $inside]
+    if {![llength $found]} {
+      if {[lindex $pair 0] ne ""} {
+        error "eco: $name drives $net_name, which reaches no register"
+      }
+      continue
+    }
+    lassign $found bit register
+    if {[dict exists $by_bit $bit]} {
+      error "eco: $name has two outputs for bit $bit"
+    }
+    dict set by_bit $bit $pair
+    dict set bit_of_net $net_name $bit
+    set pin [sta::find_pin [$register getName /]]
+    lappend endpoints $pin
+    if {$bit == 0} {
+      lappend lifted $pin
+    }
   }
+  if {[lsort -integer [dict keys $by_bit]] ne {0 1 2 3 4 5 6 7}} {
+    error "eco: $name has outputs for bits [lsort -integer [dict keys $by_bit]]"
+  }
+  if {[lindex [dict get $by_bit 0] 0] eq ""} {
+    error "eco: $name passes bit 0 through from an input"
+  }
+
   set reaches {}
   dict for {net_name net} $inputs {
     set root [source_net $net]
@@ -194,26 +211,9 @@ foreach module_inst $saturations {
   if {[lsort -integer [dict keys $sums]] ne {0 1 2 3 4 5 6 7 8}} {
     error "eco: $name has inputs for sum bits [lsort -integer [dict keys $sums]]"
   }
-  dict set outputs $name [list $module_inst $bits $sums]
+  dict set outputs $name [list $module_inst $by_bit $sums]
 }
-note "outputs mapped: [expr {[dict size $outputs] * 8}], sum inputs mapped: [expr {[dict size $outputs] * 9}]"
-
-# Collect the saturation endpoints for timing, bit 0 apart
-set endpoints {}
-set lifted {}
-dict for {name entry} $outputs {
-  foreach {bit pair} [lindex $entry 1] {
-    foreach load [[lindex $pair 1] getITerms] {
-      if {![$load isOutputSignal]} {
-        set pin [sta::find_pin [$load getName /]]
-        lappend endpoints $pin
-        if {$bit == 0} {
-          lappend lifted $pin
-        }
-      }
-    }
-  }
-}
+note "outputs mapped: [llength $endpoints], sum inputs mapped: [expr {[dict size $outputs] * 9}]"
 
 proc worst {pins property} {
   set slack 1e9
