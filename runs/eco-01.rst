@@ -2,18 +2,26 @@ ECO run 01: saturation ECO on placed tops
 =========================================
 
 The symmetric saturation ECO (``make eco``, ``flow/eco/eco.tcl``) was run
-before the base was routed, on two placed tops. A placed base has no fill,
-clock tree or wires, so the script routed it globally first, with
+before the base was routed, on three placed tops. A placed base has no
+fill, clock tree or wires, so the script routed it globally first, with
 congestion allowed, and then ran its own incremental global route, but no
-detailed route. Clocks were ideal and wires came from the placement, so
-the slacks below are those of a placement.
+detailed route. Clocks were ideal and wires came from the placement, so the
+slacks below are those of a placement before any timing repair.
 
-The first base was a copy of the top's ``base/3_place.odb``, placed from
-the top netlist of the shared tree (69,009 cells). The RTL of the tree had
-moved on since that netlist was synthesized, so the second base was made
-for the proof against the RTL: the RTL of commit ``cd590b3``, synthesized
-(69,167 cells) and placed with the top's flow and outline in the ECO's own
-build folder.
+==========  ==============================================================
+Base        Made from
+==========  ==============================================================
+A           a copy of the top's ``base/3_place.odb``, from the top netlist
+            of the shared tree (69,009 cells)
+B           the RTL of commit ``cd590b3``, synthesized (69,167 cells) and
+            placed with the top's flow and outline in the ECO's own folder
+C           the same from commit ``e14d337`` (71,494 cells), whose decoder
+            lanes form each sum from a lower and two upper halves
+==========  ==============================================================
+
+Bases B and C were made because the RTL of the tree had moved on since
+the netlist of base A was synthesized, so base A could not be proved
+against the patched RTL.
 
 Gates
 -----
@@ -34,84 +42,66 @@ is negative and either overflows (bit 7 clear) or has bits 6 to 1 clear,
 so bit 0 becomes ``raw0 | (sum[8] & (~sum[7] | ~|sum[6:1]))`` in five
 gates (two ``nor3``, two ``nand2`` and an ``a21o``). The sign and carry
 bits, which come last, pass through two new gates, and the same placement
-lost 0.039 ns. The outputs are mapped by the ``updated`` registers that
-they feed and the sum bits by the outputs that they reach, because the
-flat database keeps no module ports. A repair buffer on ``sum[8]`` of lane
-4 first stopped the mapping, so inputs are traced back through buffers.
+lost 0.039 ns.
 
-On the second base, repair had put a buffer (``u_sat/load_slew42801``,
-``sg13g2_buf_4``) behind bit 0 of lane 30 to drive a long wire. The
-``a21o_1`` took that buffer's place in front of the wire, and the slack
-fell from -5.513 to -8.085 ns::
+The outputs are mapped by the ``updated`` registers that they reach and the
+sum bits by the outputs that they reach, because the flat database keeps no
+module ports. Three placements each needed one more rule:
 
-  0.512   12.544 ^ u_ldpc.g_lane[30].u_lane.u_sat/_13_/Y (sg13g2_nand2_2)
-  0.353   12.898 ^ u_ldpc.g_lane[30].u_lane.u_sat/load_slew42801/X (sg13g2_buf_4)
-  1.326   14.223 ^ u_ldpc.g_lane[30].u_lane.u_sat/eco_lift/X (sg13g2_a21o_1)
-  0.607   14.831 ^ u_ldpc.g_lane[30].u_lane.updated[0]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-
-The ``a21o`` now goes between the gate that computes bit 0 and its
-buffers, with that gate's drive (``a21o_2`` behind ``nand2_2``), and the
-loss is 0.149 ns.
+- A repair buffer on ``sum[8]`` of lane 4 (base A) split that bit over two
+  nets, so inputs are traced back through buffers.
+- Repair had put a ``buf_4`` behind bit 0 of lane 30 (base B) to drive a
+  long wire. The ``a21o_1`` took that buffer's place in front of the wire,
+  and the slack fell from -5.513 to -8.085 ns. The ``a21o`` now goes between
+  the gate that computes bit 0 and its buffers, with that gate's drive.
+- Output 7 of lane 31 (base C) left on the net of ``sum[8]`` with no cell
+  between, so an input that reaches a register also counts as an output.
 
 Results
 -------
 
-The table gives the final script on the second base.
+Every run found the 32 instances, mapped 256 outputs and 288 sum inputs,
+added 160 cells and no flop, and moved, resized or removed no cell.
 
-=====================================  ==========  ==========
-Figure                                 Base        ECO
-=====================================  ==========  ==========
-``prx_post_sat`` instances found       32          32
-Cells added                                        160
-Cells moved, resized, removed                      0, 0, 0
-New gates from bit 0's gate (um)                   9.6 mean, 63.6 max
-Saturation setup slack (ns)            -5.513      -5.662
-Saturation hold slack (ns)             +1.033      +1.062
-Design setup WNS (ns)                  -9.896      -9.896
-Design setup TNS (ns)                  -17,889     -17,899
-Design hold WNS (ns)                   -0.641      -0.641
-Cell area (um2)                        1,775,880   1,777,345
-=====================================  ==========  ==========
+==========  ===========  ===========  ==========  ==========  ==============
+Base        Setup, base  Setup, ECO   Hold, base  Hold, ECO   New gates (um)
+==========  ===========  ===========  ==========  ==========  ==============
+A           -3.146       -3.331       +0.342      +0.378      6.2 mean, 13.8
+B           -5.513       -5.662       +1.033      +1.062      9.6 mean, 63.6
+C           -6.296       -6.567       +0.668      +0.684      11.1 mean, 50.6
+==========  ===========  ===========  ==========  ==========  ==============
 
-The worst saturation path ends at bit 0 on both sides. The saturation stage
-misses by 5.5 ns at this placement, before any timing repair, so the base
-must close that stage with about 0.15 ns to spare for the ECO (design
-review R9). On the first base, where bit 0 had no buffer, the same script
-gave these figures:
+The slacks are the worst over the 256 registers that the saturations feed,
+setup at the slow corner and hold at the fast corner, and the distance is
+that of the new gates from the gate of bit 0. The design's own worst slacks
+did not change (base C: setup -10.639 ns, hold -0.622 ns), and the cell area
+of base C grew from 1,670,001 to 1,671,460 um2.
 
-=====================================  ==========  ==========
-Figure                                 Base        ECO
-=====================================  ==========  ==========
-Cells added, moved, resized                        160, 0, 0
-New gates from bit 0's gate (um)                   6.2 mean, 13.8 max
-Saturation setup slack (ns)            -3.146      -3.331
-Saturation setup slack, bit 0 (ns)     -3.039      -3.154
-Saturation hold slack (ns)             +0.342      +0.378
-Design setup WNS (ns)                  -8.847      -8.847
-=====================================  ==========  ==========
-
-There the worst saturation path ends at bit 6, which the ECO does not
-change. It loses 0.185 ns because the new gates load ``sum[7]`` and
-``sum[8]``, which also feed the adder's carry logic.
+Most of the loss comes from the load of the new gates on ``sum[7]`` and
+``sum[8]``, whose drivers are ``xnor2_1`` cells, the largest in the kit. On
+base C the driver of lane 13's bit went from 0.716 to 0.920 ns, against
+0.156 ns in the new ``a21o`` itself. The saturation stage misses by 3 to
+6 ns at these placements, so the base must close it with about 0.3 ns to
+spare for the ECO (design review R9).
 
 Equivalence
 -----------
 
-On the second base, ``make eco-equiv`` proved the ECO netlist equal to the
-patched RTL of ``cd590b3`` (exit 0, 48 s), with 19 macros compared at their
-pins::
+``make eco-equiv`` proved the ECO netlists of bases B and C equal to the
+patched RTL of their commits (exit 0, in 48 and 35 s), with 19 macros
+compared at their pins::
 
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
 
-On the first base the proof against the patched RTL of the tree found no
-relation between the registers and suspected the demapper (exit 2), since
-that RTL was newer than the netlist. ``make eco-equiv-dev`` proves such an
-ECO against the base's own netlist with the patched ``prx_post_sat`` in
-place of its own, and passed (exit 0, 28 s). The same job against the
-unpatched base netlist failed (exit 1) and named the new gates of every
-lane, for example ``u_ldpc.g_lane[1].u_lane.u_sat/eco_lift``. The RTL
-proof against the unpatched RTL had found no answer after 30 minutes and
-was stopped.
+On base A, the proof against the patched RTL of the tree found no relation
+between the registers and suspected the demapper (exit 2), since that RTL
+was newer than the netlist. ``make eco-equiv-dev`` proves such an ECO
+against the base's own netlist with the patched ``prx_post_sat`` in place
+of its own, and passed (exit 0, 28 s). The same job against the unpatched
+base netlist failed (exit 1) and named the new gates of every lane, for
+example ``u_ldpc.g_lane[1].u_lane.u_sat/eco_lift``. The proof of base B
+against the unpatched RTL had found no answer after 30 minutes and was
+stopped.
 
 Benches
 -------
@@ -134,6 +124,6 @@ Not checked
 
 Detailed routing, fill, antennas and extraction of the ECO, its final views
 and the sign-off run of ``signoff/paroquet_rx_eco.toml`` wait for the routed
-base. Of that configuration only the lock and design checks have run, and
-both passed. The four-state simulator has not run the ECO revision's
-benches.
+base, so those parts of the script have not run. Of that configuration only
+the lock and design checks have run, and both passed. The four-state
+simulator has not run the ECO revision's benches.

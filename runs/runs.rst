@@ -21,5 +21,5 @@ top-02           top    placement   -7.008    -49397    -0.469     n/a       n/a
 top-03           top    placement   n/a       n/a       n/a        n/a       n/a  n/a
 decoder-loop-01  top    clock tree  -1.11     -328      +0.10      n/a       n/a  1,880,930
 gatesim-01       lane   gate sim    n/a       n/a       n/a        n/a       n/a  n/a
-eco-01           top    placement   -9.896    -17899    -0.641     n/a       n/a  1,777,345
+eco-01           top    placement   -10.639   -15354    -0.622     n/a       n/a  1,671,460
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========

@@ -28,6 +28,10 @@ if {$stage_number >= 4} {
 }
 note "base routed: [expr {$routed ? "yes" : "no, so timing uses placement estimates and detailed routing is left out"}]"
 
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+}
+
 proc update_parasitics {} {
   if {$::routed} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
