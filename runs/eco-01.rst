@@ -78,11 +78,11 @@ did not change (base C: setup -10.639 ns, hold -0.622 ns), and the cell area
 of base C grew from 1,670,001 to 1,671,460 um2.
 
 Most of the loss comes from the load of the new gates on ``sum[7]`` and
-``sum[8]``, whose drivers are ``xnor2_1`` cells, the largest in the kit. On
-base C the driver of lane 13's bit went from 0.716 to 0.920 ns, against
-0.156 ns in the new ``a21o`` itself. The saturation stage misses by 3 to
-6 ns at these placements, so the base must close it with about 0.3 ns to
-spare for the ECO (design review R9).
+``sum[8]``, whose drivers are ``xnor2_1`` cells, the only size of that
+cell in the kit. On base C the driver of one of these bits in lane 13 went
+from 0.716 to 0.920 ns, against 0.156 ns in the new ``a21o`` itself. The
+saturation stage misses by 3 to 6 ns at these placements, so the base must
+close it with about 0.3 ns to spare for the ECO (design review R9).
 
 Equivalence
 -----------
