@@ -77,6 +77,12 @@ that of the new gates from the gate of bit 0. The design's own worst slacks
 did not change (base C: setup -10.639 ns, hold -0.622 ns), and the cell area
 of base C grew from 1,670,001 to 1,671,460 um2.
 
+The script's own limits were seen to stop it on base C: with 31 instances
+expected it stopped after the search (``expected 31 prx_post_sat
+instances, found 32``), and with a change limit of -1 after the
+legalization. ``make eco-rtl`` stopped on a patch whose first hunk no
+longer matched (``1 out of 1 hunk FAILED``).
+
 Most of the loss comes from the load of the new gates on ``sum[7]`` and
 ``sum[8]``, whose drivers are ``xnor2_1`` cells, the only size of that
 cell in the kit. On base C the driver of one of these bits in lane 13 went
