@@ -127,9 +127,9 @@ eco-dev-base:
 	  $(ECO_BASE_RESULTS)/1_2_yosys.v > $(ECO_DEV_REFERENCE)
 
 # Prove a development ECO against its own base netlist
-# The shared RTL moves on while a placed base is in use, so the base netlist
-# with the patched prx_post_sat in place of its own stands in for the
-# patched RTL. The lane is then read from its timing view.
+# The RTL in the tree moves on while a placed base is in use, so the base
+# netlist with the patched prx_post_sat in place of its own stands in for
+# the patched RTL. The lane is then read from its timing view.
 ECO_DEV_REFERENCE = $(ECO_DEV_WORK)/base_without_sat.v
 eco-equiv-dev:
 	$(MAKE) --no-print-directory eco-equiv EQUIV_ECO_DIR=$(ECO_DIR)/equiv_dev ECO_EQUIV_BOXES= \

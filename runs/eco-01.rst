@@ -12,7 +12,7 @@ slacks below are those of a placement before any timing repair.
 Base        Made from
 ==========  ==============================================================
 A           a copy of the top's ``base/3_place.odb``, from the top netlist
-            of the shared tree (69,009 cells)
+            of the tree at the time (69,009 cells)
 B           the RTL of commit ``cd590b3``, synthesized (69,167 cells) and
             placed with the top's flow and outline in the ECO's own folder
 C           the same from commit ``e14d337`` (71,494 cells), whose decoder

@@ -129,93 +129,107 @@ proc source_net {net} {
 set outputs {}
 set endpoints {}
 set lifted {}
+
+# Map every instance before stopping, so that one run names each that the
+# layout has changed
+set failures {}
 foreach module_inst $saturations {
-  set name [$module_inst getHierarchicalName]
-  set cells [[$module_inst getMaster] getInsts]
-  set inside {}
-  foreach cell $cells {
-    dict set inside [$cell getName] 1
-  }
-  set bits {}
-  set bit_of_net {}
-  set inputs {}
-  foreach cell $cells {
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set outside 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] != [$iterm isOutputSignal]
-            && ![dict exists $inside [[$other getInst] getName]]} {
-          set outside 1
+  if {[catch {
+    set name [$module_inst getHierarchicalName]
+    set cells [[$module_inst getMaster] getInsts]
+    set inside {}
+    foreach cell $cells {
+      dict set inside [$cell getName] 1
+    }
+    set bits {}
+    set bit_of_net {}
+    set inputs {}
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set outside 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] != [$iterm isOutputSignal]
+              && ![dict exists $inside [[$other getInst] getName]]} {
+            set outside 1
+          }
+        }
+        if {[$iterm isOutputSignal] && $outside} {
+          dict set bits [$net getName] [list $iterm $net]
+        } elseif {![$iterm isOutputSignal] && ($outside || [llength [$net getBTerms]])} {
+          dict set inputs [$net getName] $net
+          dict set bits [$net getName] [list "" $net]
         }
       }
-      if {[$iterm isOutputSignal] && $outside} {
-        dict set bits [$net getName] [list $iterm $net]
-      } elseif {![$iterm isOutputSignal] && ($outside || [llength [$net getBTerms]])} {
-        dict set inputs [$net getName] $net
-        dict set bits [$net getName] [list "" $net]
+    }
+
+    # Keep the nets that reach a register, by bit
+    set by_bit {}
+    dict for {net_name pair} $bits {
+      set found [output_register [lindex $pair 1] $inside]
+      if {![llength $found]} {
+        if {[lindex $pair 0] ne ""} {
+          error "eco: $name drives $net_name, which reaches no register"
+        }
+        continue
+      }
+      lassign $found bit register
+      if {[dict exists $by_bit $bit]} {
+        error "eco: $name has two outputs for bit $bit"
+      }
+      dict set by_bit $bit $pair
+      dict set bit_of_net $net_name $bit
+      set pin [sta::find_pin [$register getName /]]
+      lappend endpoints $pin
+      if {$bit == 0} {
+        lappend lifted $pin
       }
     }
-  }
+    if {[lsort -integer [dict keys $by_bit]] ne {0 1 2 3 4 5 6 7}} {
+      error "eco: $name has outputs for bits [lsort -integer [dict keys $by_bit]]"
+    }
+    if {[lindex [dict get $by_bit 0] 0] eq ""} {
+      error "eco: $name passes bit 0 through from an input"
+    }
 
-  # Keep the nets that reach a register, by bit
-  set by_bit {}
-  dict for {net_name pair} $bits {
-    set found [output_register [lindex $pair 1] $inside]
-    if {![llength $found]} {
-      if {[lindex $pair 0] ne ""} {
-        error "eco: $name drives $net_name, which reaches no register"
+    set reaches {}
+    dict for {net_name net} $inputs {
+      set root [source_net $net]
+      dict lappend reaches $root {*}[reached_bits $net $inside $bit_of_net]
+    }
+    set sums {}
+    dict for {root reach} $reaches {
+      set reach [lsort -unique -integer $reach]
+      if {[llength $reach] == 1 && $reach != 7} {
+        set bit $reach
+      } elseif {$reach eq {0 1 2 3 4 5 6}} {
+        set bit 7
+      } elseif {$reach eq {0 1 2 3 4 5 6 7}} {
+        set bit 8
+      } else {
+        error "eco: $name has input [$root getName] reaching outputs $reach"
       }
-      continue
+      if {[dict exists $sums $bit]} {
+        error "eco: $name has two inputs for sum bit $bit"
+      }
+      dict set sums $bit $root
     }
-    lassign $found bit register
-    if {[dict exists $by_bit $bit]} {
-      error "eco: $name has two outputs for bit $bit"
+    if {[lsort -integer [dict keys $sums]] ne {0 1 2 3 4 5 6 7 8}} {
+      error "eco: $name has inputs for sum bits [lsort -integer [dict keys $sums]]"
     }
-    dict set by_bit $bit $pair
-    dict set bit_of_net $net_name $bit
-    set pin [sta::find_pin [$register getName /]]
-    lappend endpoints $pin
-    if {$bit == 0} {
-      lappend lifted $pin
-    }
+    dict set outputs $name [list $module_inst $by_bit $sums]
+  } message]} {
+    lappend failures $message
   }
-  if {[lsort -integer [dict keys $by_bit]] ne {0 1 2 3 4 5 6 7}} {
-    error "eco: $name has outputs for bits [lsort -integer [dict keys $by_bit]]"
-  }
-  if {[lindex [dict get $by_bit 0] 0] eq ""} {
-    error "eco: $name passes bit 0 through from an input"
-  }
-
-  set reaches {}
-  dict for {net_name net} $inputs {
-    set root [source_net $net]
-    dict lappend reaches $root {*}[reached_bits $net $inside $bit_of_net]
-  }
-  set sums {}
-  dict for {root reach} $reaches {
-    set reach [lsort -unique -integer $reach]
-    if {[llength $reach] == 1 && $reach != 7} {
-      set bit $reach
-    } elseif {$reach eq {0 1 2 3 4 5 6}} {
-      set bit 7
-    } elseif {$reach eq {0 1 2 3 4 5 6 7}} {
-      set bit 8
-    } else {
-      error "eco: $name has input [$root getName] reaching outputs $reach"
-    }
-    if {[dict exists $sums $bit]} {
-      error "eco: $name has two inputs for sum bit $bit"
-    }
-    dict set sums $bit $root
-  }
-  if {[lsort -integer [dict keys $sums]] ne {0 1 2 3 4 5 6 7 8}} {
-    error "eco: $name has inputs for sum bits [lsort -integer [dict keys $sums]]"
-  }
-  dict set outputs $name [list $module_inst $by_bit $sums]
+}
+foreach message $failures {
+  note [regsub {^eco: } $message {}]
+}
+if {[llength $failures]} {
+  error "eco: [llength $failures] of [llength $saturations] instances could not be mapped"
 }
 note "outputs mapped: [llength $endpoints], sum inputs mapped: [expr {[dict size $outputs] * 9}]"
 
