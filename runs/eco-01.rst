@@ -2,7 +2,8 @@ ECO run 01: saturation ECO on placed tops
 =========================================
 
 The symmetric saturation ECO (``make eco``, ``flow/eco/eco.tcl``) was run
-before the base was routed, on three placed tops. A placed base has no
+before the base was routed, on three placed tops and on the top's clock
+tree database. A placed base has no
 fill, clock tree or wires, so the script routed it globally first, with
 congestion allowed, and then ran its own incremental global route, but no
 detailed route. Clocks were ideal and wires came from the placement, so the
@@ -89,6 +90,27 @@ cell in the kit. On base C the driver of one of these bits in lane 13 went
 from 0.716 to 0.920 ns, against 0.156 ns in the new ``a21o`` itself. The
 saturation stage misses by 3 to 6 ns at these placements, so the base must
 close it with about 0.3 ns to spare for the ECO (design review R9).
+
+Clock tree base
+---------------
+
+The script was last run on a copy of the top's ``base/4_cts.odb``, the
+latest top database, made from the same netlist as base A. It mapped 31
+instances and stopped on lane 22::
+
+  u_ldpc.g_lane\[22\].u_lane.u_sat has two outputs for bit 6
+  eco: 1 of 32 instances could not be mapped
+
+The repair after the clock tree had copied the XOR that forms ``sum[8]``
+of that lane into ``prx_post_sat`` (``u_sat/remap47852`` and
+``u_sat/remap50910``, ``selected[8]`` XOR the carry) and removed the
+buffer of output 7, whose register now takes the outside copy. The
+instance then takes the adder's operands instead of the 9-bit sum, which
+the design review's fix for R9 requires it to keep through every step of
+the flow. Either the top flow keeps the cells and port nets of every
+``prx_post_sat`` out of repair (for example with ``set_dont_touch``), or
+the ECO must take the saturation from the outputs at the ``updated``
+registers, which cost 0.9 ns on the first placement above.
 
 Equivalence
 -----------
