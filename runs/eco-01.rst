@@ -3,11 +3,11 @@ ECO run 01: saturation ECO on placed tops
 
 The symmetric saturation ECO (``make eco``, ``flow/eco/eco.tcl``) was run
 before the base was routed, on three placed tops and on the top's clock
-tree database. A placed base has no
-fill, clock tree or wires, so the script routed it globally first, with
-congestion allowed, and then ran its own incremental global route, but no
-detailed route. Clocks were ideal and wires came from the placement, so the
-slacks below are those of a placement before any timing repair.
+tree database. A placed base has no fill, clock tree or wires, so the
+script routed it globally first, with congestion allowed, and then ran its
+own incremental global route, but no detailed route. Clocks were ideal and
+wires came from the placement, so the slacks below are those of a
+placement before any timing repair.
 
 ==========  ==============================================================
 Base        Made from
