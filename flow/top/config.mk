@@ -87,7 +87,9 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_placed.tcl
 
 # Placement
-export PLACE_DENSITY ?= 0.62
+# The decoder packs closer in its band at 0.70, so that less of its logic
+# spreads north of the posterior row, across which global routing fails.
+export PLACE_DENSITY ?= 0.70
 export GPL_TIMING_DRIVEN ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
@@ -105,8 +107,8 @@ export TOP_TRUNK_CELL ?= sg13g2_buf_16
 # each buffer less takes about 0.1 ns off the insertion delay.
 export TOP_TRUNK_STEP ?= 1250
 export TOP_TRUNK_LEVELS ?= 4
-export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd2_1
-export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd3_1
+export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export TOP_LEAF_SKEW ?= 0.15
 export HOLD_SLACK_MARGIN ?= 0.1
 export SETUP_SLACK_MARGIN ?= 0.0

@@ -291,11 +291,12 @@ attach $north_leaves $north
 attach_to_nodes $lane_pins north.1 north
 
 # Give the port registers branches of their own
-# Each branch is a delay cell and a buffer at the registers' centre on the
-# leaf that covers them. The registers' leaves alone gave 2.1 ns (blocks)
-# and 2.3 ns (samples) at the slow corner, and the delay cells bring both
-# to the neighbours' 2.7 ns.
-proc port_branch {name iterms leaves delay} {
+# Each branch starts at the trunk node nearest the registers one level above
+# the leaves, so that the leaf's own tree, whose depth follows its sink
+# count, does not move it. Delay cells and a buffer at the registers' centre
+# then bring the registers to the neighbours' 2.7 ns: the nodes stand at
+# about 1.0 ns (north) and 1.3 ns (main) at the slow corner.
+proc port_branch {name iterms level delays} {
   if {![llength $iterms]} {
     error "cts: no $name registers found"
   }
@@ -308,22 +309,27 @@ proc port_branch {name iterms leaves delay} {
   }
   set x [expr {$sum_x / [llength $iterms]}]
   set y [expr {$sum_y / [llength $iterms]}]
-  foreach leaf $leaves {
-    lassign $leaf net x_min x_max
-    if {$x >= $x_min && $x < $x_max} {
-      break
+  set best ""
+  foreach node [dict get $::nodes $level] {
+    if {$best eq "" || abs([lindex $node 1] - $x) < abs([lindex $best 1] - $x)} {
+      set best $node
     }
   }
-  set net [clock_buffer ${name}_delay $net $x $y [[ord::get_db] findMaster $delay]]
+  set net [lindex $best 0]
+  set stage 0
+  foreach delay $delays {
+    set net [clock_buffer ${name}_delay_$stage $net $x $y [[ord::get_db] findMaster $delay]]
+    incr stage
+  }
   set net [clock_buffer $name $net $x $y]
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts [format "cts: %d %s registers at %.1f %.1f" [llength $iterms] $name $x $y]
+  puts [format "cts: %d %s registers at %.1f %.1f from the node at %.1f um" [llength $iterms] $name $x $y [lindex $best 1]]
   return $net
 }
-set port_nets [list [port_branch sample_port $sample_ports $north_leaves $::env(TOP_SAMPLE_PORT_DELAY)] \
-  [port_branch block_port $block_ports $main_leaves $::env(TOP_BLOCK_PORT_DELAY)]]
+set port_nets [list [port_branch sample_port $sample_ports north.1 $::env(TOP_SAMPLE_PORT_DELAY)] \
+  [port_branch block_port $block_ports main.1 $::env(TOP_BLOCK_PORT_DELAY)]]
 
 # Keep the trunks as built and hand the leaves to the tree builder
 # The other clock gates' outputs and the fabric clock are built by it too.

@@ -75,11 +75,13 @@ puts "capture: $fenced cells fenced beside their SRAMs"
 # check-state macros, and the demapper in the band, so the forward's
 # rotation runs from every posterior macro to the east end. Only the
 # registers are fenced, and the logic between them follows. The fence
-# stops at the capture bands of both posterior rows.
+# stops at the capture bands of both posterior rows and runs to the east
+# edge, past the end of the northern row, because the decoder's cells need
+# more than the band between the rows.
 source $::env(TOP_FLOW_DIR)/geometry.tcl
 lassign [dict get $::floorplan decoder] band_y0 band_y1
 set margin [expr {$halo + $::env(TOP_CAPTURE_DEPTH)}]
-set decoder_box [list $post_x0 [expr {$band_y0 + $margin}] [dict get $::floorplan south_row_x1] [expr {$band_y1 - $margin}]]
+set decoder_box [list $post_x0 [expr {$band_y0 + $margin}] [lindex [dict get $::floorplan core] 2] [expr {$band_y1 - $margin}]]
 set region [odb::dbRegion_create $block decoder_band]
 odb::dbBox_create $region {*}[lmap value $decoder_box {expr {round($value * $dbu)}}]
 set group [odb::dbGroup_create $region decoder_band]

@@ -96,8 +96,10 @@ if {$sample_x1 < $core_x0 || [lindex $sample_x 3] + $sample_w > $core_x1} {
 set lane_y [snap $core_y0 $row_height [expr {$sample_y - $capture_band - $lane_h}]]
 
 # Posterior rows around the decoder band
-# The southern row holds posterior macros 0 to 3 and check-state macro 2,
-# the northern row macros 4 to 7 and check-state macros 0 and 1.
+# The southern row holds posterior macros 0 to 3 and check-state macros 2
+# and 1, the northern row macros 4 to 7 and check-state macro 0. The
+# northern row then ends a millimetre short of the east edge, and routes
+# between the decoder band and the units at the east end pass there.
 set post_pitch [expr {ceil(($post_w + $row_gap) / $site_width - 1e-6) * $site_width}]
 set post_x0 [snap $core_x0 $site_width [expr {$core_x0 + $west_band}]]
 set south_y $core_y0
@@ -109,7 +111,7 @@ if {$channel < 2 * $halo} {
 }
 
 if {$post_x0 + 6 * $post_pitch - $row_gap > $core_x1} {
-  error "floorplan: the northern macro row does not fit the core"
+  error "floorplan: the southern macro row does not fit the core"
 }
 
 # Collect the rows, west to east: name, x, y, orientation
@@ -131,8 +133,8 @@ for {set m 0} {$m < 4} {incr m} {
   lappend north_row [list u_post_array/u_sram_[expr {$m + 4}]/u_macro $x $north_y R0]
 }
 lappend south_row [list u_ldpc/u_check_sram_2/u_macro [expr {$post_x0 + 4 * $post_pitch}] $south_y MX]
+lappend south_row [list u_ldpc/u_check_sram_1/u_macro [expr {$post_x0 + 5 * $post_pitch}] $south_y MX]
 lappend north_row [list u_ldpc/u_check_sram_0/u_macro [expr {$post_x0 + 4 * $post_pitch}] $north_y R0]
-lappend north_row [list u_ldpc/u_check_sram_1/u_macro [expr {$post_x0 + 5 * $post_pitch}] $north_y R0]
 set lane_row {}
 set position 0
 foreach entry $order {
@@ -164,7 +166,8 @@ if {[llength $placements] != [dict size $macros]} {
 }
 
 # Band edges used by the pins and the clock trunk
-set south_row_x1 [expr {$post_x0 + 4 * $post_pitch + $post_w}]
+set south_row_x1 [expr {$post_x0 + 5 * $post_pitch + $post_w}]
+set north_row_x1 [expr {$post_x0 + 4 * $post_pitch + $post_w}]
 set decoder_y0 [expr {$south_y + $post_h}]
 set decoder_y1 $north_y
 
@@ -174,7 +177,7 @@ set ::floorplan [dict create \
   lane_pitch $lane_pitch lane_x0 $lane_x0 lane_row [list $lane_y [expr {$lane_y + $lane_h}]] \
   lane_count $lane_count \
   sample_gap [list $sample_gap_x0 $sample_gap_x1] \
-  south_row_x1 $south_row_x1 decoder [list $decoder_y0 $decoder_y1] \
+  south_row_x1 $south_row_x1 north_row_x1 $north_row_x1 decoder [list $decoder_y0 $decoder_y1] \
   channel [list [expr {$north_y + $post_h}] $lane_y]]
 puts [format "floorplan: core %.2f x %.2f um, %d lanes at %.2f um, channel %.1f um" \
   [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $lane_count $lane_pitch $channel]
