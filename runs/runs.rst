@@ -22,4 +22,7 @@ top-03           top    placement   n/a       n/a       n/a        n/a       n/a
 decoder-loop-01  top    clock tree  -1.11     -328      +0.10      n/a       n/a  1,880,930
 gatesim-01       lane   gate sim    n/a       n/a       n/a        n/a       n/a  n/a
 eco-01           top    placement   -10.639   -15354    -0.622     n/a       n/a  1,671,460
+top-04           top    placement   -7.863    -13351    -0.630     n/a       n/a  1,698,244
+top-05           top    clock tree  -0.96     -475      +0.02      n/a       n/a  n/a
+top-06           top    global      -1.268    -609      +0.094     428,001   n/a  1,629,752
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========
