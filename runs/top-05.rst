@@ -138,6 +138,24 @@ own wires, not these two runs; the second and fourth (a crossbar for the
 long stages, a carry-save subtraction) cut the 20 levels, which is where
 most of the time goes.
 
+SRAM capture
+------------
+
+``make top-sram-capture TOP_STAGE=cts`` on the floorplan of run 06 finds
+every read data bit captured by one register with nothing in front of it,
+as the wrappers now have it. The two-port macros' reads meet with 0.79 to
+1.54 ns. The sample macros, clocked early, meet by 0.06 to 0.45 ns except
+macro 0, whose capture registers drifted up to 695 um from its pins once
+the fences were released, and whose read misses by 0.23 ns::
+
+  u_sample_store.u_sram_0.u_macro           64      64     299.0     694.8     -0.23
+  u_sample_store.u_sram_2.u_macro           64      64      40.8      72.9     0.451
+
+The check's 100 um rule fails for 12 of the 15 macros for the same reason.
+Keeping the capture fences through repair held the repair buffers of the
+registers' outputs at the macros (run 04), so the registers need a fence
+of their own that their buffers do not join.
+
 Not checked
 -----------
 
