@@ -1,18 +1,8 @@
 # Top clock tree
 
-# core_clk enters on the west edge at the middle of the decoder band. A
-# root buffer beside the pin feeds three trunks, each a run of buffers
-# along the long axis that splits into balanced halves, so that every leaf
-# of a trunk sees the same length of wire and the same number of buffers:
-#   main     decoder band, from the pin to the middle of the core, 16 leaves
-#            over the core's length, for every sink not named below
-#   decoder  the same shape behind the decoder datapath's clock gate, which
-#            stands at the root, for the 7,000 or so registers behind it
-#   north    up the free strip at the west end and along the capture band,
-#            4 nodes over the lane row at the lanes' clock pins and 8 leaves
-# The tree builder then clusters the sinks under each leaf. Clock wires are
-# estimated on Metal5, since the router keeps them on Metal4 and Metal5. The capture
-# band's two lowest rows are left free of fences for the north trunk.
+# Read the floorplan
+# Clock wires are estimated on Metal5, since the router keeps them on
+# Metal4 and Metal5.
 source $::env(TOP_FLOW_DIR)/geometry.tcl
 set_wire_rc -clock -layer Metal5
 set block [ord::get_db_block]
@@ -222,7 +212,9 @@ set gated_net [clock_buffer decoder_gate $gated_net [expr {$root_x + 12.0}] [exp
 # Build the main and decoder trunks along the decoder band
 # Both run from the pin to the middle of the core and split TOP_TRUNK_LEVELS
 # times, four times so that every leaf covers a sixteenth of the length.
-set nodes {}
+# Every leaf of a trunk then sees the same wire and number of buffers. The
+# decoder's trunk carries the 7,088 registers behind its clock gate, which
+# stands at the root.
 set trunk_y [expr {($decoder_y0 + $decoder_y1) / 2.0}]
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 proc attach {leaves iterms} {
@@ -275,7 +267,10 @@ set decoder_leaves [clock_split $net $middle $decoder_y $core_x0 [expr {$core_x1
 attach $decoder_leaves $gated_sinks
 
 # Build the north trunk over the lane row
-# Its nodes two levels down stand over the lanes' clock pins, which are
+# It runs up the free strip at the west end and along the capture band's
+# two lowest rows, which the capture fences leave free, since the lane row
+# and the posterior row wall the band off from the decoder band. Its nodes
+# two levels down stand over the lanes' clock pins, which are
 # taken from there, ahead of the capture band's own leaves, because each
 # lane's tree adds about 0.8 ns inside it. The sample macros are taken from
 # the same nodes, so that they are clocked early and their 6.4 ns read has
