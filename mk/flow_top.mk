@@ -79,18 +79,18 @@ top-utilization:
 	  || { tail $(TOP_OUT)/utilization.log; exit 1; }
 	@grep "^utilization:" $(TOP_OUT)/utilization.log | tee $(TOP_OUT)/utilization.rpt
 
-# Report each SRAM output's distance to its capture register and the read slack
-TOP_CAPTURE_LIMIT_UM ?= 100
-# The stage's database and constraints, named as the flow names them
+# Name a stage's database and constraints as the flow names them
 TOP_DB_STAGE = $(or $(filter-out place cts grt route finish,$(TOP_STAGE)),$(TOP_DB_STAGE_$(TOP_STAGE)))
 TOP_DB_STAGE_place = 3_place
 TOP_DB_STAGE_cts = 4_cts
 TOP_DB_STAGE_grt = 5_1_grt
 TOP_DB_STAGE_route = 5_route
 TOP_DB_STAGE_finish = 6_final
-TOP_SDC_STAGE_grt = 5_1_grt
-TOP_SDC_STAGE = $(if $(filter grt,$(TOP_STAGE)),4_cts,$(TOP_DB_STAGE))
+TOP_SDC_STAGE = $(TOP_DB_STAGE)
 TOP_PARASITICS = $(if $(filter place cts,$(TOP_STAGE)),placement,global_routing)
+
+# Report each SRAM output's distance to its capture register and the read slack
+TOP_CAPTURE_LIMIT_UM ?= 100
 
 top-sram-capture:
 	TOP_STAGE_DB=$(TOP_DB_STAGE).odb TOP_STAGE_SDC=$(TOP_SDC_STAGE).sdc TOP_CAPTURE_LIMIT_UM=$(TOP_CAPTURE_LIMIT_UM) \
