@@ -153,8 +153,11 @@ the fences were released, and whose read misses by 0.23 ns::
 
 The check's 100 um rule fails for 12 of the 15 macros for the same reason.
 Keeping the capture fences through repair held the repair buffers of the
-registers' outputs at the macros (run 04), so the registers need a fence
-of their own that their buffers do not join.
+registers' outputs at the macros (run 04). Keeping only the sample macros'
+fences was tried too: macro 0's registers still stood up to 677 um from
+its pins, since a fence spans the macro's whole width, and the global
+route's overflow rose to 463,935, so that was dropped. The fences need
+slices over the pins that feed them, as run 03 found.
 
 Not checked
 -----------
