@@ -1,4 +1,4 @@
-# Top milestone paths
+# Top stage paths
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_STAGE_DB) $::env(TOP_STAGE_SDC)
