@@ -1,0 +1,35 @@
+# Full rebuild and sign-off of every level
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-lane signoff-top signoff-eco signoff-own
+
+# Rebuild from the sources and judge each level, then run the own checks
+# A level's sign-off failing does not stop the others, so one run shows
+# every open item; the target fails at the end if any part failed.
+signoff:
+	@failed=0; \
+	for part in signoff-lane signoff-top signoff-eco signoff-own; do \
+	  $(MAKE) --no-print-directory $$part || { echo "signoff: $$part failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed parts failed"; \
+	test $$failed -eq 0
+
+# Lane: synthesis, layout, views, sign-off
+signoff-lane:
+	$(MAKE) --no-print-directory synth-lane lane-final lane-views
+	signoff run signoff/prx_fft_lane.toml -j $(SIGNOFF_JOBS)
+
+# Top: synthesis, layout to GDS, sign-off
+signoff-top:
+	$(MAKE) --no-print-directory synth-top top-finish TOP_CORES=$(SIGNOFF_JOBS)
+	signoff run signoff/paroquet_rx.toml -j $(SIGNOFF_JOBS)
+
+# ECO revision: patched RTL, ECO on the routed base, equivalence, sign-off
+signoff-eco:
+	$(MAKE) --no-print-directory eco-rtl eco-design eco-synth eco eco-final eco-equiv
+	signoff run signoff/paroquet_rx_eco.toml -j $(SIGNOFF_JOBS)
+
+# Own checks for what sign-off does not measure
+signoff-own:
+	$(MAKE) --no-print-directory netcheck top-clock-check check-floorplan trace-compare flow-result-lane flow-result-top
