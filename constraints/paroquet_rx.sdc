@@ -2,7 +2,7 @@
 
 # Pick the mode
 # The flow runs with no mode set. It then keeps the functional clocks and
-# leaves scan_en and scan_mode free, so that repair also sees the shift paths.
+# leaves scan_en free, so that repair also sees the shift paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -49,6 +49,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode] ;# resets from the pin, clock gates open
   set_case_analysis 1 [get_ports scan_en] ;# chains shift
+} else {
+  # Hold scan_mode at 0 in the flow, because no sign-off mode times the
+  # reset bypass from it as data, and repair spent buffers on those paths.
+  # scan_en stays free, so that the shift paths still get hold repair.
+  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # Drive and load the ports
@@ -113,11 +118,11 @@ set_input_delay {*}$fabric_outside -min 0.0 $fabric_scan_in
 set_output_delay {*}$fabric_outside -max [expr {0.25 * $fabric_period}] $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_out
 
-# Scan controls in the flow
-# They spread across the whole die, so they get half of the core period.
+# Scan enable in the flow
+# It spreads across the whole die, so it gets half of the core period.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_en scan_mode}]
-  set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 }
 
 # Asynchronous resets
