@@ -81,6 +81,9 @@ export TOP_SRAM_M5_PITCH ?= 20.00
 export TOP_SRAM_M5_OFFSET ?= 5.00
 export TOP_SRAM_M5_WIDTH ?= 2.00
 
+# Saturation instances kept as synthesized
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/saturation.tcl
+
 # Scan
 export FLOW_COMMON = $(PROJECT_DIR)/flow/common
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
