@@ -32,11 +32,15 @@ export CORNERS = slow fast
 export TOP_HALO ?= 20
 export TOP_ROW_GAP ?= 50
 export TOP_SAMPLE_GAP ?= 150
-export TOP_CAPTURE_BAND ?= 60
-# The decoder band takes what the lane row leaves of the core's height, down
-# to a channel of two halos under the lanes, because the decoder's cells
-# alone need about 1.5 mm2 at the placement density.
-export TOP_DECODER_BAND ?= 345
+# The capture band over the lanes carries the sample read and write buses,
+# the phases and the bins along the row, and only its own height serves
+# them, since the lanes close all five layers and the sample macros all
+# but Metal5. At 60 and 80 um its horizontal tracks ran out.
+export TOP_CAPTURE_BAND ?= 103
+# The decoder band holds the decoder with its logic, with the area east of
+# the northern row. At 330 and 340 um the fence grew too dense and repair
+# missed by 1.1 to 4.5 ns.
+export TOP_DECODER_BAND ?= 360
 export TOP_WEST_BAND ?= 240
 export TOP_LANE_GAP ?= 0
 
@@ -46,6 +50,9 @@ export TOP_LANE_GAP ?= 0
 # never lower than its five bands. The logic area is taken from the top's
 # unit report and the lane's synthesized area. Each top register grows by
 # the scan flop's extra area (sg13g2_sdfrbpq_1 against sg13g2_dfrbpq_1).
+# The outline was fixed at RTL freeze, so the logic area is held at that
+# synthesis' figure (run 04), and later RTL only raises the utilization.
+export TOP_LOGIC_AREA_UM2 ?= 1862100
 export TOP_UTILIZATION ?= 0.57
 export TOP_ASPECT ?= 4
 export TOP_MARGIN_X ?= 9.60

@@ -70,30 +70,110 @@ foreach inst [$block getInsts] {
 }
 puts "capture: $fenced cells fenced beside their SRAMs"
 
-# Keep the decoder's registers in the band between the posterior rows
-# The placer otherwise puts the decoder east of the rows, next to the
-# check-state macros, and the demapper in the band, so the forward's
-# rotation runs from every posterior macro to the east end. Only the
-# registers are fenced, and the logic between them follows. The fence
-# stops at the capture bands of both posterior rows and runs to the east
-# edge, past the end of the northern row, because the decoder's cells need
-# more than the band between the rows.
-source $::env(TOP_FLOW_DIR)/geometry.tcl
-lassign [dict get $::floorplan decoder] band_y0 band_y1
-set margin [expr {$halo + $::env(TOP_CAPTURE_DEPTH)}]
-set decoder_box [list $post_x0 [expr {$band_y0 + $margin}] [lindex [dict get $::floorplan core] 2] [expr {$band_y1 - $margin}]]
-set region [odb::dbRegion_create $block decoder_band]
-odb::dbBox_create $region {*}[lmap value $decoder_box {expr {round($value * $dbu)}}]
-set group [odb::dbGroup_create $region decoder_band]
-set fenced 0
+# Fence the decoder and the posterior array with their logic
+# A region holds only the cells of its group, so a fence of the decoder's
+# registers alone pushed all of its logic out of the band, north of the
+# posterior row and into the west strip. The group therefore takes every
+# register of the decoder, the posterior array and the output unit, and
+# every cell whose fan-out reaches their registers and macros alone. All
+# other units stay outside the fence, so the demapper, the re-estimator and
+# the hop table never enter the band.
+set south_units {u_ldpc u_post_array u_output}
+
+proc south_owned {inst units} {
+  regexp {^([^.]+)} [$inst getName] -> unit
+  return [expr {$unit in $units}]
+}
+
+# Trace the logic back from every register and macro input
+# Each cell is marked with the sides whose registers or macros it feeds.
+set side_of {}
 foreach inst [$block getInsts] {
-  if {[string match u_ldpc.* [$inst getName]] && [[$inst getMaster] isSequential]
-      && [$inst getGroup] eq "NULL" && ![string match *slgcp* [[$inst getMaster] getName]]} {
-    $group addInst $inst
-    incr fenced
+  set master [$inst getMaster]
+  if {![$master isSequential] && [$master getType] ne "BLOCK"} {
+    continue
+  }
+  set side [expr {[south_owned $inst $south_units] ? "south" : "other"}]
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set cell_master [$cell getMaster]
+        if {[$cell_master isSequential] || [$cell_master getType] ne "CORE"} {
+          continue
+        }
+        set name [$cell getName]
+        if {[dict exists $side_of $name] && $side in [dict get $side_of $name]} {
+          continue
+        }
+        dict lappend side_of $name $side
+        foreach term [$cell getITerms] {
+          if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend next [$term getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
   }
 }
-puts [format "fences: %d decoder registers in %.1f %.1f %.1f %.1f" $fenced {*}$decoder_box]
+
+# Draw the fence over the band and the area east of the rows
+# The band runs between the capture bands of both posterior rows. East of
+# the northern row the fence rises to the capture band of check-state
+# macro 0.
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+lassign [dict get $::floorplan decoder] band_y0 band_y1
+lassign [dict get $::floorplan core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $::floorplan check] check_x check_y
+set margin [expr {$::env(TOP_HALO) + $::env(TOP_CAPTURE_DEPTH)}]
+set east_x [expr {[dict get $::floorplan north_row_x1] + $::env(TOP_HALO)}]
+set band_box [list $post_x0 [expr {$band_y0 + $margin}] $east_x [expr {$band_y1 - $margin}]]
+set east_box [list $east_x [expr {$band_y0 + $margin}] $core_x1 [expr {$check_y - $margin}]]
+set region [odb::dbRegion_create $block decoder_band]
+foreach box [list $band_box $east_box] {
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+}
+set group [odb::dbGroup_create $region decoder_band]
+set registers 0
+set logic 0
+set shared 0
+set outside 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE" || [string match *slgcp* [$master getName]]} {
+    continue
+  }
+  if {[$master isSequential]} {
+    if {[south_owned $inst $south_units]} {
+      $group addInst $inst
+      incr registers
+    }
+  } elseif {[dict exists $side_of [$inst getName]]} {
+    set sides [dict get $side_of [$inst getName]]
+    if {$sides eq "south"} {
+      $group addInst $inst
+      incr logic
+    } elseif {"south" in $sides} {
+      incr shared
+    } else {
+      incr outside
+    }
+  }
+}
+puts [format "fences: %d registers and %d logic cells in the decoder fence, %d cells outside it, %d of them feeding both sides" \
+  $registers $logic [expr {$outside + $shared}] $shared]
+puts [format "fences: band %.1f %.1f %.1f %.1f, east %.1f %.1f %.1f %.1f" {*}$band_box {*}$east_box]
 
 # Put the core reset synchronizer at the middle of the decoder band
 # Its output resets every core register, and from the west end the farthest

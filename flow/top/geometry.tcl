@@ -97,17 +97,19 @@ set lane_y [snap $core_y0 $row_height [expr {$sample_y - $capture_band - $lane_h
 
 # Posterior rows around the decoder band
 # The southern row holds posterior macros 0 to 3 and check-state macros 2
-# and 1, the northern row macros 4 to 7 and check-state macro 0. The
-# northern row then ends a millimetre short of the east edge, and routes
-# between the decoder band and the units at the east end pass there.
+# and 1, the northern row macros 4 to 7 alone. The northern row then ends
+# level with the lane row, and east of both the core is open from the
+# southern row to the north edge.
 set post_pitch [expr {ceil(($post_w + $row_gap) / $site_width - 1e-6) * $site_width}]
 set post_x0 [snap $core_x0 $site_width [expr {$core_x0 + $west_band}]]
 set south_y $core_y0
 set north_y [snap $core_y0 $row_height [expr {$core_y0 + $post_h + $decoder_band}]]
+# The lanes have no pins on their south edge and the posterior macros none
+# on their north edge, so the channel between them holds no cells and one
+# halo serves both.
 set channel [expr {$lane_y - ($north_y + $post_h)}]
-if {$channel < 2 * $halo} {
-  error [format "floorplan: %.1f um between lanes and posterior macros, %.1f needed" \
-    $channel [expr {2 * $halo}]]
+if {$channel < $halo} {
+  error [format "floorplan: %.1f um between lanes and posterior macros, %.1f needed" $channel $halo]
 }
 
 if {$post_x0 + 6 * $post_pitch - $row_gap > $core_x1} {
@@ -134,7 +136,13 @@ for {set m 0} {$m < 4} {incr m} {
 }
 lappend south_row [list u_ldpc/u_check_sram_2/u_macro [expr {$post_x0 + 4 * $post_pitch}] $south_y MX]
 lappend south_row [list u_ldpc/u_check_sram_1/u_macro [expr {$post_x0 + 5 * $post_pitch}] $south_y MX]
-lappend north_row [list u_ldpc/u_check_sram_0/u_macro [expr {$post_x0 + 4 * $post_pitch}] $north_y R0]
+
+# Put check-state macro 0 at the east edge, level with the lane row
+# Its pins face south into the decoder's area east of the rows, across from
+# check-state macros 1 and 2, and the units north of the rows keep the area
+# west of it.
+set check_x [snap $core_x0 $site_width [expr {$core_x1 - $post_w}]]
+set check_row [list [list u_ldpc/u_check_sram_0/u_macro $check_x $lane_y R0]]
 set lane_row {}
 set position 0
 foreach entry $order {
@@ -148,7 +156,7 @@ foreach entry $order {
 # between sample macros 1 and 2 does not.
 set macro_rows {}
 set placements {}
-foreach row [list $sample_west $sample_east $south_row $north_row $lane_row] {
+foreach row [list $sample_west $sample_east $south_row $north_row $check_row $lane_row] {
   set instances {}
   foreach entry $row {
     lassign $entry path x y orientation
@@ -167,7 +175,12 @@ if {[llength $placements] != [dict size $macros]} {
 
 # Band edges used by the pins and the clock trunk
 set south_row_x1 [expr {$post_x0 + 5 * $post_pitch + $post_w}]
-set north_row_x1 [expr {$post_x0 + 4 * $post_pitch + $post_w}]
+set north_row_x1 [expr {$post_x0 + 3 * $post_pitch + $post_w}]
+set lane_row_x1 [expr {$lane_x0 + $lane_row_w}]
+if {$check_x - $lane_row_x1 < 2 * $halo} {
+  error [format "floorplan: %.1f um between the lane row and check-state macro 0, %.1f needed" \
+    [expr {$check_x - $lane_row_x1}] [expr {2 * $halo}]]
+}
 set decoder_y0 [expr {$south_y + $post_h}]
 set decoder_y1 $north_y
 
@@ -178,6 +191,7 @@ set ::floorplan [dict create \
   lane_count $lane_count \
   sample_gap [list $sample_gap_x0 $sample_gap_x1] \
   south_row_x1 $south_row_x1 north_row_x1 $north_row_x1 decoder [list $decoder_y0 $decoder_y1] \
+  check [list $check_x $lane_y] \
   channel [list [expr {$north_y + $post_h}] $lane_y]]
 puts [format "floorplan: core %.2f x %.2f um, %d lanes at %.2f um, channel %.1f um" \
   [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $lane_count $lane_pitch $channel]
