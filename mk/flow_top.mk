@@ -87,7 +87,8 @@ TOP_DB_STAGE_grt = 5_1_grt
 TOP_DB_STAGE_route = 5_route
 TOP_DB_STAGE_finish = 6_final
 TOP_SDC_STAGE = $(TOP_DB_STAGE)
-TOP_PARASITICS = $(if $(filter place cts,$(TOP_STAGE)),placement,global_routing)
+TOP_PARASITICS = $(if $(filter place cts,$(TOP_STAGE)),placement,$(if $(filter finish,$(TOP_STAGE)),extracted,global_routing))
+export TOP_STAGE_SPEF = $(abspath $(TOP_RESULTS))/6_final.spef
 
 # Report each SRAM output's distance to its capture register and the read slack
 TOP_CAPTURE_LIMIT_UM ?= 100

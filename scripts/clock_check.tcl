@@ -3,7 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_STAGE_DB) $::env(TOP_STAGE_SDC)
 set_propagated_clock [all_clocks]
-if {$::env(TOP_PARASITICS) eq "global_routing" && ![catch {estimate_parasitics -global_routing}]} {
+if {$::env(TOP_PARASITICS) eq "extracted"} {
+  read_spef $::env(TOP_STAGE_SPEF)
+  puts "parasitics: extracted"
+} elseif {$::env(TOP_PARASITICS) eq "global_routing" && ![catch {estimate_parasitics -global_routing}]} {
   puts "clock_check: wires from the global routes"
 } else {
   set_wire_rc -clock -layer Metal5

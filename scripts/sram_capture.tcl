@@ -4,8 +4,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_STAGE_DB) $::env(TOP_STAGE_SDC)
 
-# Estimate wires from the placement, or from the global routes once they exist
-if {$::env(TOP_PARASITICS) eq "global_routing" && ![catch {estimate_parasitics -global_routing}]} {
+# Read the extracted wires of the routed top, or estimate them from the
+# global routes or the placement
+if {$::env(TOP_PARASITICS) eq "extracted"} {
+  read_spef $::env(TOP_STAGE_SPEF)
+  puts "parasitics: extracted"
+} elseif {$::env(TOP_PARASITICS) eq "global_routing" && ![catch {estimate_parasitics -global_routing}]} {
   puts "parasitics: global routes"
 } else {
   set_wire_rc -clock -layer Metal5
