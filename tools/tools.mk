@@ -27,4 +27,5 @@ include tools/equiv.mk
 # Settings of the router's own for the top flow
 # Its repair otherwise buffers nets against crosstalk, which no limit of
 # the block asks for and which overflowed the top's global routes.
-TOP_PNR_SETTINGS ?= PNR_AIM_PARTS="-noise_cures 0"
+# After detailed routing it repairs once more on extracted wires.
+TOP_PNR_SETTINGS ?= PNR_AIM_PARTS="-noise_cures 0" POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
