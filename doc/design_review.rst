@@ -85,3 +85,18 @@ held, its fix, and the test or run that covers it.
      - medium o t
      - The arrival at the port registers is a target f 2.7 ns with 0.3 ns tolerance, agreed with   f he neighbours.
      - The clock check script at both corners, which ails outside the band
+   * - F1
+     - The decoder's registers were fenced into the band alone. A placement fence holds only its own group, so after global placement the band held 6,258 registers and 227 other cells, the decoder's logic stood north of the posterior row and in the west strip, and 14,946 nets had to cross the row's line over 4,874 tracks (428,001 gcell edges over capacity).
+     - high
+     - The decoder, the posterior array and the output unit are fenced with every cell whose fan-out reaches only their registers and macros, over the band and the area east of the northern row. Check-state macro 0 moves from the northern row to the east edge, level with the lane row, so that area is open from the southern row to the north edge.
+     - Run top-07 (global route without overflow)
+   * - F2
+     - With all lane pins on the north edge, the capture band over the lanes carries the sample buses, the phases and the bins, and at 60 um and at 80 um its horizontal tracks ran out.
+     - high
+     - The lane is eighteen strap pitches wide (287 um high), the channel under the lanes is one halo, and the capture band is 103 um.
+     - Run top-07 and the lane's sign-off at eighteen pitches
+   * - F3
+     - A capture fence spans the whole SRAM, so capture registers stood up to 695 um from their pins, 12 of 15 macros broke the 100 um rule and sample macro 0 missed its read by 0.23 ns.
+     - medium
+     - After global placement each capture register is placed over the read data pin that it captures.
+     - ``make top-sram-capture`` in run top-07

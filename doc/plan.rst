@@ -195,37 +195,65 @@ The core is sized from the area of the standard cells of every level plus
 the SRAMs, at a starting utilization of 57%. With the plan's estimate of
 1.8 mm2 of logic and 1.66 mm2 of macros (4 x 0.150 and 11 x 0.096 mm2 from
 the kit's LEF), the core is about 6.1 mm2, or 4.93 mm by 1.23 mm at 4:1. The
-outline is fixed at RTL freeze from the synthesized area.
+outline was fixed at RTL freeze from the synthesized area, with a core of
+4,974.72 by 1,243.62 um. Later RTL changes raise the utilization and leave
+the outline as it is.
 
 From north to south the core has five bands:
 
-=====================  ==========  ===============================================
-Band                   Height      Contents
-=====================  ==========  ===============================================
-sample macros          191 um      macros 0 to 3 in R0, flush with the north edge,
-                                   pins facing south, a 150 um gap between 1 and 2
-                                   for the sample pins and the input unit
-lane band              60 um       sample capture registers, sample bus, staging
-lane row               325 um      four lanes of 725.76 by 325.08 um, abutted,
-                                   even lanes in the western half
-posterior macros 4-7   137 um      R0, pins facing south
-decoder band           260 um      32 decoder lanes and both shifters
-posterior macros 0-3   137 um      MX, flush with the south edge, pins facing north
-=====================  ==========  ===============================================
+=======================  ==========  =============================================
+Band                     Height      Contents
+=======================  ==========  =============================================
+sample macros            191 um      macros 0 to 3 in R0, flush with the north
+                                     edge, pins facing south, a 150 um gap between
+                                     1 and 2 for the sample pins and the input unit
+capture band             103 um      sample capture registers over their pins, the
+                                     sample buses, the staging for each lane, the
+                                     phases and the bins
+lane row                 287 um      four lanes of 816.48 by 287.28 um, abutted,
+                                     even lanes in the western half
+channel                  one halo    nothing
+posterior macros 4-7     137 um      R0, pins facing south
+decoder band             360 um      32 decoder lanes, both rotators, the check
+                                     state logic
+posterior macros 0-3     137 um      MX, flush with the south edge, pins facing
+and check-state 2, 1                 north
+=======================  ==========  =============================================
 
-The lane is sixteen of the top's 45.36 um strap pitches wide, so the four
-lanes (2,903 um) fit under the row of sample macros (about 3,390 um with its
-gap), and at 65% density it is 325 um high. The five bands then need about
-1,150 um of core height, inside the 1.23 mm of the starting outline.
+The lane is eighteen of the top's 45.36 um strap pitches wide, so the four
+lanes (3,266 um) fit under the row of sample macros (3,388 um with its
+gap), and at 67% density it is 287 um high. Every lane pin is on the north
+edge, so all samples, phases and bins run along the capture band, and only
+the band's own height carries them. The lanes close all five signal layers,
+and a route reaches Metal5 over a sample macro only at the macro's ends. At
+sixteen pitches the band had 60 um, and its horizontal tracks ran out at
+80 um as well. The channel between the lanes and posterior macros 4 to 7
+holds no cells, because neither row has pins on the facing edges, so one
+halo serves both.
 
-Posterior macro ``m + 4`` sits above macro ``m``. The check-state macros,
-the demapper, the re-estimator and the hop table sit at the east end, where
-the bins and LLRs turn south from the lanes into the decoder band. The
-output unit and its pins sit on the south edge east of the posterior macros,
-and registers, control and the reset synchronizers at the west end beside
-their pins. Macros keep a halo of at least 20 um. Soft blockages fill only
-the narrow gaps between neighbouring macros of one row, and the bands that
-face macro pins hold the capture registers.
+Posterior macro ``m + 4`` sits above macro ``m``. Check-state macro 0
+stands at the east edge, level with the lane row, with its pins facing
+south across the decoder's east area to check-state macros 2 and 1 at the
+east end of the southern row. East of the northern row the core is then
+open from the southern row to the north edge. The decoder, the posterior
+array and the output unit are fenced into the decoder band and the area
+east of the northern row, up to check-state macro 0. The demapper, the
+re-estimator, the hop table and the other units stand outside the fence,
+north of it and in the west strip.
+
+Note that a placement fence holds only the cells of its own group. A fence
+of the decoder's registers alone pushes all of the decoder's logic out of
+the band, so the fence takes every cell whose fan-out reaches only the
+fenced units' registers and macros. The fence is released after global
+placement, so that repair buffers can stand where their wires need them.
+
+The output unit and its pins sit on the south edge east of the southern
+row, and registers, control and the reset synchronizers at the west end
+beside their pins. Macros keep a halo of at least 20 um. Soft blockages fill
+only the narrow gaps between neighbouring macros of one row. After global
+placement every SRAM capture register is placed over the read data pin that
+it captures, in the first row beside the macro, so that no read path runs
+along the macro.
 
 Utilization is counted flat: standard cells of every level plus SRAMs over
 the core. The utilization script reports that figure with the top's own
