@@ -60,20 +60,20 @@ variants give that band height without taking it from the decoder band:
   the only horizontal layers in the bands. Metal5 has no pin and no supply
   in the core.
 
-======  ======  =======  =======  =======  =========  ======================  ===========  ========
-Run     Lane    Capture  Decoder  Channel  Metal3 /   After the tree: WNS,    Global       Wire (m)
-        pitches band     band     (um)     Metal5     TNS (ns), hold (ns)     route over
-                (um)     (um)              adjusted                           capacity
-======  ======  =======  =======  =======  =========  ======================  ===========  ========
-06      16      60       345      48       0.15/0.15  -1.27, -609, +0.09      428,001      21.1
-07a     16      60       345      48       0.15/0.15  -1.19, -556, +0.10      13,161       13.0
-07c     18      80       360      52       0.15/0.15  +0.02, 0, +0.10         6,848        13.2
-07d     18      80       360      52       0.10/0.05  +0.04, 0, +0.10         1,072        13.1
-07e     18      100      340      48       0.10/0.05  -1.07, -141, +0.10      17,943       14.7
-07f     18      110      330      52       0.10/0.05  -4.51, -1,233, +0.02    9,135        14.9
-07h     18      103      360      29       0.15/0.15  -1.32, -151, +0.10      10,117       12.3
-07g     18      103      360      29       0.10/0.05  -0.41, -23, +0.10       632 (0)      12.6
-======  ======  =======  =======  =======  =========  ======================  ===========  ========
+===  =======  =======  =======  =======  =========  ====================  ==========  ========
+Run  Lane     Capture  Decoder  Channel  Metal3 /   After the tree: WNS,  Global      Wire (m)
+     pitches  band     band     (um)     Metal5     TNS (ns), hold (ns)   route over
+              (um)     (um)              adjusted                         capacity
+===  =======  =======  =======  =======  =========  ====================  ==========  ========
+06   16       60       345      48       0.15/0.15  -1.27, -609, +0.09    428,001     21.1
+07a  16       60       345      48       0.15/0.15  -1.19, -556, +0.10    13,161      13.0
+07c  18       80       360      52       0.15/0.15  +0.02, 0, +0.10       6,848       13.2
+07d  18       80       360      52       0.10/0.05  +0.04, 0, +0.10       1,072       13.1
+07e  18       100      340      48       0.10/0.05  -1.07, -141, +0.10    17,943      14.7
+07f  18       110      330      52       0.10/0.05  -4.51, -1,233, +0.02  9,135       14.9
+07h  18       103      360      29       0.15/0.15  -1.32, -151, +0.10    10,117      12.3
+07g  18       103      360      29       0.10/0.05  -0.41, -23, +0.10     632 (0)     12.6
+===  =======  =======  =======  =======  =========  ====================  ==========  ========
 
 Run 06 is the old netlist. The overflow counts gcell edges over the
 adjusted capacity, and in 07g none of them is short of free tracks
