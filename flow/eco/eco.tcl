@@ -330,6 +330,24 @@ proc add_cell {module master name connections} {
   return $inst
 }
 
+# Release the saturations for the edit
+# The base keeps their cells and nets out of repair so that this script finds
+# them as synthesized; the ECO is the one change meant for them.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [regexp {\.u_sat/} [$inst getName]]} {
+    $inst setDoNotTouch 0
+    incr released
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+      }
+    }
+  }
+}
+note "saturation cells released for the edit: $released"
+
 set added {}
 set seeds {}
 set touched {}
