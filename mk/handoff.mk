@@ -2,8 +2,9 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_BASE_RESULTS ?= $(BUILD)/top/results/ihp-sg13g2/paroquet_rx/base
-HANDOFF_ECO_RESULTS ?= $(BUILD)/eco/final
+HANDOFF_ECO_RESULTS ?= $(BUILD)/eco/results/ihp-sg13g2/paroquet_rx/eco
 HANDOFF_LANE_RESULTS ?= $(BUILD)/lane/results/ihp-sg13g2/prx_fft_lane/base
+HANDOFF_LANE_VIEWS ?= $(BUILD)/top/base/lane_views
 
 .PHONY: handoff handoff-base handoff-eco
 
@@ -17,8 +18,8 @@ handoff-$(1):
 	mkdir -p $(HANDOFF_DIR)/$(1)
 	for corner in slow typ fast; do \
 	  HANDOFF_CORNER=$$$$corner HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
-	  HANDOFF_LANE_VIEWS=$(BUILD)/lane/views HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
-	  HANDOFF_SDC=constraints/paroquet_rx.sdc SIGNOFF_SDC=$(SIGNOFF_SDC) \
+	  HANDOFF_LANE_VIEWS=$(HANDOFF_LANE_VIEWS) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
+	  HANDOFF_SDC=constraints/paroquet_rx.sdc SIGNOFF_SDC=$$(SIGNOFF_SDC) \
 	  $(PNR_BATCH) flow/handoff/views.tcl > $(HANDOFF_DIR)/$(1)/$$$$corner.log 2>&1 \
 	    || { tail $(HANDOFF_DIR)/$(1)/$$$$corner.log; exit 1; }; \
 	done
