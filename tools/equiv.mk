@@ -32,3 +32,11 @@ equiv-lane: $$(LANE_RESULTS)/6_final.v $$(SYNTH_DIR)/prx_fft_lane/synth.v
 	  "report_json: report.json" \
 	  > $(EQUIV_LANE_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_LANE_DIR))" && $(EQUIV) --config job.yaml
+
+# Equivalence of the routed top with its RTL
+# The top's job is the ECO's with the base sources and netlist: two clocks,
+# the lanes compared at their pins, both resets named.
+.PHONY: equiv-top
+equiv-top:
+	$(MAKE) --no-print-directory eco-equiv EQUIV_ECO_DIR=$(BUILD)/equiv/paroquet_rx \
+	  ECO_EQUIV_NETLIST=$(TOP_RESULTS)/6_final.v ECO_EQUIV_SOURCES="$(TOP_SOURCES)" ECO_SYNTH_DIR=$(SYNTH_DIR)
