@@ -7,6 +7,11 @@ synth = "build/synth/paroquet_rx/synth.v"
 def = "build/top/results/ihp-sg13g2/paroquet_rx/base/6_final.def"
 gds = "build/top/results/ihp-sg13g2/paroquet_rx/base/6_final.gds"
 
+# Run the kit's main DRC rules, as a release does at this size; the extra
+# rules take over an hour on this die and are left to the release run.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/paroquet_rx.sdc"]

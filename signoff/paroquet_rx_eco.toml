@@ -16,6 +16,11 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["FILLER_*"]
 reason = "fill is removed before the new gates are legalized and placed again after routing"
 
+# Run the kit's main DRC rules, as a release does at this size; the extra
+# rules take over an hour on this die and are left to the release run.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/paroquet_rx.sdc"]
@@ -44,10 +49,11 @@ ports = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has the ports alone"
 
 # Port budgets in the shift mode, where the locked functional entries do not apply
+# The tester drives and samples the scan ports a quarter period from the clock
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 25.0]
-output_ns = [0.0, 25.0]
+input_pct = [0, 25]
+output_pct = [0, 25]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
