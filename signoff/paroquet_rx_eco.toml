@@ -7,14 +7,12 @@ synth = "build/eco/synth/paroquet_rx/synth.v"
 def = "build/eco/results/ihp-sg13g2/paroquet_rx/eco/6_final.def"
 gds = "build/eco/results/ihp-sg13g2/paroquet_rx/eco/6_final.gds"
 
-# The ECO adds four gates to each saturation and may move or resize no more
-# than 300 cells, none of them in the clock tree. Fill is taken out around
-# the new gates and put back, so only fill may leave its place.
+# The ECO adds five gates to each saturation and may move or resize no more
+# than 300 cells, none of them in the clock tree. Its script moves none, and
+# the fill around the new gates keeps its place.
 [frozen]
 start = "build/top/results/ihp-sg13g2/paroquet_rx/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill is removed before the new gates are legalized and placed again after routing"
 
 # Run the kit's main DRC rules, as a release does at this size; the extra
 # rules take over an hour on this die and are left to the release run.
@@ -85,3 +83,31 @@ load_ff = 40
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# Structure of the final netlist
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave answers every transfer with OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has these bits: transfers are at most a word, NONSEQ and SEQ are served alike, and CONFIG holds PASSES in bits 3:0 and LLR_SCALE in bits 15:8"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_ack", "u_regs.config_req", "u_regs.status_ack", "u_regs.status_req"]
+reason = "toggles of the configuration and status handshakes, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_hold", "u_regs.status_hold"]
+reason = "holding registers, captured only once the synchronized toggle of their own handshake has arrived, and never changed while the other side captures"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "each reset pin reaches only its own two-flop reset synchronizer"
