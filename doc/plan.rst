@@ -255,6 +255,25 @@ placement every SRAM capture register is placed over the read data pin that
 it captures, in the first row beside the macro, so that no read path runs
 along the macro.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``987be80``
+(``987be8064d146223dfc030bee6170ad6655a1ca7``), and the outline with it. The
+outline comes from that synthesis: 1,862,100 um2 of logic counted flat (the
+top's cells, scan on its registers and four lanes' cells) plus 1,659,342 um2
+of SRAMs, at the starting utilization of 57%, long side east to west.
+
+========  ===========================  ==============
+Outline   Width x height (um)          Area (um2)
+========  ===========================  ==============
+die       4993.92 x 1266.30            6,323,801
+core      4974.72 x 1243.62            6,186,661
+========  ===========================  ==============
+
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test.
+
 Utilization is counted flat: standard cells of every level plus SRAMs over
 the core. The utilization script reports that figure with the top's own
 figure (lane outlines counted as macros) and each lane's density beside it.
