@@ -16,10 +16,10 @@ held, its fix, and the test or run that covers it.
      - Fix
      - Covered by
    * - R1
-     - With row weight 8, a seven-cycle depth and writes in read order, a layer's write reaches the next layer only for three shared columns, but a dual- diagonal parity part shares at least four.
-     - high s l t
-     - Stored differences are addressed by column, o the write order is free. The code, the      i ayer orders and a depth of five are chosen    d ogether so that the schedule script passes.   l
-     - ``make schedule`` (the schedule script, with ts self-test on a bad order) and the ecoder unit test, which compares every ayer's posteriors with the model
+     - With row weight 8, a seven-cycle depth and writes in read order, a layer's write reaches the next layer only for three shared columns, but a dual-diagonal parity part shares at least four.
+     - high
+     - Stored differences are addressed by column, so the write order is free. The code, the layer orders and a depth of five are chosen together so that the schedule script passes.
+     - ``make schedule`` (the schedule script, with its self-test on a bad order) and the decoder unit test, which compares every layer's posteriors with the model
    * - R2
      - Giving each macro the symbols of its lanes puts 65 symbols (520 words) in one macro at six lanes.
      - high
@@ -27,24 +27,24 @@ held, its fix, and the test or run that covers it.
      - Elaboration assertion in ``prx_sample_store`` and ``make test-lanes6`` (a whole burst at six lanes)
    * - R3
      - Counting 1,024 beats as a burst keeps a 24-beat offset after one short burst, and a 500-beat offset after a core reset in mid-burst.
-     - high b d d
-     - A burst ends at TLAST or beat 1,024, short ursts are padded and flagged, long ones are   ` ropped to TLAST, and after a reset or a ropped run a burst starts at hop index 0.
-     - Bench runs ``test=malformed`` and `test=core_reset``
+     - high
+     - A burst ends at TLAST or beat 1,024, short bursts are padded and flagged, long ones are dropped to TLAST, and after a reset or a dropped run a burst starts at hop index 0.
+     - Bench runs ``test=malformed``, ``test=core_reset_input`` and ``test=core_reset_output``
    * - R4
      - A write in the first fabric cycle after reset completes OKAY while the slave's flops are still in reset, so it is lost.
-     - high s s
-     - ``ahb_hreadyout`` is low from reset until the ynchronized reset releases and the first      r tatus copy arrives.                           r
-     - Bench run ``test=fabric_reset`` (write and ead-back in the first and second cycles, the elease moved across the fabric period)
+     - high
+     - ``ahb_hreadyout`` is low from reset until the synchronized reset releases and the first status copy arrives.
+     - Bench runs ``test=fabric_reset`` (write and read-back in the first and second cycles, the release moved across the fabric period) and ``test=reset_release``
    * - R5
      - Horizontal Metal5 pins over horizontal Metal1 rails never cross, so most lane rows have no supply path.
-     - high t
-     - The lane's straps and pins are vertical Metal5 on the top's TopMetal1 pitch, joined o the rails by via stacks.                    a
-     - The lane's sign-off grid and IR checks (0.6%) and the top's grid check with the lane's bstract
+     - high
+     - The lane's straps and pins are vertical Metal5 on the top's TopMetal1 pitch, joined to the rails by via stacks.
+     - The lane's sign-off grid and IR checks (0.6%) and the top's grid check with the lane's abstract
    * - R6
      - At eight lanes the re-estimator and the demapper both need the posterior read port in one hop.
-     - medium t
-     - A fixed slot table in each 32-cycle round: nine slots for the re-estimator and two for he demapper, fetched one hop ahead.           t
-     - Assertion in ``prx_post_array`` in every bench run, and ``scripts/slot_table.py`` at LANES 2 o 8
+     - medium
+     - A fixed slot table in each 32-cycle round: nine slots for the re-estimator and two for the demapper, fetched one hop ahead.
+     - Assertion in ``prx_post_array`` in every bench run, and ``scripts/slot_table.py`` at LANES 2 to 8
    * - R7
      - Seven-bit magnitudes need 800 bits of check state a layer, but three macros give 768 in eight cycles.
      - medium
@@ -52,39 +52,39 @@ held, its fix, and the test or run that covers it.
      - Decoder unit test, which compares every check state word with the model
    * - R8
      - The free-running copy resets the counters with the fabric, lets a late write miss a burst and can mix a new PASSES with an old LLR_SCALE.
-     - medium c c
-     - CONFIG holds both fields in one word, the ounters are core state, and a bound in core   c ycles is stated with the order free inside.
-     - Bench run ``test=config_sweep`` and the ounter reads after each reset
+     - medium
+     - CONFIG holds both fields in one word, the counters are core state, and a bound in core cycles is stated with the order free inside.
+     - Bench run ``test=config_sweep`` and the counter reads after each reset
    * - R9
      - The ECO adds gate delays on the saturated sum, and a carry-save merge of the forward could remove the instance that the ECO searches for.
-     - medium i R
-     - Every saturation stays a ``prx_post_sat`` nstance with a resolved sum, and the patched  f TL is placed as a timing probe.               r
-     - The ECO dry run, which reports instances ound, cells changed and the slack of both evisions
+     - medium
+     - Every saturation stays a ``prx_post_sat`` instance with a resolved sum, kept out of repair, and the patched RTL is placed as a timing probe.
+     - The ECO dry runs and the ECO on the routed base, which report instances found, cells changed and the slack of both revisions (``runs/eco-01.rst``, ``runs/eco-02.rst``)
    * - R10
      - Sizing the core from flat cells while the top counts lanes by their outlines gives 66% instead of 57%.
      - medium
      - Utilization is defined flat and the script reports both figures side by side.
-     - The utilization script in CI on the placed top
+     - The utilization script and the floorplan check in CI on the placed top
    * - R11
      - Blockages over every channel also covered the band under the sample macros, leaving capture flops 0.8 mm from their pins.
-     - medium o o
-     - Blockages only in the gaps between macros of ne row; the bands facing macro pins stay      ( pen.                                          r
-     - The SRAM capture report at each placement distance from each output pin to its egister, and the read-path slack)
+     - medium
+     - Blockages only in the gaps between macros of one row; the bands facing macro pins stay open.
+     - The SRAM capture report at each placement (distance from each output pin to its register, and the read-path slack)
    * - S1
      - A check sends -4 to a bit whose channel LLR stays +10. With the a-priori added back and the check state cleared, pass 3 ends at -2, a wrong bit.
-     - high a
-     - The channel LLR of a bit excludes its own -priori, and the initial posterior equals     t it, so each message is counted once a pass.
-     - The demapper unit test's multi-pass case and he model's pass-over-pass test
+     - high
+     - The channel LLR of a bit excludes its own a-priori, and the initial posterior equals it, so each message is counted once a pass.
+     - The demapper unit test's multi-pass case and the model's pass-over-pass test
    * - S2
      - A fabric reset falls while the core captures the holding register, so the core can capture 0000, 1110 or a metastable PASSES and never end its passes.
-     - high s t
-     - The holding registers have no reset, and a ide reloads its holding register only after   d he other side's handshake is seen idle.       s
-     - The register unit test with a fabric reset uring a capture, and the crossing check in ign-off
+     - high
+     - The holding registers have no reset, and a side reloads its holding register only after the other side's handshake is seen idle.
+     - The register unit test with a fabric reset during a capture, and the crossing check in sign-off
    * - S3
      - With only an upper bound on insertion delay, a 1.8 ns tree beside a 3.0 ns neighbour fails hold on the chip after a clean block sign-off.
-     - medium o t
-     - The arrival at the port registers is a target f 2.7 ns with 0.3 ns tolerance, agreed with   f he neighbours.
-     - The clock check script at both corners, which ails outside the band
+     - medium
+     - The arrival at the port registers is a target of 2.7 ns with 0.3 ns tolerance, agreed with the neighbours.
+     - The clock check script (``make top-clock-check``) at both corners, which fails outside the band
    * - F1
      - The decoder's registers were fenced into the band alone. A placement fence holds only its own group, so after global placement the band held 6,258 registers and 227 other cells, the decoder's logic stood north of the posterior row and in the west strip, and 14,946 nets had to cross the row's line over 4,874 tracks (428,001 gcell edges over capacity).
      - high
