@@ -1,6 +1,10 @@
 Sign-off run: the lane passes
 =============================
 
+This run judged the lane at sixteen strap pitches. The lane was widened
+to eighteen afterwards for the top's capture band and passed its whole
+sign-off again (run lane-05), and that lane is the one that the top uses.
+
 The lane was judged whole with ``signoff run signoff/prx_fft_lane.toml -j 4``
 at commit 80e9060, on the routed lane of run lane-03 (725.76 by 325.08 um)
 and the top's bench with the lane where it stands (as
