@@ -160,7 +160,7 @@ routed top. Three more variants (07b, 07i, 07j) were stopped before they
 reached detailed routing and are not counted.
 
 ``signoff run signoff/paroquet_rx.toml -j 8`` on this database failed
-these checks, among the first to finish::
+these checks::
 
   FAIL  structure    fail constant_output: ahb_hresp; fail unread_input: 22 unread inputs (ahb_hsize[2], ahb_htrans[0], ahb_hwdata[16] ...)
   FAIL  crossings    fail unlisted/func: 98 crossings with no [[crossing]] entry (the two reset synchronizers, the register handshakes)
@@ -170,6 +170,18 @@ these checks, among the first to finish::
   FAIL  slack        recovery: -0.042 ns, 15 of 1,205 endpoints
                      setup: -2.269 ns, u_post_array.u_sram_5.rd_data[31] to u_ldpc.g_lane[31].u_lane.difference[7], 502 of 31,196 endpoints, -267.8 ns in all
                      output_setup: -1.051 ns, u_demapper.apriori_buffer[511] to scan_out[24]
+
+Port skew failed as well, at 0.996 ns against 0.5 ns, with 88 of 423 port
+registers over, the latest ``u_demapper.apriori_buffer[511]`` (the end of
+chain 24) at 3.707 ns. Every other check passed, among them DRC, LVS,
+routing (no router violation), antennas, the grid, static IR drop (0.065%
+against 2.4%), hold (+0.049 ns at the fast corner) and power (122.6 mW). The
+verdict, after 95 minutes with eight jobs::
+
+  SIGNOFF FAIL paroquet_rx (not signed off): 25 passed; failed: structure, crossings, slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults
+
+The record item fails because ``runs/signoff.csv`` has no row for the top
+yet, and these figures were not recorded, since the database does not pass.
 
 The structure and crossing items concern the configuration, not the
 layout. The fanout misses are the north trunk's nodes, which take the lanes,
