@@ -32,8 +32,12 @@ nets_rerouted       1,052
 
 Its only failure was an exception for fill that matched no change, because
 the ECO moves no fill; the exception is removed. The structure and crossing
-entries are the base's, added to both configurations after these runs; a
-run of those three checks alone was started on the same layout. The timing,
+entries are the base's, added to both configurations after these runs. A
+run of those three checks alone on the same layout then passed::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    5 of 5 items passed
+  PASS  frozen       6 of 6 items passed The timing,
 clock and electrical misses are the base's, which the ECO neither causes nor
 mends (setup -2.2765 ns against the base's -2.2687 ns, hold +0.048 ns), and
 they stand in ``signoff/pending`` for both revisions.
