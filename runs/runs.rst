@@ -27,4 +27,5 @@ top-05           top    clock tree  -0.96     -475      +0.02      n/a       n/a
 top-06           top    global      -1.268    -609      +0.094     428,001   n/a  1,629,752
 lane-05          lane   GDS         +1.783    0         +0.062     0         0    149,955
 top-07           top    GDS         -2.269    -267.8    +0.049     1,141     0    1,772,466
+eco-02           top    ECO, GDS    -2.277    n/a       +0.048     n/a       0    1,773,915
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========
