@@ -8,6 +8,8 @@ namespace eval scan {
   variable port_buffer sg13g2_buf_2
   variable band_um 15.0
   variable band_axis short
+  variable fold 0
+  variable keep_port_buffers 0
 }
 
 # Swap every plain flop for its scan twin
@@ -171,6 +173,9 @@ proc scan::buffer_after {net name x y} {
   [$buffer findITerm X] connect $output
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  if {$scan::keep_port_buffers} {
+    $buffer setDoNotTouch 1
+  }
   return $output
 }
 
@@ -255,9 +260,60 @@ proc scan::stitch_chains {chains} {
       set segment [lrange $order $start [expr {$end - 1}]]
       set start $end
       lassign [lindex $domain_chains $index] chain_clock in_port out_port
+      if {$scan::fold} {
+        set segment [scan::fold_segment $segment $glued_to $out_port]
+      }
       scan::stitch_one $segment $in_port $out_port
     }
   }
+}
+
+# Fold a chain's flops so that both of its ends lie near its ports
+# The flops on one side of the segment's middle line run away from the
+# output port and those on the other side come back, so that a chain whose
+# ports stand on one edge neither starts nor ends across the die. Flops
+# glued to a synchronizer stage move as one unit.
+proc scan::fold_segment {segment glued_to out_port} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $out_port] getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set die [$block getDieArea]
+  set vertical_edge [expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]}]
+
+  # Units: a flop with the flops glued after it
+  set units {}
+  set unit {}
+  foreach inst $segment {
+    lappend unit $inst
+    if {![dict exists $glued_to [$inst getName]]} {
+      lappend units $unit
+      set unit {}
+    }
+  }
+  if {[llength $unit]} {
+    lappend units $unit
+  }
+
+  # Split across the edge's normal at the median, sort each side by distance
+  set keyed {}
+  foreach unit $units {
+    lassign [[lindex $unit 0] getLocation] x y
+    if {$vertical_edge} {
+      lappend keyed [list [expr {abs($x - $port_x)}] $y $unit]
+    } else {
+      lappend keyed [list [expr {abs($y - $port_y)}] $x $unit]
+    }
+  }
+  set by_side [lsort -integer -index 1 $keyed]
+  set half [expr {[llength $by_side] / 2}]
+  set out [lsort -integer -index 0 [lrange $by_side 0 [expr {$half - 1}]]]
+  set back [lsort -integer -decreasing -index 0 [lrange $by_side $half end]]
+  set folded {}
+  foreach entry [concat $out $back] {
+    lappend folded {*}[lindex $entry 2]
+  }
+  return $folded
 }
 
 # Stitch one chain from its input port to its output port

@@ -4,9 +4,17 @@
 # Top chains 0 to 2 * LANES - 1 pass through the lanes in the netlist itself.
 # The rest hold the top's flops: chain 31 the fabric_clk flops, the others
 # the core_clk flops. The bands of the order run east to west, because the
-# lane row and the posterior rows block routes across the short side.
+# lane row and the posterior rows block routes across the short side. All
+# scan ports stand on the west edge, so each chain is folded to start and
+# end there: a chain that ended 4.3 mm east of its port missed the output
+# budget of scan_out in the functional mode by 1.05 ns.
 source $::env(FLOW_COMMON)/scan.tcl
 set scan::band_axis long
+set scan::fold 1
+# Timing repair removed the buffers of scan_in[11] and scan_in[12] in run
+# 07, so that the ports drove a flop 2 mm away, and sign-off's electrical
+# check failed on them; the port buffers are now kept as stitched.
+set scan::keep_port_buffers 1
 set lane_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "prx_fft_lane"} {
