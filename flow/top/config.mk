@@ -117,9 +117,12 @@ export TOP_TRUNK_CELL ?= sg13g2_buf_16
 # each buffer less takes about 0.1 ns off the insertion delay.
 export TOP_TRUNK_STEP ?= 1250
 export TOP_TRUNK_LEVELS ?= 4
-export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+# The sample port registers came out at 3.06 to 3.11 ns with a third delay
+# cell (run 07), 0.36 ns over the neighbours' 2.7 ns.
+export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export TOP_LEAF_SKEW ?= 0.15
+export TOP_CLOCK_SPLIT_CELL ?= sg13g2_buf_8
 export HOLD_SLACK_MARGIN ?= 0.1
 export SETUP_SLACK_MARGIN ?= 0.0
 export TNS_END_PERCENT ?= 100

@@ -238,10 +238,74 @@ set main_leaves [clock_split $net $middle $main_y $core_x0 [expr {$core_x1 + 1}]
   [lmap iterm [concat $main $block_ports $gates] {lindex [centre_of $iterm] 0}]]
 attach $main_leaves $main
 
-# Take the clock gates from the nodes three levels above the leaves
-# The demapper's registers sit behind two gates and their trees, so the
-# gates skip the last three trunk buffers and bring those registers back to
-# about the arrival of the free ones.
+# Copy each clock gate for every trunk node one level above the leaves
+# that its loads stand under
+# One gate at a node three levels up clocked the demapper's registers and
+# its own gates all over the core through a tree of twelve levels, which
+# put them at 3.79 ns behind their second gate. Each copy takes the loads
+# under its node, with the gate's own enable and test enable, so that every
+# copy's tree spans an eighth of the core, as a leaf's does. The first group
+# keeps the gate itself.
+proc place_clock_cell {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set site [expr {round(0.48 * $::dbu)}]
+  set row [expr {round(3.78 * $::dbu)}]
+  set x [expr {[$core xMin] + (round($x * $::dbu) - [$core xMin]) / $site * $site}]
+  set y [expr {[$core yMin] + (round($y * $::dbu) - [$core yMin]) / $row * $row}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc copy_gates {iterms level} {
+  set block [ord::get_db_block]
+  set nodes [dict get $::nodes $level]
+  foreach iterm $iterms {
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    set groups {}
+    foreach load [input_pins $gated] {
+      set x [lindex [centre_of $load] 0]
+      set best 0
+      for {set index 1} {$index < [llength $nodes]} {incr index} {
+        if {abs([lindex $nodes $index 1] - $x) < abs([lindex $nodes $best 1] - $x)} {
+          set best $index
+        }
+      }
+      dict lappend groups $best $load
+    }
+    set copy 0
+    dict for {index loads} $groups {
+      if {$copy == 0} {
+        set cell $gate
+      } else {
+        set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+        foreach pin {GATE SCE} {
+          [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
+        [$cell findITerm GCLK] connect $net
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      [$cell findITerm CLK] connect [lindex $nodes $index 0]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        lassign [centre_of $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      place_clock_cell $cell [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      puts [format "cts: %s copy %d takes %d loads from the %s node at %.1f um" [$gate getName] $copy \
+        [llength $loads] $level [lindex $nodes $index 1]]
+      incr copy
+    }
+  }
+}
+copy_gates $gates main.1
+
 proc attach_to_nodes {iterms level what} {
   foreach iterm $iterms {
     set x [lindex [centre_of $iterm] 0]
@@ -255,7 +319,6 @@ proc attach_to_nodes {iterms level what} {
     puts [format "cts: %s clocked from the %s node at %.1f um" [[$iterm getInst] getName] $what [lindex $best 1]]
   }
 }
-attach_to_nodes $gates main.3 main
 
 foreach iterm $gated_sinks {
   $iterm disconnect

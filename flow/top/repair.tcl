@@ -1,5 +1,8 @@
 # Top timing repair after the clock tree
 
+# Keep every clock net within the fanout limit
+source $::env(TOP_FLOW_DIR)/clock_fanout.tcl
+
 # Read the constraints again with the built tree
 # The port budgets then count from the mean arrival at the registers.
 set ::clock_tree_built 1
