@@ -71,6 +71,13 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/fences.tcl
 # The fences stop two rows short of the lanes' halo, which keeps those rows
 # of the sample capture band for the north clock trunk and repair buffers.
 export TOP_CAPTURE_DEPTH ?= 12
+# The decoder lanes, the rotators, the forward and the posterior array's
+# logic are fenced into the band and as much of the area east of the rows
+# as TOP_LANE_DENSITY needs (lane_fence.tcl). At 0.72 with the west strip
+# included (run 08b) and at 0.68 without timing-driven placement (08c),
+# global routing overflowed.
+export TOP_LANE_FENCE ?= 1
+export TOP_LANE_DENSITY ?= 0.68
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 # The halo is kept by cutting the rows, so the macro placer, which only
 # skips the fixed macros, is told to add no halo blockages of its own.
@@ -100,7 +107,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_placed.tcl
 # The decoder packs closer in its band at 0.70, so that less of its logic
 # spreads north of the posterior row, across which global routing fails.
 export PLACE_DENSITY ?= 0.70
-export GPL_TIMING_DRIVEN ?= 0
+# Timing-driven placement pulls the decoder lanes towards the macro
+# columns that they read. Without it the lane fence's placement missed
+# setup by 1.21 ns after the tree and overflowed global routing (run 08c).
+export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Clock tree and repair

@@ -141,7 +141,13 @@ set east_x [expr {[dict get $::floorplan north_row_x1] + $::env(TOP_HALO)}]
 set band_box [list $post_x0 [expr {$band_y0 + $margin}] $east_x [expr {$band_y1 - $margin}]]
 set east_box [list $east_x [expr {$band_y0 + $margin}] $core_x1 [expr {$check_y - $margin}]]
 set region [odb::dbRegion_create $block decoder_band]
-foreach box [list $band_box $east_box] {
+# With the lane fence, lane_fence.tcl splits the group and draws both
+# fences itself.
+set decoder_boxes [list $band_box $east_box]
+if {$::env(TOP_LANE_FENCE)} {
+  set decoder_boxes {}
+}
+foreach box $decoder_boxes {
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
 }
 set group [odb::dbGroup_create $region decoder_band]
@@ -174,6 +180,10 @@ foreach inst [$block getInsts] {
 puts [format "fences: %d registers and %d logic cells in the decoder fence, %d cells outside it, %d of them feeding both sides" \
   $registers $logic [expr {$outside + $shared}] $shared]
 puts [format "fences: band %.1f %.1f %.1f %.1f, east %.1f %.1f %.1f %.1f" {*}$band_box {*}$east_box]
+
+if {$::env(TOP_LANE_FENCE)} {
+  source $::env(TOP_FLOW_DIR)/lane_fence.tcl
+}
 
 # Put the core reset synchronizer at the middle of the decoder band
 # Its output resets every core register, and from the west end the farthest
