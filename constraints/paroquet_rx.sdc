@@ -119,9 +119,13 @@ set_output_delay {*}$fabric_outside -max [expr {0.25 * $fabric_period}] $fabric_
 set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_out
 
 # Scan enable in the flow
-# It spreads across the whole die, so it gets half of the core period.
+# It spreads across the whole die to every flop. It changes only between
+# shifting and capture, with the 40 ns test clock of the shift mode, and
+# both sign-off modes hold it by case analysis, so the flow gives its tree
+# the whole core period. With half of it (run 08), its 15,000 loads were
+# the flow's worst endpoints at -1.14 ns and took repair from the decoder.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 }
 
