@@ -30,7 +30,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
   $(TOP_LANE_VIEWS)/prx_fft_lane.lef
 
-.PHONY: top-netlist top-floorplan top-place top-cts top-grt top-route top-finish check-floorplan \
+.PHONY: top-netlist top-floorplan top-place top-cts top-grt top-route top-finish top-repair top-repair-round check-floorplan \
   check-floorplan-selftest top-utilization top-sram-capture top-paths top-picture top-clock-check \
   top-clock-check-selftest
 
@@ -58,6 +58,46 @@ $(eval $(call top_stage,cts,4_cts))
 $(eval $(call top_stage,grt,5_1_grt))
 $(eval $(call top_stage,route,5_route))
 $(eval $(call top_stage,finish,6_final))
+
+# Repair the routed top on sign-off's parasitics
+# Each round has sign-off extract the routed top (its parasitics item
+# alone), keeps the database that it starts from as 6_routed_N.odb, repairs
+# on those parasitics, writes the fill stage again and has the flow write
+# the final views from it. The repair reads the project's constraints
+# itself, after the parasitics. The nets that a round changes carry only
+# estimates, and the first round of run 08i left setup 0.29 ns short of
+# its own figure on them, so a second round repairs on fresh extraction.
+TOP_PARASITICS_OUT = $(BUILD)/signoff/top-parasitics
+TOP_REPAIR_JOBS ?= 3
+TOP_REPAIR_ROUNDS ?= 1 2
+TOP_SIGNOFF_CONFIG ?= signoff/paroquet_rx.toml
+
+top-repair:
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "top-repair: no routed top"; exit 1; }
+	rm -f $(TOP_REPORTS)/signoff_repair.rpt
+	@for round in $(TOP_REPAIR_ROUNDS); do \
+	  $(MAKE) --no-print-directory top-repair-round TOP_REPAIR_ROUND=$$round || exit 1; \
+	done
+	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_DEF=$(TOP_OUT)/finish.def \
+	  $(PNR_EXE) -no_init -exit flow/top/export_def.tcl > $(TOP_OUT)/finish_def.log 2>&1
+	@cat $(TOP_REPORTS)/signoff_repair.rpt
+
+top-repair-round:
+	signoff run $(TOP_SIGNOFF_CONFIG) --only parasitics -j $(TOP_REPAIR_JOBS) --out $(TOP_PARASITICS_OUT) \
+	  > $(TOP_OUT)/parasitics_$(TOP_REPAIR_ROUND).log 2>&1 || { tail -20 $(TOP_OUT)/parasitics_$(TOP_REPAIR_ROUND).log; exit 1; }
+	cp -p $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_routed_$(TOP_REPAIR_ROUND).odb
+	cp -p $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_routed.sdc
+	cp -p $(TOP_SDC) $(TOP_RESULTS)/6_repair.sdc
+	echo "round $(TOP_REPAIR_ROUND)" >> $(TOP_REPORTS)/signoff_repair.rpt
+	REPAIR_BASE_DB=6_routed_$(TOP_REPAIR_ROUND).odb REPAIR_BASE_SDC=6_repair.sdc \
+	  REPAIR_SPEF_SLOW=$(abspath $(TOP_PARASITICS_OUT))/parasitics/slow_1p08V_125C.spef \
+	  REPAIR_SPEF_FAST=$(abspath $(TOP_PARASITICS_OUT))/parasitics/fast_1p32V_m40C.spef \
+	  REPAIR_REPORT=$(abspath $(TOP_REPORTS))/signoff_repair.rpt REPAIR_REPORTS=$(abspath $(TOP_REPORTS)) \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/signoff_repair.tcl) RUN_LOG_NAME_STEM=signoff_repair_$(TOP_REPAIR_ROUND) \
+	  > $(TOP_OUT)/repair_$(TOP_REPAIR_ROUND).log 2>&1 || { tail -30 $(TOP_OUT)/repair_$(TOP_REPAIR_ROUND).log; exit 1; }
+	cp -p $(TOP_RESULTS)/6_routed.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_FLOW) do-6_report do-gds > $(TOP_OUT)/repair_final_$(TOP_REPAIR_ROUND).log 2>&1 \
+	  || { tail -30 $(TOP_OUT)/repair_final_$(TOP_REPAIR_ROUND).log; exit 1; }
 
 TOP_STAGE ?= place
 TOP_DEF ?= $(TOP_OUT)/$(TOP_STAGE).def

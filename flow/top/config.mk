@@ -127,15 +127,26 @@ export TOP_TRUNK_CELL ?= sg13g2_buf_16
 # each buffer less takes about 0.1 ns off the insertion delay.
 export TOP_TRUNK_STEP ?= 1250
 export TOP_TRUNK_LEVELS ?= 4
-# The sample port registers came out at 3.06 to 3.11 ns with a third delay
-# cell (run 07), 0.36 ns over the neighbours' 2.7 ns.
-export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
-export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+# The port branches' delay cells bring their registers to the neighbours'
+# 2.7 ns. With the gate copies and the split leaves the nodes came later,
+# and two cells put the sample port registers at 3.19 to 3.28 ns and the
+# block port registers at 2.91 ns (run 08i), so each branch has one less.
+export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd1_1
+export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd3_1
 export TOP_LEAF_SKEW ?= 0.15
 export TOP_CLOCK_SPLIT_CELL ?= sg13g2_buf_8
 export HOLD_SLACK_MARGIN ?= 0.1
 export SETUP_SLACK_MARGIN ?= 0.0
 export TNS_END_PERCENT ?= 100
+
+# Repair on sign-off's parasitics after routing (signoff_repair.tcl)
+# Sign-off read setup 1.1 ns worse than the flow's own extraction, so the
+# margins stay small and only cover the stale parasitics of the nets that
+# the repair itself changes.
+export TOP_REPAIR_SLEW_MARGIN ?= 10
+export TOP_REPAIR_CAP_MARGIN ?= 10
+export TOP_REPAIR_SETUP_MARGIN ?= 0.1
+export TOP_REPAIR_HOLD_MARGIN ?= 0.05
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -256,55 +256,109 @@ proc place_clock_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-proc copy_gates {iterms level} {
-  set block [ord::get_db_block]
-  set nodes [dict get $::nodes $level]
-  foreach iterm $iterms {
-    set gate [$iterm getInst]
-    set gated [[$gate findITerm GCLK] getNet]
-    set groups {}
-    foreach load [input_pins $gated] {
-      set x [lindex [centre_of $load] 0]
-      set best 0
-      for {set index 1} {$index < [llength $nodes]} {incr index} {
-        if {abs([lindex $nodes $index 1] - $x) < abs([lindex $nodes $best 1] - $x)} {
-          set best $index
-        }
-      }
-      dict lappend groups $best $load
+# A gate behind a gate is copied the same way: each copy of the inner gate
+# takes its loads under one node and its clock from the outer gate's copy
+# for that node. The apriori buffers' gates, behind the demapper's, each
+# clocked 256 registers spread over a millimetre of the core through eight
+# levels, at
+# up to 4.5 ns.
+# Nodes are {net x region}; a load under the lane row's capture band takes
+# a node of the north trunk, any other a node of the main trunk.
+proc nearest_node {nodes load} {
+  lassign [centre_of $load] x y
+  lassign $::north_box x0 y0 x1
+  set region [expr {$y >= $y0 && $x >= $x0 && $x <= $x1 ? "north" : "main"}]
+  set best -1
+  for {set index 0} {$index < [llength $nodes]} {incr index} {
+    lassign [lindex $nodes $index] net node_x node_region
+    if {$node_region ne $region} {
+      continue
     }
-    set copy 0
-    dict for {index loads} $groups {
-      if {$copy == 0} {
-        set cell $gate
-      } else {
-        set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
-        foreach pin {GATE SCE} {
-          [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
-        [$cell findITerm GCLK] connect $net
-        foreach load $loads {
-          $load disconnect
-          $load connect $net
-        }
-      }
-      [$cell findITerm CLK] connect [lindex $nodes $index 0]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach load $loads {
-        lassign [centre_of $load] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      place_clock_cell $cell [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-      puts [format "cts: %s copy %d takes %d loads from the %s node at %.1f um" [$gate getName] $copy \
-        [llength $loads] $level [lindex $nodes $index 1]]
-      incr copy
+    if {$best < 0 || abs($node_x - $x) < abs([lindex $nodes $best 1] - $x)} {
+      set best $index
     }
   }
+  return $best
 }
-copy_gates $gates main.1
+
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
+# The nodes under which a gate's registers stand, behind any inner gates
+proc gate_nodes {gate nodes} {
+  set found {}
+  foreach load [input_pins [[$gate findITerm GCLK] getNet]] {
+    if {[is_gate [$load getInst]]} {
+      foreach index [gate_nodes [$load getInst] $nodes] {
+        dict set found $index 1
+      }
+    } else {
+      dict set found [nearest_node $nodes $load] 1
+    }
+  }
+  return [lsort -integer [dict keys $found]]
+}
+
+# Copy a gate for every node that it serves, clock each copy from the
+# parent's net for that node, and hang the loads on the copies
+proc copy_gate {gate nodes parents level} {
+  set block [ord::get_db_block]
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [input_pins $gated]
+  set outputs {}
+  set copy 0
+  foreach index [gate_nodes $gate $nodes] {
+    if {$copy == 0} {
+      set cell $gate
+      set net $gated
+    } else {
+      set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+      foreach pin {GATE SCE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
+      [$cell findITerm GCLK] connect $net
+    }
+    [$cell findITerm CLK] disconnect
+    [$cell findITerm CLK] connect [dict get $parents $index]
+    dict set outputs $index [list $cell $net]
+    incr copy
+  }
+  set parts {}
+  foreach load $loads {
+    set inst [$load getInst]
+    if {[is_gate $inst]} {
+      copy_gate $inst $nodes [dict map {index entry} $outputs {lindex $entry 1}] [expr {$level + 1}]
+      continue
+    }
+    set index [nearest_node $nodes $load]
+    lassign [dict get $outputs $index] cell net
+    if {[$load getNet] ne $net} {
+      $load disconnect
+      $load connect $net
+    }
+    dict lappend parts $index $load
+  }
+  # Place each copy at the centre of what it drives
+  dict for {index entry} $outputs {
+    lassign $entry cell net
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach load [input_pins $net] {
+      lassign [centre_of $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count} {
+      place_clock_cell $cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+    puts [format "cts: %s (level %d) at the node at %.1f um drives %d loads" [$cell getName] $level \
+      [lindex $nodes $index 1] $count]
+  }
+}
 
 proc attach_to_nodes {iterms level what} {
   foreach iterm $iterms {
@@ -347,6 +401,35 @@ set north_leaves [clock_split $net $north_middle $north_y $lane_x0 $lane_x1 3 no
     [lmap iterm $lane_pins {lindex [centre_of $iterm] 0}]]]
 attach $north_leaves $north
 attach_to_nodes $lane_pins north.1 north
+
+# The loads are grouped by the nodes one level above the leaves, and each
+# outer copy takes its clock from the node above that one, which saves a
+# trunk buffer for the gated registers: behind two gates and two trees, the
+# demapper's registers still reached 3.28 ns from the lower nodes. A node
+# two levels up then drives its two branches and at most six copies. Loads
+# in the capture band over the lanes take the north trunk's nodes, since
+# from the main trunk their clock had to go round the lane row (3.11 ns).
+set ::north_box [list $lane_x0 $lane_y1 $lane_x1]
+set node_list {}
+set node_nets {}
+foreach {trunk region} {main main north north} {
+  set upper_list [dict get $::nodes $trunk.2]
+  foreach node [dict get $::nodes $trunk.1] {
+    lassign $node net x
+    set upper -1
+    for {set index 0} {$index < [llength $upper_list]} {incr index} {
+      if {$upper < 0 || abs([lindex $upper_list $index 1] - $x) < abs([lindex $upper_list $upper 1] - $x)} {
+        set upper $index
+      }
+    }
+    dict set node_nets [llength $node_list] [lindex $upper_list $upper 0]
+    lappend node_list [list $net $x $region]
+  }
+}
+foreach iterm $gates {
+  copy_gate [$iterm getInst] $node_list $node_nets 1
+}
+
 
 # Give the port registers branches of their own
 # Each branch starts at the trunk node nearest the registers one level above
