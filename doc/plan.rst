@@ -247,6 +247,17 @@ the band, so the fence takes every cell whose fan-out reaches only the
 fenced units' registers and macros. The fence is released after global
 placement, so that repair buffers can stand where their wires need them.
 
+Within that group, the decoder lanes, both rotators, the forward and the
+posterior array's own logic have a fence of their own: the band from its
+west end, then as far into the east area as holds them at 68% (to about
+4.35 mm), so that no lane stands farther from a macro column than the
+band is long. The rest of the decoder keeps the east area beyond it. Left
+to the placer in the band and the whole east area, the lanes spread to the
+east edge and the forward's worst path ran 5.8 mm (``runs/top-08.rst``).
+Each output group of the read rotator takes data from every macro column
+for one shift or another, so fences per column would not shorten the
+crossing, and they filled the band to over 90%.
+
 The output unit and its pins sit on the south edge east of the southern
 row, and registers, control and the reset synchronizers at the west end
 beside their pins. Macros keep a halo of at least 20 um. Soft blockages fill
@@ -298,7 +309,12 @@ two levels add.
 ``core_clk`` enters on the west edge and runs along a trunk on the long axis
 to a branch for each band. The insertion delay at every register and macro
 clock pin, the lane's own tree included, is at most 3.0 ns at the slow
-corner. At the port registers the arrival is a target of 2.7 ns with a
+corner. Each clock gate at the root (demapper, re-estimator, hop table) is
+copied under every trunk node, one level above the leaves, that has its
+loads below it, so that no gated tree spans more than an eighth of the
+core; the demapper's single gate had put its registers at 3.79 ns. Clock
+nets over the kit's fanout limit of 8 get one level of buffers after the
+tree is built. At the port registers the arrival is a target of 2.7 ns with a
 tolerance of 0.3 ns, agreed with the neighbours' trees (``doc/interface.rst``,
 Port timing). Every skew choice is written in the clock script.
 

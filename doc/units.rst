@@ -45,7 +45,9 @@ The top has one parameter, ``LANES`` (2 to 8, default 4). Scan chains 0
 to ``2 LANES - 1`` of the top pass straight through the lanes: lane ``k``
 chain ``j`` is top chain ``2k + j``. The chains above them hold the top's
 own flops, stitched by location after placement, with the ``fabric_clk``
-flops on chain 31 alone. At four lanes the longest chain is a lane's, 675
+flops on chain 31 alone. Every scan port stands on the west edge, so each
+of these chains runs east along one half of its flops and back west along
+the other, and starts and ends beside its ports. At four lanes the longest chain is a lane's, 675
 flops.
 
 Posterior array
