@@ -279,5 +279,7 @@ Because the budgets count from this block's own clock arrival, hold at the
 neighbours depends on the two trees arriving together. The core clock
 arrival at the port registers is therefore a target, not only a bound: it
 is 2.7 ns at the slow corner with a tolerance of 0.3 ns either way (never
-above the 3.0 ns limit), and the neighbours' trees are built to the same
-target. The fast-corner arrival is reported beside it for the chip team.
+above the 3.0 ns limit), and 1.25 ns at the fast corner with 0.15 ns either
+way, the same tree scaled by the fast corner's delays (0.46 of the slow
+ones). The neighbours' trees are built to the same targets, and both bounds
+are checked at both corners.

@@ -315,8 +315,9 @@ loads below it, so that no gated tree spans more than an eighth of the
 core; the demapper's single gate had put its registers at 3.79 ns. Clock
 nets over the kit's fanout limit of 8 get one level of buffers after the
 tree is built. At the port registers the arrival is a target of 2.7 ns with a
-tolerance of 0.3 ns, agreed with the neighbours' trees (``doc/interface.rst``,
-Port timing). Every skew choice is written in the clock script.
+tolerance of 0.3 ns at the slow corner, and 1.25 ns with 0.15 ns at the fast
+corner, agreed with the neighbours' trees (``doc/interface.rst``, Port
+timing); ``make top-clock-check`` holds both bounds at both corners. Every skew choice is written in the clock script.
 
 ECO provision
 -------------

@@ -170,10 +170,17 @@ check-floorplan-selftest:
 	@grep "FAIL" $(TOP_OUT)/selftest.log
 	@echo "check_floorplan: the bad layout failed as it must"
 
+# Port register arrival targets agreed with the neighbours, by corner (ns)
+TOP_PORT_TARGET ?= 2.7
+TOP_PORT_TOLERANCE ?= 0.3
+TOP_PORT_TARGET_FAST ?= 1.25
+TOP_PORT_TOLERANCE_FAST ?= 0.15
+
 # Check the core clock's arrival at every register, SRAM and lane
 top-clock-check:
 	TOP_STAGE_DB=$(TOP_DB_STAGE).odb TOP_STAGE_SDC=$(TOP_SDC_STAGE).sdc TOP_PARASITICS=$(TOP_PARASITICS) \
-	  TOP_CLOCK_LIMIT=3.0 TOP_PORT_TARGET=2.7 TOP_PORT_TOLERANCE=0.3 \
+	  TOP_CLOCK_LIMIT=3.0 TOP_PORT_TARGET=$(TOP_PORT_TARGET) TOP_PORT_TOLERANCE=$(TOP_PORT_TOLERANCE) \
+	  TOP_PORT_TARGET_FAST=$(TOP_PORT_TARGET_FAST) TOP_PORT_TOLERANCE_FAST=$(TOP_PORT_TOLERANCE_FAST) \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_check.tcl) RUN_LOG_NAME_STEM=clock_check \
 	  > $(TOP_OUT)/clock_check_$(TOP_STAGE).log 2>&1; status=$$?; \
 	  grep "^clock_check:" $(TOP_OUT)/clock_check_$(TOP_STAGE).log; \

@@ -14,8 +14,8 @@ if {$::env(TOP_PARASITICS) eq "extracted"} {
   puts "clock_check: wires from the placement"
 }
 set limit $::env(TOP_CLOCK_LIMIT)
-set target $::env(TOP_PORT_TARGET)
-set tolerance $::env(TOP_PORT_TOLERANCE)
+set target [dict create slow $::env(TOP_PORT_TARGET) fast $::env(TOP_PORT_TARGET_FAST)]
+set tolerance [dict create slow $::env(TOP_PORT_TOLERANCE) fast $::env(TOP_PORT_TOLERANCE_FAST)]
 set block [ord::get_db_block]
 set failures 0
 
@@ -169,9 +169,10 @@ proc port_registers {pattern} {
   return [dict keys $registers]
 }
 
-# Hold the port registers to the neighbours' target at the slow corner
+# Hold the port registers to the neighbours' target at both corners
 # The arrival is the mean of the early and late arrival, which takes the
-# derates out. The fast corner is reported for the chip team.
+# derates out. Each corner has its own target and tolerance, both bounds
+# checked, since a tree that comes out early fails hold at the neighbour.
 foreach {interface pattern} {samples s_axis_* blocks m_axis_*} {
   set pins [port_registers $pattern]
   foreach scene {slow fast} {
@@ -190,20 +191,19 @@ foreach {interface pattern} {samples s_axis_* blocks m_axis_*} {
       set low [expr {min($low, $mean)}]
       set high [expr {max($high, $mean)}]
       set sum [expr {$sum + $mean}]
-      if {$scene eq "slow" && abs($mean - $target) > $tolerance + 1e-6} {
+      if {abs($mean - [dict get $target $scene]) > [dict get $tolerance $scene] + 1e-6} {
         lappend outside [format "%s %.3f" $name $mean]
       }
     }
     set count [llength $pins]
     set line [format "%s port registers, %s corner: %d pins, %.3f to %.3f ns, mean %.3f ns" \
       $interface $scene $count $low $high [expr {$count ? $sum / $count : 0.0}]]
+    set band "[dict get $target $scene] +/- [dict get $tolerance $scene] ns"
     if {$count == 0 || [llength $outside]} {
-      puts "clock_check: FAIL $line, [llength $outside] outside $target +/- $tolerance ns [lrange $outside 0 2]"
+      puts "clock_check: FAIL $line, [llength $outside] outside $band [lrange $outside 0 2]"
       incr failures
-    } elseif {$scene eq "slow"} {
-      puts "clock_check: PASS $line, within $target +/- $tolerance ns"
     } else {
-      puts "clock_check: NOTE $line"
+      puts "clock_check: PASS $line, within $band"
     }
   }
 }
