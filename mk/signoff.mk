@@ -20,9 +20,10 @@ signoff-lane:
 	$(MAKE) --no-print-directory synth-lane lane-final lane-views
 	signoff run signoff/prx_fft_lane.toml -j $(SIGNOFF_JOBS)
 
-# Top: synthesis, layout to GDS, sign-off
+# Top: synthesis, layout to GDS, repair on sign-off's parasitics, sign-off
 signoff-top:
 	$(MAKE) --no-print-directory synth-top top-finish TOP_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory top-repair TOP_CORES=$(SIGNOFF_JOBS)
 	signoff run signoff/paroquet_rx.toml -j $(SIGNOFF_JOBS)
 
 # ECO revision: patched RTL, ECO on the routed base, equivalence, sign-off
