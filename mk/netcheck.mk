@@ -17,7 +17,7 @@ NETCHECK_SRAMS := +define+FUNCTIONAL \
 
 .PHONY: netcheck netcheck-selftest scan-shift scan-shift-lane scan-shift-top scan-shift-selftest
 .PHONY: reset-check reset-check-lane reset-check-top reset-check-selftest
-.PHONY: ir-sum ir-sum-selftest flat-timing flat-timing-selftest
+.PHONY: ir-sum ir-sum-selftest flat-timing flat-timing-selftest flat-timing-selftest-missing
 
 netcheck: scan-shift reset-check flat-timing ir-sum
 
@@ -155,7 +155,7 @@ flat-timing:
 	  grep -E "^(flat_timing:|PASS|FAIL|Found|Error)" $$log; \
 	  grep -q "^PASS flat_timing" $$log || failed=$$((failed + 1)); \
 	done; \
-	if [ $$failed -gt 0 ]; then echo "FAIL flat-timing: $$failed of 4 runs failed"; exit 1; fi; \
+	if [ $$failed -gt 0 ]; then echo "FAIL flat-timing: $$failed of $(words $(NETCHECK_FLAT_RUNS)) runs failed"; exit 1; fi; \
 	echo "PASS flat-timing: setup and hold met flat in both modes"
 
 # Show the check failing on lanes whose wires load a hundred times more
@@ -176,3 +176,23 @@ flat-timing-selftest:
 	@grep -q "^FAIL flat_timing: .* worst slack -" $(NETCHECK_HEAVY)/selftest.log \
 	  || { echo "FAIL flat-timing-selftest: the heavy lanes failed for another reason"; exit 1; }
 	@echo "PASS flat-timing-selftest: the heavy lanes failed on slack"
+	$(MAKE) --no-print-directory flat-timing-selftest-missing
+
+# Show the check failing on a top whose parasitics lack one loaded net
+# The copy drops the first net of the slow corner's top parasitics, so the
+# setup run must fail on that net and not count it among the unloaded ones.
+NETCHECK_MISSING := $(NETCHECK_WORK)/cases/missing_net
+flat-timing-selftest-missing:
+	@mkdir -p $(NETCHECK_MISSING)
+	spef=$$(echo "$(NETCHECK_FLAT_TOP_SPEF)" | sed "s/CORNER/$(NETCHECK_SLOW)/"); \
+	  test -f $$spef || { echo "FAIL flat-timing-selftest: no top parasitics at $$spef"; exit 1; }; \
+	  awk '/^\*D_NET/ && !seen {seen = 1; skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' $$spef \
+	    > $(NETCHECK_MISSING)/$(NETCHECK_SLOW).spef
+	@if $(MAKE) --no-print-directory flat-timing NETCHECK_FLAT_TOP_SPEF=$(NETCHECK_MISSING)/CORNER.spef \
+	    NETCHECK_FLAT_RUNS=func:$(NETCHECK_SLOW):max NETCHECK_FLAT_WORK=$(NETCHECK_MISSING) \
+	    > $(NETCHECK_MISSING)/selftest.log 2>&1; then \
+	  echo "FAIL flat-timing-selftest: the top without one net's parasitics passed"; exit 1; fi
+	@grep -E "^FAIL" $(NETCHECK_MISSING)/selftest.log
+	@grep -q "^FAIL flat_timing: .* 1 nets without parasitics" $(NETCHECK_MISSING)/selftest.log \
+	  || { echo "FAIL flat-timing-selftest: the top without one net's parasitics failed for another reason"; exit 1; }
+	@echo "PASS flat-timing-selftest: the top without one net's parasitics failed on that net"

@@ -101,11 +101,62 @@ read_parasitics
 set annotation [captured {report_parasitic_annotation}]
 puts [string trim $annotation]
 set unannotated 0
+set unloaded 0
 regexp {Found (\d+) unannotated} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated} $annotation -> partial
+if {![info exists partial]} {
+  fail "$label the annotation report has no line for partially unannotated drivers"
+}
+# A driver whose net reaches no load carries no delay, so it needs no
+# parasitics: the unread AHB inputs and the SRAM read bits that nothing
+# uses. Each listed driver is traced to its net and counted apart when
+# that net has no input pin and no output port on it. Any other
+# unannotated driver, and any name that can't be traced, is a fault.
 if {$unannotated > 0} {
   set listing [captured {report_parasitic_annotation -report_unannotated}]
-  puts "flat_timing: first nets without parasitics"
-  puts [join [lrange [split [string trim $listing] "\n"] 0 12] "\n"]
+  set listing_file [file join $report_dir "${mode}_${corner}_${check}_unannotated.txt"]
+  set out [open $listing_file w]
+  puts $out [string trim $listing]
+  close $out
+  set loaded {}
+  foreach line [split [string trim $listing] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set object [get_ports -quiet $name]
+    if {$object eq ""} {
+      set object [get_pins -quiet $name]
+    }
+    if {$object eq ""} {
+      lappend loaded "$name (not found)"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $object]
+    set loads 0
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+    }
+    if {$loads == 0} {
+      incr unloaded
+    } else {
+      lappend loaded $name
+    }
+  }
+  if {$unloaded + [llength $loaded] != $unannotated} {
+    fail "$label read [expr {$unloaded + [llength $loaded]}] unannotated drivers of $unannotated"
+  }
+  puts "flat_timing: $unloaded unannotated drivers reach no load (all in $listing_file)"
+  set unannotated [llength $loaded]
+  if {$unannotated > 0} {
+    puts "flat_timing: first loaded nets without parasitics"
+    puts [join [lrange $loaded 0 12] "\n"]
+  }
+}
+if {$partial > 0} {
+  incr unannotated $partial
+  puts "flat_timing: $partial drivers partially without parasitics"
 }
 
 # Report the worst paths, then those into and out of the lanes
