@@ -293,6 +293,15 @@ The known risk is the two 256-bit cyclic shifts, which span about 2.9 mm
 along the long axis, with the forward's select, shift and subtract in one
 cycle across them. Placements report that path first.
 
+The flow's own extraction of the routed top reads up to 1.25 ns more
+optimistic than sign-off's extraction with its derates, so the top's last
+stage repairs on sign-off's parasitics: sign-off extracts the routed top,
+and a repair reads its slow and fast SPEF with the project's constraints,
+mends slew, capacitance, setup and hold with margins, keeps every other
+cell in place and reroutes only the touched nets. A second round repeats
+this on a fresh extraction, because the first round's new nets carry
+estimates only (``make top-repair``, ``runs/top-08.rst``).
+
 Power and clock
 ---------------
 
