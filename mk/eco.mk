@@ -7,7 +7,7 @@ ECO_MODEL = $(ECO_DIR)/model
 ECO_VECTORS = $(ECO_DIR)/tests/cases/top
 ECO_SOURCES = $(patsubst rtl/%,$(ECO_RTL)/%,$(TOP_SOURCES))
 
-.PHONY: eco-rtl eco-vectors eco-design eco-bench eco-test-ldpc eco-synth eco-dev-base eco-equiv-dev eco eco-final eco-signoff
+.PHONY: eco-rtl eco-vectors eco-design eco-bench eco-test-ldpc eco-synth eco-dev-base eco-equiv-dev eco eco-final eco-repair eco-signoff
 
 # Copy the RTL and the model, then patch both
 # The copy is made afresh each time, so a patch that no longer applies to
@@ -159,6 +159,37 @@ eco-final:
 	  || { tail -30 $(ECO_DIR)/final.log; exit 1; }
 	cp -p $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	@ls $(ECO_RESULTS)/6_final.*
+
+# Repair the ECO revision on sign-off's parasitics
+# The ECO's gates lengthen the saturation paths a little: its first whole
+# sign-off run missed setup by 1.4 ps at one decoder lane. This round is
+# the top's repair stage on the routed ECO: sign-off extracts the ECO
+# revision, the repair reads its slow and fast parasitics with the
+# project's constraints and mends what misses, and the final views are
+# written again. Its setup margin is smaller than the base's, so that it
+# touches only the paths that the ECO slowed, and every existing cell is
+# kept as it is (REPAIR_KEEP_CELLS): a first try that could resize cells
+# moved one of the two that it resized, which the frozen placement counts.
+ECO_PARASITICS_OUT = $(BUILD)/signoff/eco-parasitics
+ECO_REPAIR_SETUP_MARGIN ?= 0.05
+eco-repair:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-repair: no routed ECO revision"; exit 1; }
+	signoff run signoff/paroquet_rx_eco.toml --only parasitics -j $(TOP_REPAIR_JOBS) --out $(ECO_PARASITICS_OUT) \
+	  > $(ECO_DIR)/parasitics.log 2>&1 || { tail -20 $(ECO_DIR)/parasitics.log; exit 1; }
+	cp -p $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_routed_eco.odb
+	cp -p $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_routed.sdc
+	cp -p $(TOP_SDC) $(ECO_RESULTS)/6_repair.sdc
+	echo "ECO repair" > $(ECO_REPORTS)/signoff_repair.rpt
+	REPAIR_BASE_DB=6_routed_eco.odb REPAIR_BASE_SDC=6_repair.sdc \
+	  REPAIR_SPEF_SLOW=$(abspath $(ECO_PARASITICS_OUT))/parasitics/slow_1p08V_125C.spef \
+	  REPAIR_SPEF_FAST=$(abspath $(ECO_PARASITICS_OUT))/parasitics/fast_1p32V_m40C.spef \
+	  REPAIR_REPORT=$(abspath $(ECO_REPORTS))/signoff_repair.rpt REPAIR_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  TOP_REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) REPAIR_KEEP_CELLS=1 \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/top/signoff_repair.tcl) RUN_LOG_NAME_STEM=signoff_repair \
+	  > $(ECO_DIR)/repair.log 2>&1 || { tail -30 $(ECO_DIR)/repair.log; exit 1; }
+	cp -p $(ECO_RESULTS)/6_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory eco-final
+	@cat $(ECO_REPORTS)/signoff_repair.rpt
 
 # Judge the ECO revision
 eco-signoff:

@@ -26,9 +26,9 @@ signoff-top:
 	$(MAKE) --no-print-directory top-repair TOP_CORES=$(SIGNOFF_JOBS)
 	signoff run signoff/paroquet_rx.toml -j $(SIGNOFF_JOBS)
 
-# ECO revision: patched RTL, ECO on the routed base, equivalence, sign-off
+# ECO revision: patched RTL and vectors, ECO on the routed base, repair, equivalence, sign-off
 signoff-eco:
-	$(MAKE) --no-print-directory eco-rtl eco-design eco-synth eco eco-final eco-equiv
+	$(MAKE) --no-print-directory eco-rtl eco-vectors eco-design eco-synth eco eco-final eco-repair eco-equiv
 	signoff run signoff/paroquet_rx_eco.toml -j $(SIGNOFF_JOBS)
 
 # Own checks for what sign-off does not measure

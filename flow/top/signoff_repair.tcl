@@ -70,12 +70,28 @@ global_route -start_incremental
 # Repair limits, then setup, then hold
 # The clock tree and the trunk stay as built, and the saturation cells that
 # the ECO patches keep their dont-touch.
+# With REPAIR_KEEP_CELLS set (the ECO revision, whose existing cells may
+# not move), every cell that is not yet dont-touch becomes so for the
+# repair, so that it only adds buffers, and is freed again after it.
+set kept {}
+if {[info exists ::env(REPAIR_KEEP_CELLS)] && $::env(REPAIR_KEEP_CELLS)} {
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  note "cells kept as they are: [llength $kept]"
+}
 repair_design -slew_margin $::env(TOP_REPAIR_SLEW_MARGIN) -cap_margin $::env(TOP_REPAIR_CAP_MARGIN)
 note "after limits: [slack_figures]"
 repair_timing -setup -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -skip_pin_swap
 note "after setup: [slack_figures]"
 repair_timing -hold -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN) -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN)
 note "after hold: [slack_figures]"
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 
 # Place the new and resized cells alone
 set changed {}
