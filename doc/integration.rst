@@ -31,9 +31,9 @@ File                       Contents
 ``pin_order.tcl``          the pin order of every edge
 =========================  ==================================================
 
-The block is not signed off at the top level (``README.rst``), so its timing
-view carries the base's setup miss on the decoder forward. The views are
-those of the best routed database.
+Both revisions are signed off (``runs/signoff-top-03.rst``,
+``runs/eco-03.rst``), and the views are written from their repaired routed
+databases.
 
 Outline and pins
 ----------------
@@ -69,11 +69,12 @@ Clocks and timing budgets
 The port budgets count from the mean clock arrival at the block's
 registers. Because of that, the core clock arrival at the port registers is
 a target agreed with the neighbours: 2.7 ns at the slow corner with 0.3 ns
-either way, never above 3.0 ns. On the routed base the block port registers
-arrive at 2.74 ns and the sample port registers at 3.06 to 3.11 ns, outside
-the band (``signoff/pending``). At the fast corner they arrive at 1.30 and
-1.38 ns. The neighbours' trees should be built to the same targets, and hold
-between the blocks should be checked flat at the fast corner.
+either way, and 1.25 ns at the fast corner with 0.15 ns either way, never
+above 3.0 ns. On the signed-off top (``runs/netcheck-03.rst``) the sample
+port registers arrive at 2.54 ns and the block port registers at 2.71 ns at
+the slow corner, and at 1.18 and 1.28 ns at the fast corner. The
+neighbours' trees should be built to the same targets, and hold between the
+blocks should be checked flat at the fast corner.
 
 =============  ==============================  ============  =========
 Interface      Delay budget (input, output)    Load          Driver
@@ -87,10 +88,11 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is shared out as 2.4% to the top and
-0.6% to the lane. Sign-off measured 0.065% at the top and 0.036% in the lane
+0.6% to the lane. Sign-off measured 0.058% at the top and 0.036% in the lane
 with their supplies fed at the block's own pins, so the chip grid's drop
-comes on top of these. The base draws 122.6 mW on the sustained workload at
-130 MHz (typical corner).
+comes on top of these. The base draws 124.2 mW on the sustained workload at
+130 MHz (typical corner), the ECO revision 124.1 mW (``runs/signoff-top-03.rst``,
+``runs/eco-03.rst``).
 
 Test
 ----

@@ -200,7 +200,9 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and
 released through a two-flop synchronizer in their own domain, so each
 domain leaves reset on the second rising edge of its clock after the pin
-rises.
+rises. The chip holds each reset low for at least four cycles of both
+clocks, with the clocks running, so that the synchronizers and the latches
+of the clock gates settle before the release.
 
 A core reset alone aborts the burst in process, empties both sample buffers
 and the output buffer, and clears the status counters, the sequence number
