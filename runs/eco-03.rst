@@ -1,5 +1,5 @@
 ECO run 03: symmetric saturation on the repaired base, with its own repair
-=========================================================================
+==========================================================================
 
 The saturation ECO ran again on the repaired base of top run 08 (``make
 eco-vectors eco eco-final eco-repair``, then ``make eco-equiv``), with the

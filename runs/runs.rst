@@ -28,4 +28,6 @@ top-06           top    global      -1.268    -609      +0.094     428,001   n/a
 lane-05          lane   GDS         +1.783    0         +0.062     0         0    149,955
 top-07           top    GDS         -2.269    -267.8    +0.049     1,141     0    1,772,466
 eco-02           top    ECO, GDS    -2.277    n/a       +0.048     n/a       0    1,773,915
+top-08           top    GDS         +0.257    0         +0.101     4,668     0    1,740,700
+eco-03           top    ECO, GDS    +0.060    0         +0.101     n/a       0    1,742,300
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========

@@ -1,5 +1,5 @@
 Top run 08: the forward fenced into the band, gate copies under each trunk node, and repair on sign-off's parasitics
-=================================================================================================================
+====================================================================================================================
 
 Run 07 routed clean but missed setup by 2.27 ns at sign-off on the decoder
 forward, and its clock check and port skew failed behind the demapper's
