@@ -83,8 +83,8 @@ held, its fix, and the test or run that covers it.
    * - S3
      - With only an upper bound on insertion delay, a 1.8 ns tree beside a 3.0 ns neighbour fails hold on the chip after a clean block sign-off.
      - medium
-     - The arrival at the port registers is a target of 2.7 ns with 0.3 ns tolerance, agreed with the neighbours.
-     - The clock check script (``make top-clock-check``) at both corners, which fails outside the band
+     - The arrival at the port registers is a target agreed with the neighbours: 2.7 ns with 0.3 ns tolerance at the slow corner, 1.25 ns with 0.15 ns at the fast corner.
+     - The clock check script (``make top-clock-check``), which holds both bounds at both corners and fails outside the band; on the signed-off top 2.54 and 2.71 ns slow, 1.18 and 1.28 ns fast (``runs/netcheck-03.rst``)
    * - F1
      - The decoder's registers were fenced into the band alone. A placement fence holds only its own group, so after global placement the band held 6,258 registers and 227 other cells, the decoder's logic stood north of the posterior row and in the west strip, and 14,946 nets had to cross the row's line over 4,874 tracks (428,001 gcell edges over capacity).
      - high
