@@ -6,6 +6,12 @@
 # buffers by two bits, which the reference reads as x at the fourth value,
 # so an x of the reference may take any value. Both resets are named, so
 # that the reference's registers are compared from their reset state.
+# The reset is held for four ticks of each clock (settle_on: each_clock),
+# as the specification asks of the chip (Interface, Resets): the clock
+# script copies clock gates under each trunk node (flow/top/cts.tcl), and
+# the copies' latches agree only once a clock has ticked. Without those
+# ticks the search found no relation within its hour (exit 2); what happens
+# during the reset is then not compared, and the pass line says so.
 EQUIV_ECO_DIR ?= $(ECO_DIR)/equiv
 ECO_EQUIV_NETLIST ?= $(ECO_RESULTS)/eco.v
 ECO_EQUIV_SOURCES ?= $(ECO_SOURCES)
@@ -38,6 +44,7 @@ eco-equiv:
 	  "constants: {scan_en: 0}" \
 	  "reset: {core_rst_n: 0, fabric_rst_n: 0}" \
 	  "reset_cycles: 4" \
+	  "settle_on: each_clock" \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 3600" \
 	  "threads: 4" \
