@@ -289,6 +289,18 @@ Utilization is counted flat: standard cells of every level plus SRAMs over
 the core. The utilization script reports that figure with the top's own
 figure (lane outlines counted as macros) and each lane's density beside it.
 
+Placement ends with setup repair on the placement's estimates, with ideal
+clocks, after the repair of slew, capacitance and fanout, and before
+detailed placement; a second pass repairs the legalized placement once
+more, since legalizing the first pass's cells moved some of them up to
+250 um. Hold waits for the clock tree. The core reset synchronizer and
+the scan bypass multiplexer behind it share one small fence at the middle
+of the decoder band, so that the reset tree starts there. Without these
+the placed top missed the period by 5.72 ns, on the scan enable, the reset
+tree and long wires behind single-strength gates (run 08k); with them
+placed setup meets the period (``runs/top-09.rst``), and CI holds placed
+setup at both levels to at most 5% of the period short of it.
+
 The known risk is the two 256-bit cyclic shifts, which span about 2.9 mm
 along the long axis, with the forward's select, shift and subtract in one
 cycle across them. Placements report that path first.

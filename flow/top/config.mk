@@ -112,6 +112,12 @@ export PLACE_DENSITY ?= 0.70
 # setup by 1.21 ns after the tree and overflowed global routing (run 08c).
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
+# Setup repair on the placement (place_repair.tcl), after the repair of
+# slew, capacitance and fanout. Without it the placed top missed the period
+# by 5.72 ns (run 08k) on the scan enable, the reset tree and long wires
+# behind single-strength gates, which only the repair after the tree closed.
+# With it placed setup came to +0.17 ns (run 09).
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # Clock tree and repair
 # The trunk and its branches are built by cts.tcl before the tree builder,

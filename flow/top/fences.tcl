@@ -194,9 +194,39 @@ set region [odb::dbRegion_create $block core_reset]
 odb::dbBox_create $region [expr {round(($centre_x - 30) * $dbu)}] [expr {round(($centre_y - 30) * $dbu)}] \
   [expr {round(($centre_x + 30) * $dbu)}] [expr {round(($centre_y + 30) * $dbu)}]
 set group [odb::dbGroup_create $region core_reset]
+set reset_cells {}
 foreach inst [$block getInsts] {
   if {[string match u_core_reset_sync.* [$inst getName]]} {
-    $group addInst $inst
+    lappend reset_cells $inst
   }
 }
-puts [format "fences: core reset synchronizer at %.1f %.1f" $centre_x $centre_y]
+# The scan bypass multiplexer behind the synchronizer lost its module's
+# name in synthesis. Left out of the fence, the placer put it about 2 mm
+# away, and the placed reset path ran there and back (-1.12 ns into a
+# lane's reset pin). It joins the fence, as does any other logic cell that
+# the synchronizer's registers drive.
+set bypass 0
+foreach inst $reset_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      set master [$cell getMaster]
+      if {[$load isInputSignal] && ![$master isSequential] && [$master getType] eq "CORE"
+          && [lsearch -exact $reset_cells $cell] < 0} {
+        lappend reset_cells $cell
+        incr bypass
+      }
+    }
+  }
+}
+foreach inst $reset_cells {
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  $group addInst $inst
+}
+puts [format "fences: core reset synchronizer at %.1f %.1f, with %d logic cells behind it" $centre_x $centre_y $bypass]
