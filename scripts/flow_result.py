@@ -44,6 +44,8 @@ def main():
     parser.add_argument("--logs", required=True, type=pathlib.Path, help="the flow's log folder")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     parser.add_argument("--expect-route", action="store_true", help="fail if detailed routing has not run")
+    parser.add_argument("--placed-limit", type=float,
+                        help="least setup WNS (ns) after detailed placement, before the clock tree")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -65,6 +67,20 @@ def main():
         print(f"flow_result: {args.level}: {kind} WNS {slack:.3f} ns")
         if slack < 0:
             failures.append((f"{args.level}-flow-{kind}", f"{kind} WNS {slack:.3f} ns at {stage}"))
+
+    # Check setup after detailed placement against its own limit
+    if args.placed_limit is not None:
+        placed = args.logs / "3_5_place_dp.json"
+        slack = None
+        if placed.exists():
+            slack = figure(json.loads(placed.read_text()), "__timing__setup__ws")
+        if slack is None:
+            failures.append((f"{args.level}-placed-setup", "no setup slack in 3_5_place_dp"))
+        else:
+            print(f"flow_result: {args.level}: placed setup WNS {slack:.3f} ns, limit {args.placed_limit:.3f} ns")
+            if slack < args.placed_limit:
+                failures.append((f"{args.level}-placed-setup",
+                                 f"placed setup WNS {slack:.3f} ns below {args.placed_limit:.3f} ns"))
 
     # Check router violations
     route = args.logs / "5_2_route.json"
