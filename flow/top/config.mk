@@ -137,7 +137,12 @@ export TOP_TRUNK_LEVELS ?= 4
 # 2.7 ns. With the gate copies and the split leaves the nodes came later,
 # and two cells put the sample port registers at 3.19 to 3.28 ns and the
 # block port registers at 2.91 ns (run 08i), so each branch has one less.
-export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd1_1
+# On the placement of run 09 a dlygate4sd1 put the sample port registers
+# at 2.31 to 2.45 ns. A dlygate4sd3 put them at 2.88 to 3.12 ns while the
+# demapper's gate copies hung on the north trunk's top node, and at 2.65
+# to 2.79 ns (1.23 to 1.31 ns fast) once they no longer did; a dlygate4sd2
+# gave 2.30 to 2.41 ns.
+export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd3_1
 export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd3_1
 export TOP_LEAF_SKEW ?= 0.15
 export TOP_CLOCK_SPLIT_CELL ?= sg13g2_buf_8

@@ -409,25 +409,52 @@ attach_to_nodes $lane_pins north.1 north
 # two levels up then drives its two branches and at most six copies. Loads
 # in the capture band over the lanes take the north trunk's nodes, since
 # from the main trunk their clock had to go round the lane row (3.11 ns).
+#
+# A gate with gates behind it takes its clock from two levels above the
+# node instead, since its registers pass a second gate and a second tree:
+# with the other gates' nodes, the demapper's a-priori buffer registers
+# reached 3.03 ns on the routed top of run 09. A node three levels up
+# drives its two branches and at most four copies of one such gate. On the
+# north trunk, whose nodes also clock the lanes, the sample macros and the
+# sample port branch, the few such loads keep the usual node: hung on its
+# top node they slowed all of these by about 0.05 ns.
 set ::north_box [list $lane_x0 $lane_y1 $lane_x1]
+proc nearest_net {level x} {
+  set best ""
+  foreach node [dict get $::nodes $level] {
+    if {$best eq "" || abs([lindex $node 1] - $x) < abs([lindex $best 1] - $x)} {
+      set best $node
+    }
+  }
+  return [lindex $best 0]
+}
 set node_list {}
 set node_nets {}
+set nested_nets {}
 foreach {trunk region} {main main north north} {
-  set upper_list [dict get $::nodes $trunk.2]
   foreach node [dict get $::nodes $trunk.1] {
     lassign $node net x
-    set upper -1
-    for {set index 0} {$index < [llength $upper_list]} {incr index} {
-      if {$upper < 0 || abs([lindex $upper_list $index 1] - $x) < abs([lindex $upper_list $upper 1] - $x)} {
-        set upper $index
-      }
-    }
-    dict set node_nets [llength $node_list] [lindex $upper_list $upper 0]
+    dict set node_nets [llength $node_list] [nearest_net $trunk.2 $x]
+    dict set nested_nets [llength $node_list] [nearest_net [expr {$trunk eq "main" ? "main.3" : "north.2"}] $x]
     lappend node_list [list $net $x $region]
   }
 }
+proc has_inner_gates {gate} {
+  foreach load [input_pins [[$gate findITerm GCLK] getNet]] {
+    if {[is_gate [$load getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach iterm $gates {
-  copy_gate [$iterm getInst] $node_list $node_nets 1
+  set gate [$iterm getInst]
+  if {[has_inner_gates $gate]} {
+    puts "cts: [$gate getName] has gates behind it and is clocked two levels above its nodes"
+    copy_gate $gate $node_list $nested_nets 1
+  } else {
+    copy_gate $gate $node_list $node_nets 1
+  }
 }
 
 
