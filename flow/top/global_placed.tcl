@@ -43,6 +43,76 @@ foreach inst [$block getInsts] {
 }
 puts "capture: $moved registers placed over their SRAM pins"
 
+# Put the sample port registers under their pins
+# The placer left 12 of the registers that the s_axis ports feed or that
+# drive them beside the logic that they feed, up to 1.8 mm from their pins
+# on the north edge. Their clock branch then spread over the same distance,
+# and sign-off's port skew reached 0.559 ns against 0.5 (run 09). Each such
+# register, with the logic between it and its pins, now stands in the rows
+# under the mean of its pins, and detailed placement spreads them.
+proc port_path_cells {bterm} {
+  set backwards [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set cells {}
+  set seen {}
+  set frontier [list [$bterm getNet]]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$backwards == [$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} {
+          continue
+        }
+        dict set cells [$inst getName] $inst
+        if {[$master isSequential]} {
+          continue
+        }
+        foreach term [$inst getITerms] {
+          if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"
+              && (($backwards && [$term isInputSignal]) || (!$backwards && [$term isOutputSignal]))} {
+            lappend next [$term getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $cells]
+}
+set port_x {}
+foreach bterm [$block getBTerms] {
+  if {![string match s_axis_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  foreach inst [port_path_cells $bterm] {
+    dict lappend port_x [$inst getName] $x
+  }
+}
+set port_y [expr {[$core yMax] - 2 * $row}]
+set moved 0
+set far 0
+dict for {name xs} $port_x {
+  set inst [$block findInst $name]
+  set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $port_y) > 200 * $dbu} {
+    incr far
+  }
+  $inst setLocation [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}] $port_y
+  incr moved
+}
+puts "ports: $moved cells of the s_axis ports placed under their pins, $far of them from over 200 um away"
+
 # Release the fences once the cells stand in them
 # Repair buffers join the group of the cell that they follow, so a fence
 # kept to the end would hold every buffer of a capture register's long
