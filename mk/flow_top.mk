@@ -177,8 +177,13 @@ TOP_PORT_TARGET_FAST ?= 1.25
 TOP_PORT_TOLERANCE_FAST ?= 0.15
 
 # Check the core clock's arrival at every register, SRAM and lane
+# With TOP_CLOCK_SIGNOFF set to a sign-off run's folder, the check reads
+# that run's slow and fast parasitics instead of the flow's extraction.
+TOP_CLOCK_SIGNOFF ?=
+TOP_CLOCK_SPEFS = $(if $(TOP_CLOCK_SIGNOFF),TOP_CLOCK_SPEF_SLOW=$(abspath $(TOP_CLOCK_SIGNOFF))/parasitics/slow_1p08V_125C.spef \
+  TOP_CLOCK_SPEF_FAST=$(abspath $(TOP_CLOCK_SIGNOFF))/parasitics/fast_1p32V_m40C.spef)
 top-clock-check:
-	TOP_STAGE_DB=$(TOP_DB_STAGE).odb TOP_STAGE_SDC=$(TOP_SDC_STAGE).sdc TOP_PARASITICS=$(TOP_PARASITICS) \
+	$(TOP_CLOCK_SPEFS) TOP_STAGE_DB=$(TOP_DB_STAGE).odb TOP_STAGE_SDC=$(TOP_SDC_STAGE).sdc TOP_PARASITICS=$(TOP_PARASITICS) \
 	  TOP_CLOCK_LIMIT=3.0 TOP_PORT_TARGET=$(TOP_PORT_TARGET) TOP_PORT_TOLERANCE=$(TOP_PORT_TOLERANCE) \
 	  TOP_PORT_TARGET_FAST=$(TOP_PORT_TARGET_FAST) TOP_PORT_TOLERANCE_FAST=$(TOP_PORT_TOLERANCE_FAST) \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_check.tcl) RUN_LOG_NAME_STEM=clock_check \

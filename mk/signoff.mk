@@ -33,4 +33,5 @@ signoff-eco:
 
 # Own checks for what sign-off does not measure
 signoff-own:
-	$(MAKE) --no-print-directory netcheck top-clock-check check-floorplan trace-compare flow-result-lane flow-result-top
+	$(MAKE) --no-print-directory netcheck check-floorplan trace-compare flow-result-lane flow-result-top
+	$(MAKE) --no-print-directory top-clock-check TOP_STAGE=finish TOP_CLOCK_SIGNOFF=$(BUILD)/signoff/paroquet_rx

@@ -3,7 +3,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_STAGE_DB) $::env(TOP_STAGE_SDC)
 set_propagated_clock [all_clocks]
-if {$::env(TOP_PARASITICS) eq "extracted"} {
+# Sign-off's parasitics, one file a corner, where a sign-off folder is given
+# The flow's own extraction read the port registers 0.25 ns earlier at the
+# slow corner and 0.1 ns earlier at the fast one than sign-off did (run 09).
+if {[info exists ::env(TOP_CLOCK_SPEF_SLOW)] && $::env(TOP_CLOCK_SPEF_SLOW) ne ""} {
+  foreach corner {slow fast} {
+    set spef $::env(TOP_CLOCK_SPEF_[string toupper $corner])
+    if {![file exists $spef]} {
+      error "clock_check: no parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+  puts "clock_check: sign-off's parasitics, [file tail $::env(TOP_CLOCK_SPEF_SLOW)] and [file tail $::env(TOP_CLOCK_SPEF_FAST)]"
+} elseif {$::env(TOP_PARASITICS) eq "extracted"} {
   read_spef $::env(TOP_STAGE_SPEF)
   puts "parasitics: extracted"
 } elseif {$::env(TOP_PARASITICS) eq "global_routing" && ![catch {estimate_parasitics -global_routing}]} {
