@@ -333,12 +333,19 @@ clock pin, the lane's own tree included, is at most 3.0 ns at the slow
 corner. Each clock gate at the root (demapper, re-estimator, hop table) is
 copied under every trunk node, one level above the leaves, that has its
 loads below it, so that no gated tree spans more than an eighth of the
-core; the demapper's single gate had put its registers at 3.79 ns. Clock
-nets over the kit's fanout limit of 8 get one level of buffers after the
-tree is built. At the port registers the arrival is a target of 2.7 ns with a
-tolerance of 0.3 ns at the slow corner, and 1.25 ns with 0.15 ns at the fast
-corner, agreed with the neighbours' trees (``doc/interface.rst``, Port
-timing); ``make top-clock-check`` holds both bounds at both corners. Every skew choice is written in the clock script.
+core; the demapper's single gate had put its registers at 3.79 ns. The
+demapper's gate, which has gates behind it, takes its copies' clock two
+trunk levels above their nodes on the main trunk, since its registers pass
+a second gate and a second tree. Clock nets over the kit's fanout limit of
+8 get one level of buffers after the tree is built. At the port registers
+the arrival is a target of 2.7 ns with a tolerance of 0.3 ns at the slow
+corner, and 1.25 ns with 0.15 ns at the fast corner, agreed with the
+neighbours' trees (``doc/interface.rst``, Port timing). ``make
+top-clock-check`` holds both bounds at both corners and the 3.0 ns limit
+at every pin; for the signed-off figures it reads sign-off's parasitics of
+each corner (``TOP_CLOCK_SIGNOFF``), since the flow's own extraction read
+the port registers 0.25 ns early at the slow corner. Every skew choice is
+written in the clock script.
 
 ECO provision
 -------------

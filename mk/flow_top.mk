@@ -67,9 +67,12 @@ $(eval $(call top_stage,finish,6_final))
 # itself, after the parasitics. The nets that a round changes carry only
 # estimates, and the first round of run 08i left setup 0.29 ns short of
 # its own figure on them, so a second round repairs on fresh extraction.
+# On run 09 the second round's own new nets still left a few slew and
+# capacitance pins for a third round (29 cells), after sign-off had read
+# 320.8 fF against 300 on such a net, so three rounds run.
 TOP_PARASITICS_OUT = $(BUILD)/signoff/top-parasitics
 TOP_REPAIR_JOBS ?= 3
-TOP_REPAIR_ROUNDS ?= 1 2
+TOP_REPAIR_ROUNDS ?= 1 2 3
 TOP_SIGNOFF_CONFIG ?= signoff/paroquet_rx.toml
 
 top-repair:

@@ -134,16 +134,16 @@ export TOP_TRUNK_CELL ?= sg13g2_buf_16
 export TOP_TRUNK_STEP ?= 1250
 export TOP_TRUNK_LEVELS ?= 4
 # The port branches' delay cells bring their registers to the neighbours'
-# 2.7 ns. With the gate copies and the split leaves the nodes came later,
-# and two cells put the sample port registers at 3.19 to 3.28 ns and the
-# block port registers at 2.91 ns (run 08i), so each branch has one less.
-# On the placement of run 09 a dlygate4sd1 put the sample port registers
-# at 2.31 to 2.45 ns. A dlygate4sd3 put them at 2.88 to 3.12 ns while the
-# demapper's gate copies hung on the north trunk's top node, and at 2.65
-# to 2.79 ns (1.23 to 1.31 ns fast) once they no longer did; a dlygate4sd2
-# gave 2.30 to 2.41 ns.
-export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd3_1
-export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd3_1
+# 2.7 ns, read on sign-off's parasitics. With the gate copies and the split
+# leaves the nodes came later, and two cells put the sample port registers
+# at 3.19 to 3.28 ns and the block port registers at 2.91 ns (run 08i), so
+# each branch has one less. On the placement of run 09, read on sign-off's
+# parasitics, a dlygate4sd3 on each branch put the sample port registers
+# at 3.00 to 3.06 ns and the block port registers at 3.01 to 3.03 ns (1.41
+# to 1.45 ns fast), where the flow's own extraction had read 2.73 and
+# 2.76 ns, so both branches take the dlygate4sd2, about 0.29 ns shorter.
+export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd2_1
+export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd2_1
 export TOP_LEAF_SKEW ?= 0.15
 export TOP_CLOCK_SPLIT_CELL ?= sg13g2_buf_8
 export HOLD_SLACK_MARGIN ?= 0.1
@@ -154,8 +154,11 @@ export TNS_END_PERCENT ?= 100
 # Sign-off read setup 1.1 ns worse than the flow's own extraction, so the
 # margins stay small and only cover the stale parasitics of the nets that
 # the repair itself changes.
+# On run 09 sign-off read 320.8 fF, against a limit of 300, on a net that
+# the second round had buffered to its estimate within the 10% margin, so
+# the capacitance margin is 20%.
 export TOP_REPAIR_SLEW_MARGIN ?= 10
-export TOP_REPAIR_CAP_MARGIN ?= 10
+export TOP_REPAIR_CAP_MARGIN ?= 20
 export TOP_REPAIR_SETUP_MARGIN ?= 0.1
 export TOP_REPAIR_HOLD_MARGIN ?= 0.05
 
