@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and who worked concrete cases through it. A second reading of the plan
-and the requirements added cases S1 to S3. The table keeps each fault that
-held, its fix, and the test or run that covers it.
+The plan's review worked concrete cases through it before design work
+(R1 to R11). A second reading of the plan and the requirements added cases
+S1 to S3, and the layout runs found F1 to F5. The table keeps each fault
+that held, its fix, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ held, its fix, and the test or run that covers it.
      - With only an upper bound on insertion delay, a 1.8 ns tree beside a 3.0 ns neighbour fails hold on the chip after a clean block sign-off.
      - medium
      - The arrival at the port registers is a target agreed with the neighbours: 2.7 ns with 0.3 ns tolerance at the slow corner, 1.25 ns with 0.15 ns at the fast corner.
-     - The clock check script (``make top-clock-check``), which holds both bounds at both corners and fails outside the band; on the signed-off top 2.54 and 2.71 ns slow, 1.18 and 1.28 ns fast (``runs/netcheck-03.rst``)
+     - The clock check script (``make top-clock-check``), which holds both bounds at both corners and fails outside the band; on sign-off's parasitics of the signed-off top 2.81 and 2.75 ns slow, 1.37 and 1.30 ns fast (``runs/netcheck-04.rst``)
    * - F1
      - The decoder's registers were fenced into the band alone. A placement fence holds only its own group, so after global placement the band held 6,258 registers and 227 other cells, the decoder's logic stood north of the posterior row and in the west strip, and 14,946 nets had to cross the row's line over 4,874 tracks (428,001 gcell edges over capacity).
      - high
@@ -100,3 +100,13 @@ held, its fix, and the test or run that covers it.
      - medium
      - After global placement each capture register is placed over the read data pin that it captures.
      - ``make top-sram-capture`` in run top-07
+   * - F4
+     - The placed top missed the period by 5.72 ns before the tree: the scan enable and reset trees were buffered as chains, the reset bypass stood 2 mm from its synchronizer, and long wires hung behind weak gates. Placement was not held to its 5% limit, so only the repair after the tree closed these.
+     - medium
+     - Setup repair on the placement in two passes, the reset bypass fenced with its synchronizer, and CI fails a level whose placed setup is below -0.385 ns.
+     - Run top-09 and ``make flow-result-top`` with its self-test
+   * - F5
+     - Sample port registers and their input buffers placed up to 1.8 mm from their pins spread the port branch of the tree, and sign-off's port skew reached 0.559 ns against 0.5.
+     - medium
+     - After global placement the registers on the s_axis ports and the cells between them and their pins stand under the pins.
+     - Run top-09, the sign-off ``clocks`` item and ``make top-clock-check``
