@@ -31,8 +31,8 @@ File                       Contents
 ``pin_order.tcl``          the pin order of every edge
 =========================  ==================================================
 
-Both revisions are signed off (``runs/signoff-top-03.rst``,
-``runs/eco-03.rst``), and the views are written from their repaired routed
+Both revisions are signed off (``runs/signoff-top-04.rst``,
+``runs/eco-04.rst``), and the views are written from their repaired routed
 databases.
 
 Outline and pins
@@ -70,9 +70,12 @@ The port budgets count from the mean clock arrival at the block's
 registers. Because of that, the core clock arrival at the port registers is
 a target agreed with the neighbours: 2.7 ns at the slow corner with 0.3 ns
 either way, and 1.25 ns at the fast corner with 0.15 ns either way, never
-above 3.0 ns. On the signed-off top (``runs/netcheck-03.rst``) the sample
-port registers arrive at 2.54 ns and the block port registers at 2.71 ns at
-the slow corner, and at 1.18 and 1.28 ns at the fast corner. The
+above 3.0 ns. On the signed-off top, read on sign-off's parasitics
+(``runs/netcheck-04.rst``), the sample port registers arrive at 2.81 ns
+and the block port registers at 2.75 ns at the slow corner, and at 1.37
+and 1.30 ns at the fast corner. 230 registers behind the demapper's two
+levels of clock gates arrive after 3.0 ns, up to 3.074 ns; this miss is
+open (``signoff/pending``). The
 neighbours' trees should be built to the same targets, and hold between the
 blocks should be checked flat at the fast corner.
 
@@ -88,11 +91,11 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is shared out as 2.4% to the top and
-0.6% to the lane. Sign-off measured 0.058% at the top and 0.036% in the lane
+0.6% to the lane. Sign-off measured 0.055% at the top and 0.036% in the lane
 with their supplies fed at the block's own pins, so the chip grid's drop
-comes on top of these. The base draws 124.2 mW on the sustained workload at
-130 MHz (typical corner), the ECO revision 124.1 mW (``runs/signoff-top-03.rst``,
-``runs/eco-03.rst``).
+comes on top of these. The base draws 124.8 mW on the sustained workload at
+130 MHz (typical corner), the ECO revision 124.7 mW (``runs/signoff-top-04.rst``,
+``runs/eco-04.rst``).
 
 Test
 ----

@@ -30,4 +30,6 @@ top-07           top    GDS         -2.269    -267.8    +0.049     1,141     0  
 eco-02           top    ECO, GDS    -2.277    n/a       +0.048     n/a       0    1,773,915
 top-08           top    GDS         +0.257    0         +0.101     4,668     0    1,740,700
 eco-03           top    ECO, GDS    +0.060    0         +0.101     n/a       0    1,742,300
+top-09           top    GDS         +0.230    0         +0.098     1,787     0    1,725,357
+eco-04           top    ECO, GDS    +0.060    0         +0.098     n/a       0    1,726,957
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========
