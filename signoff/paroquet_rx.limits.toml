@@ -55,3 +55,9 @@ load_ff = 40
 figure = "burst_budget_margin_cycles"
 value = "7 * 4096 / bench_lanes + 1200 - bench_burst_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: die 4993.92 x 1266.30 um, 4:1, from the
+# frozen synthesis at the starting utilization of 57%.
+[[goal]]
+figure = "die_area_um2"
+max = 6323801
