@@ -5,6 +5,8 @@ module prx_demap_lane #(
   parameter int LANE = 0
 ) (
   input  logic              clk,
+  input  logic              core_clk,
+  input  logic              clock_enable,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              pass_start,
@@ -170,8 +172,8 @@ module prx_demap_lane #(
   logic apriori_clk;
 
   prx_clock_gate u_apriori_gate (
-    .clk         (clk),
-    .enable      (valid_3 & first_3),
+    .clk         (core_clk),
+    .enable      (clock_enable & valid_3 & first_3),
     .test_enable (scan_en),
     .gated_clk   (apriori_clk)
   );
@@ -241,8 +243,8 @@ module prx_demap_lane #(
       assign raise = side && $signed(value_4) > $signed(best[b][v]);
 
       prx_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (valid_4 & (first_4 | raise)),
+        .clk         (core_clk),
+        .enable      (clock_enable & valid_4 & (first_4 | raise)),
         .test_enable (scan_en),
         .gated_clk   (best_clk)
       );
@@ -316,8 +318,8 @@ module prx_demap_lane #(
     logic tone_clk;
 
     prx_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (store & (store_tone == 4'(t))),
+      .clk         (core_clk),
+      .enable      (clock_enable & store & (store_tone == 4'(t))),
       .test_enable (scan_en),
       .gated_clk   (tone_clk)
     );
@@ -389,8 +391,8 @@ module prx_demap_lane #(
       logic entry_clk;
 
       prx_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (park & (tail == POINTER'(e))),
+        .clk         (core_clk),
+        .enable      (clock_enable & park & (tail == POINTER'(e))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );

@@ -25,6 +25,7 @@ module prx_demapper #(
 );
 
   logic                         clk;
+  logic                         clock_enable;
   logic                         active;
   logic                         finishing;
 
@@ -70,9 +71,13 @@ module prx_demapper #(
   logic                         hop_parity;
 
   // gate the clock outside the pass
+  // The inner gates take the free clock with this enable in theirs, so that
+  // no register sits behind two gates and two trees.
+  assign clock_enable = pass_start | active | pass_written;
+
   prx_clock_gate u_clock_gate (
     .clk         (core_clk),
-    .enable      (pass_start | active | pass_written),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (clk)
   );
@@ -99,6 +104,8 @@ module prx_demapper #(
       .LANE  (k)
     ) u_lane (
       .clk             (clk),
+      .core_clk        (core_clk),
+      .clock_enable    (clock_enable),
       .rst_n           (core_rst_n),
       .scan_en         (scan_en),
       .pass_start      (pass_start),
@@ -212,8 +219,8 @@ module prx_demapper #(
     logic buffer_clk;
 
     prx_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((posterior_arrives | channel_arrives) & (fetch_buffer == 2'(n))),
+      .clk         (core_clk),
+      .enable      (clock_enable & (posterior_arrives | channel_arrives) & (fetch_buffer == 2'(n))),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );
@@ -248,8 +255,8 @@ module prx_demapper #(
       logic position_clk;
 
       prx_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (|hit),
+        .clk         (core_clk),
+        .enable      (clock_enable & (|hit)),
         .test_enable (scan_en),
         .gated_clk   (position_clk)
       );
