@@ -206,7 +206,9 @@ Plusargs                     What it does                                       
                              9 and 15 where they saturate; every second write
                              lands 20 cycles before the last beat, so either
                              configuration is right but never a mix; STATUS read
-                             inside each burst
+                             inside each burst; then vectors 0 and 1 at PASSES
+                             8 and LLR_SCALE 0xFF, where the a-priori of later
+                             passes saturates at almost every position
 ``+test=registers``          every register and two unmapped addresses; writes     R4
                              and reads back to back; byte and halfword writes;
                              writes to read-only and unmapped addresses; writes
@@ -286,6 +288,8 @@ bit 4 of beat 0 flipped in the record of      crafted         beat 0 expected 00
 vector 4 closed after 480 beats
 status copy taken only while the request is   reset_release   DROPPED_BEATS read 0x00000008 at cycle
 low (a sign-off mutant)                                       6840, expected 0 to 0
++127 limit of the a-priori left out at        passes          block 11, beat 0 expected 896db6ce seen
+position 10 (a sign-off mutant, replayed)                     09f324ff
 ============================================  ==============  ==========================================
 
 Results
@@ -298,6 +302,16 @@ and reset_release up to 0.4 s each), and the whole ``make test-bench`` about
 60 to 70 s with both builds. ``signoff run signoff/paroquet_rx.toml --only bench`` passes
 (16 of 16 items in 22 s) and reads the figures ``bench_lanes`` 4 and
 ``bench_burst_cycles`` 7,591.
+
+The two bursts at the end of ``passes`` were added at the RTL of commit
+6b67c35, where ``make test-bench`` passes every run in both simulators and
+the twelve Verilator runs take 6.8 s (passes 1.0 s). ``passes`` grows from
+55,364 to 75,548 core cycles. Sign-off's bench passes 16 of 16 items in 18
+s with them, against 17 s in a run just before they were added, and the
+simulation time of its twelve runs grows from 4.1 to 4.4 s of CPU.
+``passes`` also passes on the RTL from random starts 1 to 6 and from all
+ones. The LANES 6 cases and the other runs from random starts were not run
+again.
 
 Sign-off's gate simulation runs every case from three random starts and from
 all ones, which also fill the bench's own uninitialised variables. The same
@@ -320,8 +334,8 @@ Mutants
 The mutants check of sign-off passes with 26 of 30 mutants caught over all
 modules and 17 of 20 in control logic. Before ``crafted`` and
 ``reset_release`` the bench caught 24 of 30, which is under the bar of 26.
-The three mutants that the new runs catch are listed below with the run
-that catches each.
+The three mutants that those runs catch are listed below with the run that
+catches each.
 
 =============================================  ===============  ==============================================
 Mutant                                         Caught by        How it shows
@@ -335,35 +349,104 @@ at the round start                                              burst come from 
                                                                 both bit 0 decisions
 =============================================  ===============  ==============================================
 
-The surviving mutants change nothing that the ports can show at LANES 4.
-The check could not prove that within its time, so each stays a listed miss:
+The same 26 and 17 hold at the RTL of commit 6b67c35, in which the
+demapper's inner clock gates take the free clock, with the bench that ends
+``passes`` with the two bursts at LLR_SCALE 0xFF. Four runs of the check
+on that RTL, one of them with the bench before those bursts, drew the same
+50 mutants with the same verdicts, and the same seven survive as before.
 
-* The demapper lane's parking space (``tail`` of lane 1 stuck at 1, and a
-  bit of the second entry of lane 3 stuck at 1). A lane parks a bin only
-  when its finished word waits for the write port as the next symbol's bins
-  arrive. At LANES 4 the two lanes of a pair finish in the same cycle and
-  the pairs 2 cycles apart, so a word waits at most one cycle and is taken
-  in the cycle in which the next bin reaches the assembly stage. The round
-  engine keeps the pair offsets and at least 32 cycles between rounds, so
-  no input changes this. A probe of the workload, backpressure and passes
-  runs saw no bin parked. The space is used at LANES 6 and 8.
-* A position of the demapper's LLR collection whose done flag is set by the
-  wrong position (``hit_ahead`` of position 6 matching position 2). Lanes of
-  a pair deliver positions j and j + 1 in the same cycle, so the hop's words
-  still wait for position 7, and the LLRs themselves are loaded by the
-  correct position.
-* ``running`` stuck at 0 in the re-estimator's clock gate enable. Every
-  start of a hop either needs ``armed`` or sets it in the same cycle, and
-  ``armed`` falls only with the end of hop 15, together with ``running``, or
-  at the first pass of a burst, which cannot start while the re-estimator
-  runs because the pass that it feeds needs hop 15's estimate first.
-* The re-estimator's copy of the old estimate loaded in every step but
-  step 23. The estimate of the running hop changes only at the end of that
-  hop, so the copy taken in step 22 is the same.
-* Lane 1's clock enable held on outside the lane phase, and ``first_1`` of
-  the demapper lane left without reset. The lane's outputs are qualified by
-  ``bin_valid``, which stays low without samples, and ``first_1`` is loaded
-  in the demapper's first clock of a pass, long before the first bin.
+One earlier check read an intermediate state of that clock gate change and
+drew a different set, with a mutant that every run passed: the +127 limit
+of the demapper's a-priori left out at position 10 (bit 2 of symbol 2 of a
+hop), so that a posterior more than 127 above its channel LLR gives a
+negative a-priori. A copy of the reference model with one such limit left
+out, which is not kept in the project, gives the same blocks at LLR_SCALE
+0x40 for every vector and pass count, because the a-priori saturates there
+only a few times a burst. At PASSES 8 and LLR_SCALE 0xFF it saturates at
+almost every position, and vectors 0 and 1 there change their blocks for
+59 of the 64 limits (vector 0 alone for 54, position 10 among them). The
+two bursts at the end of ``passes`` come from this. A replay of that
+check's mutated design with the new bench fails ``passes`` at block 11
+(vector 0, beat 0 expected 896db6ce, seen 09f324ff). The mutant is not in
+the draw of the committed RTL, so no mutants check has shown it caught.
+
+The seven survivors change nothing that the ports can show at LANES 4.
+The check cannot prove that within its time, because each rests on an
+invariant of the reachable states, so each stays a listed miss. None of
+output backpressure, a reset of either domain in mid-pass, CONFIG
+sequences, bursts back to back or random input gaps moves the cycle
+relations given below. A probe outside the bench watched the named
+signals in all twelve runs at seeds 1 to 5 and saw no parked bin, no
+cycle with ``running`` high and ``armed`` low outside a pass start, no
+change of the running hop's estimate between steps 22 and 23, positions
+6 and 7 always announced in the same cycle, and lane 1's first butterfly
+and output stage idle whenever its enable fell.
+
+* The demapper lane's parking space (``tail`` of lane 1 stuck at 1, and
+  bit 6 of the second entry of lane 3 stuck at 1). A lane writes an entry
+  only when ``park`` is high, which needs a bin in stage 1 while the lane's
+  finished word is full and not granted. Each lane sends its bins at the
+  odd positions of its 32-cycle symbol, so the last bin of a symbol and the
+  first bin of its next one are at least two cycles apart, because rounds
+  start at least 32 cycles apart (``round_go`` needs ``round_timer`` at 31
+  after it restarts at 0, and ``hops_ready`` can only delay it). A word is
+  full in the cycle after its last bin is stored. The lanes of a pair
+  finish together and pair 1 starts 2 cycles after pair 0, and the grant
+  goes to the lowest full lane, so lanes 1 and 3 are granted one cycle
+  after their word fills. That is the cycle in which their next bin
+  reaches stage 1, and ``open`` is then high. The posterior array takes a
+  demapper write in every cycle and bin words go ahead of hop words, so
+  nothing else delays the grant. The sample stream, the block stream, the
+  registers and the resets only move whole passes, never the lanes against
+  each other, and a core reset clears ``count``, ``head`` and ``tail``. So
+  ``park`` stays low at LANES 4, ``tail`` never moves and no entry is read.
+  The space is used at LANES 6 and 8.
+* ``hit_ahead`` of parity 0, position 6 matching position 2 of the same
+  parity. ``llr_done[0][6]`` is then set when symbol 2 of an even hop is
+  announced, one round early, instead of with symbol 6. At LANES 4 symbols 6
+  and 7 of a hop come from lanes 2 and 3 of one pair in the same cycle, so
+  ``llr_done[0][7]`` rises in the cycle in which position 6 would have, and
+  ``hop_ready`` rises in the same cycle as without the mutant. The early
+  flag is not lost, because the flags of the previous even hop were cleared
+  when its second word was written, a few cycles after its own
+  ``hop_ready`` and more than two rounds before this announce. The LLRs
+  themselves are loaded by ``hit``, which is unchanged.
+* ``running`` stuck at 0 in the re-estimator's clock gate enable. The
+  enable differs only in a cycle with ``running`` high and ``armed`` low
+  outside ``pass_start``. A hop starts only with ``armed``, or in the
+  ``pass_start`` cycle of a later pass, where ``armed`` is set on the same
+  edge. ``running`` falls at step 25 of every hop, and ``armed`` falls at
+  step 25 of hop 15 on the same edge, or at the pass start of a new burst.
+  That needs the control's idle state, which follows the decoding of the
+  last pass, and the last round of that pass could start only after
+  ``hops_ready`` reached 16, which is after hop 15's update. A core reset
+  clears both.
+* The re-estimator's copy of the old estimate loaded in every cycle but
+  step 23 (the condition ``running && step == 5'd23`` inverted). The copy
+  is read only at step 24, so it now holds the estimate seen in step 22
+  instead of step 23. ``estimate_hop`` is ``hop``, which changes only at
+  step 25, and the hop table's entry changes only with ``update_en``, which
+  is high only in step 25, or with ``burst_start``, which comes only while
+  the re-estimator is idle. Both loads therefore see the same value.
+* Lane 1's clock enable held on after the lane phase (``lane_enable[1]``
+  no longer cleared at the end of the tail). A core reset still clears it,
+  so lane 1 is clocked from its first pass until the next core reset. The
+  tail of 44 cycles after ``lanes_fed`` drains the lane first, so every
+  stage's ``busy`` and ``bin_valid`` are low, and they stay low without
+  ``sample_first``. Only the position counters and the data registers
+  move. At the next pass the counters restart at ``start_in``, the
+  derotator loads its phase at ``sample_first`` and its sample at
+  ``sample_valid``, and each delay line is refilled with the new symbol's
+  first half before its butterfly pairs, so every valid bin is the same.
+* ``first_1`` of demapper lane 0 left without reset. It differs only
+  between a core reset and the demapper's next clock edge, which is the
+  next ``pass_start``, because the demapper's clock is gated off until
+  then. At that edge ``first_1`` reloads from ``bin_count == 0`` and its
+  old value moves on as ``first_2``, ``first_3`` and ``first_4`` with
+  ``valid_2`` to ``valid_4`` low. Only ``first_2`` acts without a valid,
+  by choosing the a-priori source of ``zero_3`` for a bin that does not
+  exist. The a-priori register, the maxima and the LLRs load only with a
+  valid, and the first bin of the pass comes tens of cycles later.
 
 The bench found three faults in earlier RTL, all since fixed:
 

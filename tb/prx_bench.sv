@@ -1664,6 +1664,16 @@ module prx_bench #(
       void'(ahb_issue(1'b0, ADDR_STATUS, 32'd0));
       ahb_drain();
     end
+
+    // Send vectors 0 and 1 at PASSES 8 and LLR_SCALE 0xFF
+    // Here the a-priori of later passes saturates at almost every position
+    // and at both ends, and the blocks depend on it. At 0x40 it saturates
+    // a few times a burst without changing a block. The write lands while
+    // the last burst above decodes, long before these two start.
+    write_config(8, 8'hFF);
+    queue_burst(INPUT_VECTORS, 0);
+    queue_burst(INPUT_VECTORS, 1);
+    blocks += 2;
     wait_blocks(blocks);
     read_counters();
   endtask
