@@ -14,8 +14,10 @@ gds = "build/eco/results/ihp-sg13g2/paroquet_rx/eco/6_final.gds"
 start = "build/top/results/ihp-sg13g2/paroquet_rx/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
-# Run the kit's main DRC rules, as a release does at this size; the extra
-# rules take over an hour on this die and are left to the release run.
+# Run the kit's main DRC rules, as a release does at this size. The extra
+# rules take over an hour on one core on this die, and a release leaves
+# them out too, so they run on their own from paroquet_rx_eco_extra.toml with
+# --only drc (run drc-extra-01).
 [decks]
 extra_rules = false
 
