@@ -206,13 +206,14 @@ Band                     Height      Contents
 =======================  ==========  =============================================
 sample macros            191 um      macros 0 to 3 in R0, flush with the north
                                      edge, pins facing south, a 150 um gap between
-                                     1 and 2 for the sample pins and the input unit
-capture band             103 um      sample capture registers over their pins, the
+                                     1 and 2 for the sample pins and the input unit,
+                                     100 um between the macros of each pair
+capture band             110.56 um   sample capture registers over their pins, the
                                      sample buses, the staging for each lane, the
                                      phases and the bins
 lane row                 287 um      four lanes of 816.48 by 287.28 um, abutted,
                                      even lanes in the western half
-channel                  one halo    nothing
+channel                  21.8 um     no cells, at least one halo
 posterior macros 4-7     137 um      R0, pins facing south
 decoder band             360 um      32 decoder lanes, both rotators, the check
                                      state logic
@@ -225,11 +226,16 @@ lanes (3,266 um) fit under the row of sample macros (3,388 um with its
 gap), and at 67% density it is 287 um high. Every lane pin is on the north
 edge, so all samples, phases and bins run along the capture band, and only
 the band's own height carries them. The lanes close all five signal layers,
-and a route reaches Metal5 over a sample macro only at the macro's ends. At
-sixteen pitches the band had 60 um, and its horizontal tracks ran out at
-80 um as well. The channel between the lanes and posterior macros 4 to 7
-holds no cells, because neither row has pins on the facing edges, so one
-halo serves both.
+and a route reaches Metal5 over a sample macro only through the gaps beside
+the macro. At sixteen pitches the band had 60 um, and its horizontal tracks
+ran out at 80 um as well. The outline was frozen with a band of 103 um and
+one halo under the lanes, and its rounding left 29.4 um there. The band has
+since taken two of those rows, and the gaps within each pair of sample
+macros grew from 50 to 100 um, because the global router overflowed the
+band and climbed through the gap between macros 2 and 3, where their read
+buses meet (``runs/top-10.rst``). The channel between the lanes and
+posterior macros 4 to 7 holds no cells, because neither row has pins on the
+facing edges, so one halo serves both.
 
 Posterior macro ``m + 4`` sits above macro ``m``. Check-state macro 0
 stands at the east edge, level with the lane row, with its pins facing
@@ -305,14 +311,16 @@ The known risk is the two 256-bit cyclic shifts, which span about 2.9 mm
 along the long axis, with the forward's select, shift and subtract in one
 cycle across them. Placements report that path first.
 
-The flow's own extraction of the routed top reads up to 1.25 ns more
-optimistic than sign-off's extraction with its derates, so the top's last
-stage repairs on sign-off's parasitics: sign-off extracts the routed top,
-and a repair reads its slow and fast SPEF with the project's constraints,
-mends slew, capacitance, setup and hold with margins, keeps every other
-cell in place and reroutes only the touched nets. A second round repeats
-this on a fresh extraction, because the first round's new nets carry
-estimates only (``make top-repair``, ``runs/top-08.rst``).
+The flow sets the technology LEF's cut resistance (20 ohm for Via1 to
+Via4) and extracts with the kit's rules scaled by sign-off's factor of 1.12
+for the slow corner, where the platform sets 2 ohm a cut and extracts at
+nominal. With the platform's values the flow read setup up to 1.1 ns better
+than sign-off, and the routed top needed three repair rounds on sign-off's
+parasitics (``runs/rc-01.rst``). The top's last stage still repairs once on
+sign-off's parasitics: sign-off extracts the routed top, and a repair reads
+its slow and fast SPEF with the project's constraints, mends slew,
+capacitance, setup and hold with margins, keeps every other cell in place
+and reroutes only the touched nets (``make top-repair``).
 
 Power and clock
 ---------------
@@ -330,22 +338,35 @@ two levels add.
 ``core_clk`` enters on the west edge and runs along a trunk on the long axis
 to a branch for each band. The insertion delay at every register and macro
 clock pin, the lane's own tree included, is at most 3.0 ns at the slow
-corner. Each clock gate at the root (demapper, re-estimator, hop table) is
+corner. Each clock gate on the free clock (the demapper's, the
+re-estimator's, the hop table's and the demapper's 126 inner gates) is
 copied under every trunk node, one level above the leaves, that has its
 loads below it, so that no gated tree spans more than an eighth of the
-core; the demapper's single gate had put its registers at 3.79 ns. The
-demapper's gate, which has gates behind it, takes its copies' clock two
-trunk levels above their nodes on the main trunk, since its registers pass
-a second gate and a second tree. Clock nets over the kit's fanout limit of
+core; the demapper's single gate had put its registers at 3.79 ns. On the
+main trunk the copies take their clock three levels above the leaves. A
+node drives its two branches and at most six other loads, so where more
+gates stand under it, those with more than 64 registers stay on the node
+and the rest take a buffer of their own, whose net the tree builder
+clusters. No register sits behind two gates: the demapper's inner gates
+take the free clock with the demapper's enable in their own, since behind
+both gates and both trees 230 registers had arrived up to 3.074 ns
+(``runs/netcheck-04.rst``). Clock nets over the kit's fanout limit of
 8 get one level of buffers after the tree is built. At the port registers
 the arrival is a target of 2.7 ns with a tolerance of 0.3 ns at the slow
 corner, and 1.25 ns with 0.15 ns at the fast corner, agreed with the
 neighbours' trees (``doc/interface.rst``, Port timing). ``make
 top-clock-check`` holds both bounds at both corners and the 3.0 ns limit
 at every pin; for the signed-off figures it reads sign-off's parasitics of
-each corner (``TOP_CLOCK_SIGNOFF``), since the flow's own extraction read
-the port registers 0.25 ns early at the slow corner. Every skew choice is
-written in the clock script.
+each corner (``TOP_CLOCK_SIGNOFF``), since the flow's own extraction with
+the platform's values read the port registers 0.25 ns early at the slow
+corner. Every skew choice is written in the clock script.
+
+Each lane input pin, and each gate that a lane output drives, has an
+``sg13g2_antennanp`` diode beside it, placed before global routing. The
+kit's antenna deck counts the lane's output driver even where only a higher
+metal joins it, so a long top wire across a lane's edge could break the rule
+in the GDS while the flow's check passed. ``make antenna-strict`` runs a
+copy of the deck that does not, on the base or the ECO GDS.
 
 ECO provision
 -------------

@@ -112,7 +112,8 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(ECO_DIR)) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_BASE_RESULTS)/1_2_yosys.v) \
-  LANE_VIEWS=$(abspath $(ECO_BASE_LANE_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC))
+  LANE_VIEWS=$(abspath $(ECO_BASE_LANE_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC)) \
+  RCX_RULES=$(abspath $(RC_RULES_DIR))/max.rules
 
 # Copy a placed base for development, away from the top's own runs
 ECO_DEV_WORK = $(ECO_DIR)/dev
@@ -137,7 +138,7 @@ eco-equiv-dev:
 	  ECO_EQUIV_LIBS="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS) $(ECO_DEV_WORK)/$(ECO_BASE_VARIANT)/lane_views/prx_fft_lane_slow.lib"
 
 # Run the ECO on a copy of the base database
-eco:
+eco: rc-rules
 	@test -f $(ECO_BASE_RESULTS)/$(ECO_BASE_STAGE).odb \
 	  || { echo "eco: no base database $(ECO_BASE_RESULTS)/$(ECO_BASE_STAGE).odb"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
@@ -166,12 +167,13 @@ eco-final:
 # the top's repair stage on the routed ECO: sign-off extracts the ECO
 # revision, the repair reads its slow and fast parasitics with the
 # project's constraints and mends what misses, and the final views are
-# written again. Its setup margin is smaller than the base's, so that it
-# touches only the paths that the ECO slowed, and every existing cell is
-# kept as it is (REPAIR_KEEP_CELLS): a first try that could resize cells
-# moved one of the two that it resized, which the frozen placement counts.
+# written again. Every existing cell is kept as it is (REPAIR_KEEP_CELLS):
+# a first try that could resize cells moved one of the two that it resized,
+# which the frozen placement counts. At a setup margin of 0.05 ns, run
+# eco-04 ended at +0.060 ns, so the margin is the base's 0.1 ns, which
+# leaves the revision that much room on the paths that it slows.
 ECO_PARASITICS_OUT = $(BUILD)/signoff/eco-parasitics
-ECO_REPAIR_SETUP_MARGIN ?= 0.05
+ECO_REPAIR_SETUP_MARGIN ?= 0.1
 eco-repair:
 	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-repair: no routed ECO revision"; exit 1; }
 	signoff run signoff/paroquet_rx_eco.toml --only parasitics -j $(TOP_REPAIR_JOBS) --out $(ECO_PARASITICS_OUT) \

@@ -21,6 +21,7 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
   SDC_FILE=$(abspath $(TOP_SDC)) SIGNOFF_SDC=$(SIGNOFF_SDC) $(TOP_PNR_SETTINGS) \
+  RCX_RULES=$(abspath $(RC_RULES_DIR))/max.rules \
   -o $(abspath $(TOP_RESULTS))/1_1_yosys_canonicalize.rtlil \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
@@ -37,7 +38,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # Copy the netlist, constraints and lane views in
 # The lane's views are copied once for each run, so that every later check
 # reads the abstract that the layout was made with.
-top-netlist:
+top-netlist: rc-rules
 	@mkdir -p $(TOP_RESULTS) $(TOP_OUT) $(TOP_LANE_VIEWS)
 	cp -p $(TOP_LANE_SOURCE)/prx_fft_lane.lef $(TOP_LANE_SOURCE)/prx_fft_lane_*.lib $(TOP_LANE_VIEWS)/
 	cp -p $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/prx_fft_lane.gds
@@ -64,15 +65,14 @@ $(eval $(call top_stage,finish,6_final))
 # alone), keeps the database that it starts from as 6_routed_N.odb, repairs
 # on those parasitics, writes the fill stage again and has the flow write
 # the final views from it. The repair reads the project's constraints
-# itself, after the parasitics. The nets that a round changes carry only
-# estimates, and the first round of run 08i left setup 0.29 ns short of
-# its own figure on them, so a second round repairs on fresh extraction.
-# On run 09 the second round's own new nets still left a few slew and
-# capacitance pins for a third round (29 cells), after sign-off had read
-# 320.8 fF against 300 on such a net, so three rounds run.
+# itself, after the parasitics. Run 09 needed three rounds, since the
+# flow's own extraction read setup up to 1.1 ns better than sign-off. With
+# the cut resistance and corner scaling of sign-off (run rc-01) the flow's
+# routed top read setup 0.027 ns and hold 0.034 ns from sign-off's figures
+# before any round (trial 12a), so one round serves.
 TOP_PARASITICS_OUT = $(BUILD)/signoff/top-parasitics
 TOP_REPAIR_JOBS ?= 3
-TOP_REPAIR_ROUNDS ?= 1 2 3
+TOP_REPAIR_ROUNDS ?= 1
 TOP_SIGNOFF_CONFIG ?= signoff/paroquet_rx.toml
 
 top-repair:
@@ -156,8 +156,12 @@ top-paths:
 	@grep -m1 -B2 -A3 "slack" $(TOP_OUT)/paths_$(TOP_STAGE).rpt
 
 # Draw the layout
+# The global router's overflow is drawn over the layout where TOP_CONGESTION
+# names its report.
+TOP_CONGESTION ?=
 top-picture:
-	TOP_DEF=$(TOP_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_IMAGE=$(TOP_OUT)/$(TOP_STAGE).png \
+	TOP_DEF=$(TOP_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_IMAGE=$(TOP_OUT)/$(TOP_STAGE)$(if $(TOP_CONGESTION),_congestion).png \
+	  TOP_CONGESTION=$(TOP_CONGESTION) \
 	  klayout -zz -r flow/top/picture.py
 
 # Show that the check fails on a bad layout

@@ -31,12 +31,25 @@ export CORNERS = slow fast
 # Floorplan bands, north to south, and gaps
 export TOP_HALO ?= 20
 export TOP_ROW_GAP ?= 50
+# The gaps between the sample macros of each pair are the only way from the
+# capture band onto the free Metal5 over the macros, and the read buses of
+# macros 2 and 3 meet in theirs. At 50 um the global router overflowed its
+# mouth at 133% (trial 12a).
+export TOP_SAMPLE_ROW_GAP ?= 100
 export TOP_SAMPLE_GAP ?= 150
 # The capture band over the lanes carries the sample read and write buses,
 # the phases and the bins along the row, and only its own height serves
 # them, since the lanes close all five layers and the sample macros all
 # but Metal5. At 60 and 80 um its horizontal tracks ran out.
-export TOP_CAPTURE_BAND ?= 103
+# The outline was frozen with a band of 103 um and one halo of 20 um under
+# the lanes, and its rounding left the channel over the posterior row at
+# 29.4 um. The band takes two of those rows, since the global router
+# overflowed it and climbed to Metal5 over the sample macros through their
+# gaps (trial 10e). The channel keeps 21.8 um, still a halo, and the outline
+# counts the band's two rows out of TOP_LANE_CHANNEL, so that it stays as
+# frozen.
+export TOP_CAPTURE_BAND ?= 110.56
+export TOP_LANE_CHANNEL ?= 12.44
 # The decoder band holds the decoder with its logic, with the area east of
 # the northern row. At 330 and 340 um the fence grew too dense and repair
 # missed by 1.1 to 4.5 ns.
@@ -142,10 +155,21 @@ export TOP_TRUNK_LEVELS ?= 4
 # at 3.00 to 3.06 ns and the block port registers at 3.01 to 3.03 ns (1.41
 # to 1.45 ns fast), where the flow's own extraction had read 2.73 and
 # 2.76 ns, so both branches take the dlygate4sd2, about 0.29 ns shorter.
-export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd2_1
+# Two sample port registers had been left 1.8 mm east of their pins, and
+# the branch's tree spread over that distance. With them under their pins
+# and a dlygate4sd1, the sample port registers came to 2.35 to 2.39 ns
+# (1.10 to 1.12 ns fast), under the window (trial 12a), so that branch
+# takes the dlygate4sd3, about 0.3 ns longer at the slow corner.
+export TOP_SAMPLE_PORT_DELAY ?= sg13g2_dlygate4sd3_1
 export TOP_BLOCK_PORT_DELAY ?= sg13g2_dlygate4sd2_1
 export TOP_LEAF_SKEW ?= 0.15
 export TOP_CLOCK_SPLIT_CELL ?= sg13g2_buf_8
+# Loads that a trunk node drives beside its two branches (fanout limit 8)
+export TOP_NODE_GATES ?= 6
+# Gates with more registers under a node than this stay on the node
+export TOP_BRANCH_GATE_LOADS ?= 64
+# Main trunk level whose nodes clock the gate copies (leaves are level 0)
+export TOP_GATE_NODE_LEVEL ?= 3
 export HOLD_SLACK_MARGIN ?= 0.1
 export SETUP_SLACK_MARGIN ?= 0.0
 export TNS_END_PERCENT ?= 100
@@ -161,6 +185,17 @@ export TOP_REPAIR_SLEW_MARGIN ?= 10
 export TOP_REPAIR_CAP_MARGIN ?= 20
 export TOP_REPAIR_SETUP_MARGIN ?= 0.1
 export TOP_REPAIR_HOLD_MARGIN ?= 0.05
+
+# Parasitics
+# The platform sets every cut to 2 ohm and extracts once at nominal, where
+# sign-off reads the technology LEF's 20 ohm and scales capacitance by 1.12
+# at the slow corner. The flow then read setup 0.8 ns better than sign-off
+# on the routed top, whose repair needed three rounds on sign-off's
+# parasitics (run rc-01). The flow extracts with the rules scaled to the
+# slow corner, at both corners, since it reads one file. The platform sets
+# RCX_RULES after this file, so mk/flow_top.mk passes the scaled rules on
+# the flow's command line.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/rc.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

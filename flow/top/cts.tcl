@@ -256,12 +256,6 @@ proc place_clock_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# A gate behind a gate is copied the same way: each copy of the inner gate
-# takes its loads under one node and its clock from the outer gate's copy
-# for that node. The apriori buffers' gates, behind the demapper's, each
-# clocked 256 registers spread over a millimetre of the core through eight
-# levels, at
-# up to 4.5 ns.
 # Nodes are {net x region}; a load under the lane row's capture band takes
 # a node of the north trunk, any other a node of the main trunk.
 proc nearest_node {nodes load} {
@@ -285,24 +279,23 @@ proc is_gate {inst} {
   return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
 }
 
-# The nodes under which a gate's registers stand, behind any inner gates
+# The nodes under which a gate's registers stand
+# A gate behind another gate would put its registers behind two gates and
+# two trees, which the insertion delay limit doesn't allow.
 proc gate_nodes {gate nodes} {
   set found {}
   foreach load [input_pins [[$gate findITerm GCLK] getNet]] {
     if {[is_gate [$load getInst]]} {
-      foreach index [gate_nodes [$load getInst] $nodes] {
-        dict set found $index 1
-      }
-    } else {
-      dict set found [nearest_node $nodes $load] 1
+      error "cts: [[$load getInst] getName] is clocked behind [$gate getName]"
     }
+    dict set found [nearest_node $nodes $load] 1
   }
   return [lsort -integer [dict keys $found]]
 }
 
 # Copy a gate for every node that it serves, clock each copy from the
 # parent's net for that node, and hang the loads on the copies
-proc copy_gate {gate nodes parents level} {
+proc copy_gate {gate nodes parents} {
   set block [ord::get_db_block]
   set gated [[$gate findITerm GCLK] getNet]
   set loads [input_pins $gated]
@@ -327,11 +320,6 @@ proc copy_gate {gate nodes parents level} {
   }
   set parts {}
   foreach load $loads {
-    set inst [$load getInst]
-    if {[is_gate $inst]} {
-      copy_gate $inst $nodes [dict map {index entry} $outputs {lindex $entry 1}] [expr {$level + 1}]
-      continue
-    }
     set index [nearest_node $nodes $load]
     lassign [dict get $outputs $index] cell net
     if {[$load getNet] ne $net} {
@@ -355,7 +343,7 @@ proc copy_gate {gate nodes parents level} {
     if {$count} {
       place_clock_cell $cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
-    puts [format "cts: %s (level %d) at the node at %.1f um drives %d loads" [$cell getName] $level \
+    puts [format "cts: %s at the node at %.1f um drives %d loads" [$cell getName] \
       [lindex $nodes $index 1] $count]
   }
 }
@@ -403,21 +391,10 @@ attach $north_leaves $north
 attach_to_nodes $lane_pins north.1 north
 
 # The loads are grouped by the nodes one level above the leaves, and each
-# outer copy takes its clock from the node above that one, which saves a
-# trunk buffer for the gated registers: behind two gates and two trees, the
-# demapper's registers still reached 3.28 ns from the lower nodes. A node
-# two levels up then drives its two branches and at most six copies. Loads
-# in the capture band over the lanes take the north trunk's nodes, since
-# from the main trunk their clock had to go round the lane row (3.11 ns).
-#
-# A gate with gates behind it takes its clock from two levels above the
-# node instead, since its registers pass a second gate and a second tree:
-# with the other gates' nodes, the demapper's a-priori buffer registers
-# reached 3.03 ns on the routed top of run 09. A node three levels up
-# drives its two branches and at most four copies of one such gate. On the
-# north trunk, whose nodes also clock the lanes, the sample macros and the
-# sample port branch, the few such loads keep the usual node: hung on its
-# top node they slowed all of these by about 0.05 ns.
+# copy takes its clock from the node above that one, which saves a trunk
+# buffer for the gated registers. Loads in the capture band over the lanes
+# take the north trunk's nodes, since from the main trunk their clock had
+# to go round the lane row (3.11 ns).
 set ::north_box [list $lane_x0 $lane_y1 $lane_x1]
 proc nearest_net {level x} {
   set best ""
@@ -430,33 +407,71 @@ proc nearest_net {level x} {
 }
 set node_list {}
 set node_nets {}
-set nested_nets {}
 foreach {trunk region} {main main north north} {
   foreach node [dict get $::nodes $trunk.1] {
     lassign $node net x
-    dict set node_nets [llength $node_list] [nearest_net $trunk.2 $x]
-    dict set nested_nets [llength $node_list] [nearest_net [expr {$trunk eq "main" ? "main.3" : "north.2"}] $x]
+    set level [expr {$trunk eq "main" ? $::env(TOP_GATE_NODE_LEVEL) : 2}]
+    dict set node_nets [llength $node_list] [nearest_net $trunk.$level $x]
     lappend node_list [list $net $x $region]
   }
 }
-proc has_inner_gates {gate} {
-  foreach load [input_pins [[$gate findITerm GCLK] getNet]] {
-    if {[is_gate [$load getInst]]} {
-      return 1
-    }
-  }
-  return 0
-}
 foreach iterm $gates {
-  set gate [$iterm getInst]
-  if {[has_inner_gates $gate]} {
-    puts "cts: [$gate getName] has gates behind it and is clocked two levels above its nodes"
-    copy_gate $gate $node_list $nested_nets 1
-  } else {
-    copy_gate $gate $node_list $node_nets 1
-  }
+  copy_gate [$iterm getInst] $node_list $node_nets
 }
 
+# Give the small gates of a crowded node a branch of their own
+# The demapper's 126 gates stand under a few nodes, and a node drives its
+# two branches and at most TOP_NODE_GATES other loads within the fanout
+# limit of 8. Gates with more than TOP_BRANCH_GATE_LOADS registers under
+# the node stay on it, since their own trees are deepest, and the rest take
+# a buffer at their centre, whose net the tree builder clusters. With the
+# large gates on the branch too, the demapper's, the re-estimator's and the
+# hop table's registers came 0.25 to 0.35 ns later at the tree stage, and
+# with only the smallest gates on it, up to 0.3 ns later again, since the
+# node then drove eight loads.
+proc gate_size {iterm} {
+  return [llength [input_pins [[[$iterm getInst] findITerm GCLK] getNet]]]
+}
+set gate_nets {}
+foreach parent [lsort -unique [dict values $node_nets]] {
+  set gates_by_size {}
+  foreach iterm [input_pins $parent] {
+    if {[is_gate [$iterm getInst]]} {
+      lappend gates_by_size [list [gate_size $iterm] $iterm]
+    }
+  }
+  if {[llength $gates_by_size] <= $::env(TOP_NODE_GATES)} {
+    continue
+  }
+  set gate_pins {}
+  set kept 0
+  foreach entry [lsort -integer -decreasing -index 0 $gates_by_size] {
+    lassign $entry size iterm
+    if {$size > $::env(TOP_BRANCH_GATE_LOADS) && $kept < $::env(TOP_NODE_GATES) - 1} {
+      incr kept
+      puts "cts: [[$iterm getInst] getName] with $size registers stays on [$parent getName]"
+    } else {
+      lappend gate_pins $iterm
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $gate_pins {
+    lassign [centre_of $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $gate_pins]}]
+  set y [expr {$sum_y / [llength $gate_pins]}]
+  set net [clock_buffer gates_[llength $gate_nets] $parent $x $y \
+    [[ord::get_db] findMaster $::env(TOP_CLOCK_SPLIT_CELL)]]
+  foreach iterm $gate_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend gate_nets $net
+  puts [format "cts: %d gates at %.1f %.1f on a branch of %s" [llength $gate_pins] $x $y [$parent getName]]
+}
 
 # Give the port registers branches of their own
 # Each branch starts at the trunk node nearest the registers one level above
@@ -504,7 +519,8 @@ set port_nets [list [port_branch sample_port $sample_ports north.1 $::env(TOP_SA
 foreach inst $::clock_cells {
   $inst setDoNotTouch 1
 }
-set tree_nets [concat [lmap leaf [concat $main_leaves $decoder_leaves $north_leaves] {lindex $leaf 0}] $port_nets]
+set tree_nets [concat [lmap leaf [concat $main_leaves $decoder_leaves $north_leaves] {lindex $leaf 0}] \
+  $port_nets $gate_nets]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $decoder_gate} {
     lappend tree_nets [[$inst findITerm GCLK] getNet]

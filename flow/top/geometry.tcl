@@ -16,6 +16,7 @@ set row_height 3.78
 
 set halo $::env(TOP_HALO)
 set row_gap $::env(TOP_ROW_GAP)
+set sample_row_gap $::env(TOP_SAMPLE_ROW_GAP)
 set sample_gap $::env(TOP_SAMPLE_GAP)
 set capture_band $::env(TOP_CAPTURE_BAND)
 set decoder_band $::env(TOP_DECODER_BAND)
@@ -81,11 +82,11 @@ foreach entry $lanes {
 
 # Sample row, flush with the north edge, input gap over the middle of the lanes
 set sample_y [expr {$core_y1 - $sample_h}]
-set sample_x1 [snap $core_x0 $site_width [expr {$lane_centre - $sample_gap / 2.0 - 2 * $sample_w - $row_gap}]]
-set sample_x2 [expr {$sample_x1 + $sample_w + $row_gap + $sample_w + $sample_gap}]
+set sample_x1 [snap $core_x0 $site_width [expr {$lane_centre - $sample_gap / 2.0 - 2 * $sample_w - $sample_row_gap}]]
+set sample_x2 [expr {$sample_x1 + $sample_w + $sample_row_gap + $sample_w + $sample_gap}]
 set sample_x2 [snap $core_x0 $site_width $sample_x2]
-set sample_x [list $sample_x1 [expr {$sample_x1 + $sample_w + $row_gap}] \
-  $sample_x2 [expr {$sample_x2 + $sample_w + $row_gap}]]
+set sample_x [list $sample_x1 [expr {$sample_x1 + $sample_w + $sample_row_gap}] \
+  $sample_x2 [expr {$sample_x2 + $sample_w + $sample_row_gap}]]
 set sample_gap_x0 [expr {[lindex $sample_x 1] + $sample_w}]
 set sample_gap_x1 $sample_x2
 if {$sample_x1 < $core_x0 || [lindex $sample_x 3] + $sample_w > $core_x1} {

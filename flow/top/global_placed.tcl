@@ -49,13 +49,16 @@ puts "capture: $moved registers placed over their SRAM pins"
 # on the north edge. Their clock branch then spread over the same distance,
 # and sign-off's port skew reached 0.559 ns against 0.5 (run 09). Each such
 # register, with the logic between it and its pins, now stands in the rows
-# under the mean of its pins, and detailed placement spreads them.
+# under the mean of its pins, and detailed placement spreads them. The
+# search runs up to eight cells deep: at four it missed two of the 71
+# registers behind the ports' input buffers, which the placer had left
+# 1.8 mm east, and their clock branch's tree spread there too (trial 10f).
 proc port_path_cells {bterm} {
   set backwards [expr {[$bterm getIoType] eq "OUTPUT"}]
   set cells {}
   set seen {}
   set frontier [list [$bterm getNet]]
-  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       if {[dict exists $seen [$net getName]]} {

@@ -59,12 +59,12 @@ set core_area [expr {($logic_area + $macro_area) / $utilization}]
 set height [expr {sqrt($core_area / $aspect)}]
 
 # Keep at least the height of the five bands
-# North to south: sample macros, capture band, lanes, one halo, posterior
-# macros, decoder band, posterior macros.
+# North to south: sample macros, capture band, lanes, the channel over the
+# posterior macros, posterior macros, decoder band, posterior macros.
 set sample_h [lindex [dict get $sizes RM_IHPSG13_1P_512x64_c2_bm_bist] 1]
 set post_h [lindex [dict get $sizes RM_IHPSG13_2P_256x32_c2_bm_bist] 1]
 set lane_h [expr {[dict exists $sizes prx_fft_lane] ? [lindex [dict get $sizes prx_fft_lane] 1] : 0.0}]
-set bands [expr {$sample_h + $::env(TOP_CAPTURE_BAND) + $lane_h + $::env(TOP_HALO)
+set bands [expr {$sample_h + $::env(TOP_CAPTURE_BAND) + $lane_h + $::env(TOP_LANE_CHANNEL)
   + 2 * $post_h + $::env(TOP_DECODER_BAND)}]
 set height [expr {max($height, $bands + 2 * $row_height)}]
 
