@@ -37,6 +37,22 @@ for master, x, y, orientation in placed:
     y0 = float(y) / units
     top.shapes(layers[kind]).insert(pya.DBox(x0, y0, x0 + width, y0 + height))
 
+# Mark the global router's overflowing gcells, where a report is given
+# Each marked gcell edge is drawn as its gcell, darker the more tracks it
+# lacks.
+congestion = os.environ.get("TOP_CONGESTION", "")
+styles = [("die", 0xf4f4f4), ("cell", 0x7fb77f), ("sram", 0x2c4a8c), ("lane", 0x9c3c5a)]
+if congestion:
+    with open(congestion) as report:
+        marks = re.findall(r"congestion:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report.read())
+    for level, colour in ((1, 0xf0a030), (2, 0xe04020), (3, 0x900000)):
+        layer = layout.layer(len(styles) + 1, 0)
+        styles.append((f"overflow {level}", colour))
+        for amount, x0, y0, x1, y1 in marks:
+            if min(int(amount), 3) == level:
+                top.shapes(layer).insert(pya.DBox(float(x0), float(y0), float(x1), float(y1)))
+    print(f"picture: {len(marks)} overflowing gcell edges from {congestion}")
+
 # Save the image
 outline_file = os.environ["TOP_IMAGE"] + ".oas"
 layout.write(outline_file)
@@ -44,11 +60,11 @@ view = pya.LayoutView()
 index = view.load_layout(outline_file, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-for number, (name, colour) in enumerate((("die", 0xf4f4f4), ("cell", 0x7fb77f), ("sram", 0x2c4a8c), ("lane", 0x9c3c5a))):
+for number, (name, colour) in enumerate(styles):
     node = pya.LayerPropertiesNode()
     node.source = f"{number + 1}/0@{index + 1}"
     node.fill_color = colour
-    node.frame_color = 0x404040 if name != "cell" else colour
+    node.frame_color = colour if name == "cell" or name.startswith("overflow") else 0x404040
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
