@@ -13,27 +13,82 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each revision's views into ``build/handoff/base`` and
-``build/handoff/eco``:
+``build/handoff/eco``, from that revision's final routed database and from the
+sign-off run that passed on it (``build/signoff/paroquet_rx`` and
+``build/signoff/paroquet_rx_eco`` unless ``HANDOFF_SIGNOFF_base`` or
+``HANDOFF_SIGNOFF_eco`` names another). It refuses a run whose verdict is not
+a pass, or one that read another layout, other constraints or other lane views
+than the ones that the views are made from.
 
-=========================  ==================================================
-File                       Contents
-=========================  ==================================================
-``paroquet_rx.gds``        the block's layout, lanes and SRAMs merged
-``paroquet_rx.lef``        abstract with pins and obstructions
-``paroquet_rx_slow.lib``   timing view at slow_1p08V_125C (also ``_typ``,
-                           ``_fast``), written without port drivers
-``paroquet_rx.v``          the top's routed netlist
-``prx_fft_lane.v``         the lane's routed netlist, instantiated four times
-``paroquet_rx.spef``       the top's parasitics (``prx_fft_lane.spef`` for
-                           each lane instance)
-``paroquet_rx.sdc``        the constraints, with ``SIGNOFF_MODE`` set to
-                           ``func`` or ``shift``
-``pin_order.tcl``          the pin order of every edge
-=========================  ==================================================
+==============================  ================================================
+File                            Contents
+==============================  ================================================
+``paroquet_rx.gds``             the layout, with the lanes and SRAMs merged
+``paroquet_rx.lef``             the abstract: signal pins, supply pins on the
+                                TopMetal1 straps, Metal1 to Metal5 obstructed
+                                over the whole block, TopMetal1 obstructed
+                                between the straps, nothing on TopMetal2
+``paroquet_rx_slow.lib``        timing model at slow_1p08V_125C
+``paroquet_rx_fast.lib``        timing model at fast_1p32V_m40C
+``paroquet_rx.v``               routed netlist without supply pins, fill cells
+                                and antenna diodes left out
+``paroquet_rx.pg.v``            routed netlist with supply pins and every cell
+``prx_fft_lane.v``, ``.pg.v``   the lane's routed netlists, for four instances
+``prx_fft_lane_slow.lib``       the lane's timing views that the top was timed
+                                with (also ``_fast``)
+``paroquet_rx_slow.spef``       the sign-off run's parasitics (also ``_fast``)
+``prx_fft_lane_slow.spef``      the lane's sign-off parasitics (also ``_fast``)
+``paroquet_rx.sdc``             the constraints as committed, which source the
+                                sign-off helper for the port budgets
+``paroquet_rx_func_slow.sdc``   the constraints as the sign-off run read them,
+                                for each mode (``func``, ``shift``) and corner,
+                                with loads in pF
+``paroquet_rx.scan``            the 32 scan chains with their flops in order
+``paroquet_rx_pins.txt``        every signal pin with its edge, layer and place
+``manifest.json``               checksums, the commit and the sign-off runs
+                                (``SHA256SUMS`` holds the checksums alone)
+``checks/``                     logs and reports of the checks below
+==============================  ================================================
 
-Both revisions are signed off (``runs/signoff-top-04.rst``,
-``runs/eco-04.rst``), and the views are written from their repaired routed
-databases.
+Each timing model is written by the router in a session of its own, with only
+that corner's libraries loaded, because with several corners loaded the fast
+model gets the slow clock-to-output and hides hold misses from you. The models
+are written from the constraints without ``set_driving_cell``
+(``HANDOFF_NO_DRIVERS``), so that no arc counts the port driver, and your own
+drivers and wires are timed at the block's pins. The setup and hold arcs carry
+the block's clock tree and its 5% OCV derate. The clock-to-output arcs are
+nominal, so you must derate the block's instances as you derate your own
+cells (5% early and late), and you add your own clock uncertainty. The scan
+chains are traced from the routed netlists through each scan flop's scan
+input and output, not taken from the stitching script.
+
+``make handoff`` then checks every revision and fails on any finding:
+
+- The LEF, both models, both netlists, the pin order table below and the pin
+  order file name the same pins, with the same directions and bus widths. The
+  pins lie on their edges in the table's order and span, the outline is the
+  one given below, and the GDS has one top cell of that outline with nothing
+  on TopVia2 or TopMetal2. The constraints as read load the ports as the
+  committed ones do.
+- Each model is held to the routed block's own timing at the same corner, with
+  the same constraints and the sign-off run's parasitics: the setup and hold
+  of every input and the early and late clock-to-output of every output, each
+  edge, read from the model's tables at the pin's slew and load. A figure
+  that differs by more than 20 ps fails.
+- The ECO revision's abstract has the base's outline, pins and obstructions,
+  its scan chains and constraints equal the base's, its models have the same
+  pins, and its netlist keeps every base cell with its cell type. Antenna
+  figures may differ at a pin whose net the ECO's repair routed again, and
+  the check lists those pins. The only cells added are the five gates at each of the 32
+  saturations and the buffers of its repair stage, as many as the ECO's
+  reports give, and base cells are rewired only onto their nets.
+
+``make handoff-check-selftest`` and ``make handoff-model-selftest`` run the
+checks on the small views in ``tests/cases/handoff``, each on a good and a bad
+copy. In the bad copies a pin's direction, a bus width and the use of TopMetal2
+are wrong, the ECO netlist has a resized cell, a rewired pin and a cell that
+is no ECO gate, and the model's hold arcs are 100 ps lower. The good copies
+must pass and the bad ones fail.
 
 Outline and pins
 ----------------
