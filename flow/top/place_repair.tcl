@@ -17,9 +17,34 @@ proc place_repair {} {
   report_worst_slack -max
   repair_timing {*}$args
 }
+
+# Keep the ports' own buffers through the repair
+# Rebuilding logic took the input buffers off six sample ports whose logic
+# stood under their pins (trial 12c), which sign-off's port buffer check
+# fails.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend port_buffers $inst
+    }
+  }
+}
+puts "place_repair: [llength $port_buffers] port buffers kept"
+
 place_repair
 detailed_placement
 check_placement -verbose
 place_repair
 report_worst_slack -max
 report_tns
+
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
+}
