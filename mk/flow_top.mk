@@ -31,7 +31,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
   $(TOP_LANE_VIEWS)/prx_fft_lane.lef
 
-.PHONY: top-netlist top-floorplan top-place top-cts top-grt top-route top-finish top-repair top-repair-round check-floorplan \
+.PHONY: top-netlist top-floorplan top-place top-cts top-grt top-route top-finish top-repair top-repair-round check-floorplan top-place-def \
   check-floorplan-selftest top-utilization top-sram-capture top-paths top-picture top-clock-check \
   top-clock-check-selftest
 
@@ -111,6 +111,12 @@ TOP_LANE_CHAIN_FLOPS ?= $(shell awk '/^total/ {print int(($$3 + 1) / 2)}' $(BUIL
 export TOP_LANE_DEF TOP_LANE_AREA_UM2 TOP_LANE_CHAIN_FLOPS
 
 # Hold the layout to the floorplan
+# Write the placement's DEF from its database, where only later stages ran
+top-place-def:
+	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_OUT)/place.def \
+	  $(PNR_EXE) -no_init -exit flow/top/export_def.tcl > $(TOP_OUT)/place_def.log 2>&1 \
+	  || { tail $(TOP_OUT)/place_def.log; exit 1; }
+
 check-floorplan:
 	TOP_DEF=$(TOP_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_FLOW_SETTINGS=flow/top/config.mk \
 	  TOP_STAGE=$(TOP_STAGE) openroad -no_init -exit scripts/check_floorplan.tcl
