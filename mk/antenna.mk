@@ -16,6 +16,7 @@ ANTENNA_MARGIN ?= 220
 antenna-strict:
 	@test -f $(ANTENNA_GDS) || { echo "antenna: FAIL no GDS $(ANTENNA_GDS)"; exit 1; }
 	@mkdir -p $(ANTENNA_OUT)
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/summary.txt
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
 	@echo "antenna: strict deck on $(ANTENNA_GDS)"

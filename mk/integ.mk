@@ -20,7 +20,9 @@ INTEG_SMOKE_RUNS ?= \
   malformed=+beats=$(INTEG_CASES)/malformed.beats,+blocks_file=$(INTEG_CASES)/malformed.blocks,+blocks=6
 
 # Revision of the unrestructured decoder loop
-TRACE_REVISION ?= unrestructured
+# The commit is named by its hash, since a clone need not carry the tag
+# unrestructured that marks it.
+TRACE_REVISION ?= 2b8d07e0954ad10308cd6c2506d31b58402dc253
 
 .PHONY: test-integ slot-table top-vectors smoke smoke-lanes trace-compare
 test: test-integ
