@@ -32,4 +32,7 @@ top-08           top    GDS         +0.257    0         +0.101     4,668     0  
 eco-03           top    ECO, GDS    +0.060    0         +0.101     n/a       0    1,742,300
 top-09           top    GDS         +0.230    0         +0.098     1,787     0    1,725,357
 eco-04           top    ECO, GDS    +0.060    0         +0.098     n/a       0    1,726,957
+rc-01            top    extraction  +0.231    0         +0.098     n/a       n/a  n/a
+top-10           top    GDS         +0.364    0         +0.088     3,206     0    1,740,500
+eco-05           top    ECO, GDS    +0.364    0         +0.088     n/a       0    1,742,400
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========

@@ -2,35 +2,35 @@ name,figure,value
 paroquet_rx,bench_burst_cycles,7591
 paroquet_rx,bench_lanes,4
 paroquet_rx,burst_budget_margin_cycles,777
-paroquet_rx,cell_area_um2,1.72536e+06
+paroquet_rx,cell_area_um2,1.74052e+06
 paroquet_rx,core_area_um2,6.18666e+06
 paroquet_rx,die_area_um2,6.3238e+06
-paroquet_rx,excepted_endpoints,2806
+paroquet_rx,excepted_endpoints,2814
 paroquet_rx,exceptions,10
-paroquet_rx,hold_slack_ns,0.098231
+paroquet_rx,hold_slack_ns,0.08795
 paroquet_rx,max_delays_ns,47.692
 paroquet_rx,period_ns,7.692
-paroquet_rx,power_mw,124.814
-paroquet_rx,setup_slack_ns,0.229956
-paroquet_rx,synth_cells,71475
-paroquet_rx,timed_endpoints,65136
-paroquet_rx,wire_length_um,1.12091e+07
+paroquet_rx,power_mw,125.855
+paroquet_rx,setup_slack_ns,0.364082
+paroquet_rx,synth_cells,71747
+paroquet_rx,timed_endpoints,65264
+paroquet_rx,wire_length_um,1.09064e+07
 paroquet_rx_eco,bench_burst_cycles,7591
 paroquet_rx_eco,bench_lanes,4
 paroquet_rx_eco,burst_budget_margin_cycles,777
-paroquet_rx_eco,cell_area_um2,1.72696e+06
+paroquet_rx_eco,cell_area_um2,1.74241e+06
 paroquet_rx_eco,core_area_um2,6.18666e+06
 paroquet_rx_eco,die_area_um2,6.3238e+06
-paroquet_rx_eco,excepted_endpoints,2806
+paroquet_rx_eco,excepted_endpoints,2814
 paroquet_rx_eco,exceptions,10
-paroquet_rx_eco,hold_slack_ns,0.098231
+paroquet_rx_eco,hold_slack_ns,0.087963
 paroquet_rx_eco,max_delays_ns,47.692
 paroquet_rx_eco,period_ns,7.692
-paroquet_rx_eco,power_mw,124.679
-paroquet_rx_eco,setup_slack_ns,0.060192
-paroquet_rx_eco,synth_cells,71688
-paroquet_rx_eco,timed_endpoints,65136
-paroquet_rx_eco,wire_length_um,1.122e+07
+paroquet_rx_eco,power_mw,125.721
+paroquet_rx_eco,setup_slack_ns,0.364082
+paroquet_rx_eco,synth_cells,71747
+paroquet_rx_eco,timed_endpoints,65264
+paroquet_rx_eco,wire_length_um,1.09161e+07
 prx_fft_lane,bench_burst_cycles,7591
 prx_fft_lane,bench_lanes,4
 prx_fft_lane,cell_area_um2,149955
