@@ -1,5 +1,5 @@
 Top run 10: one clock gate per register, sign-off's RC in the flow, a wider capture band
-=======================================================================================
+========================================================================================
 
 Run 09 was signed off with one requirement missed: on sign-off's
 parasitics, 230 of 15,033 clock pins arrived after the 3.0 ns insertion
