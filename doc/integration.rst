@@ -94,10 +94,20 @@ Outline and pins
 ----------------
 
 The die is 4993.92 by 1266.30 um, fixed at RTL freeze, with the long side
-east to west. Signal pins are on Metal2, 0.2 um wide and 1.44 um apart,
-inside the die edge. The supply pins are the TopMetal1 straps, where the
-chip's TopMetal2 grid connects. The block uses no TopMetal2, and routes
-signals on Metal1 to Metal5.
+east to west. The sample and block pins are on Metal2, the west edge's pins
+on Metal3, each 0.2 um wide and 1.44 um apart, inside the die edge. The
+supply pins are the TopMetal1 straps, where the chip's TopMetal2 grid
+connects. The block uses no TopMetal2, and routes signals on Metal1 to
+Metal5, so TopMetal2 over the whole block and TopMetal1 between its straps
+are left to you.
+
+Each pin group faces the unit that it serves. The samples enter on the north
+edge, over the gap between sample macros 1 and 2, because the channelizer
+lies north and the input unit and the sample memories sit there. The decoded
+blocks leave on the south edge at the east end, beside the output unit,
+because the frame processor lies south. The AHB-Lite port, both clocks, both
+resets and the scan ports are on the west edge, where the registers, the
+control unit and the reset synchronizers stand.
 
 .. list-table::
    :header-rows: 1
@@ -126,13 +136,16 @@ registers. Because of that, the core clock arrival at the port registers is
 a target agreed with the neighbours: 2.7 ns at the slow corner with 0.3 ns
 either way, and 1.25 ns at the fast corner with 0.15 ns either way, never
 above 3.0 ns. On the signed-off top, read on sign-off's parasitics
-(``runs/netcheck-04.rst``), the sample port registers arrive at 2.81 ns
-and the block port registers at 2.75 ns at the slow corner, and at 1.37
-and 1.30 ns at the fast corner. 230 registers behind the demapper's two
-levels of clock gates arrive after 3.0 ns, up to 3.074 ns; this miss is
-open (``signoff/pending``). The
-neighbours' trees should be built to the same targets, and hold between the
-blocks should be checked flat at the fast corner.
+(``runs/netcheck-05.rst``), the sample port registers arrive at 2.72 ns and
+the block port registers at 2.66 ns at the slow corner, and at 1.26 and
+1.28 ns at the fast corner. The ECO revision's tree is the base's, and its
+figures differ by 3 ps at most (``runs/eco-05.rst``). Every clock pin of
+the block, the lanes' registers included, arrives by 2.869 ns, within the
+insertion limit of 3.0 ns. The core clock's port skew, which sign-off
+reads against the mean of all registers, is 0.495 ns in the base and
+0.497 ns in the ECO revision against a limit of 0.5 ns. The neighbours'
+trees should be built to the same targets, and hold between the blocks
+should be checked flat at the fast corner.
 
 =============  ==============================  ============  =========
 Interface      Delay budget (input, output)    Load          Driver
@@ -146,17 +159,57 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is shared out as 2.4% to the top and
-0.6% to the lane. Sign-off measured 0.055% at the top and 0.036% in the lane
+0.6% to the lane. Sign-off measured 0.045% at the top and 0.036% in the lane
 with their supplies fed at the block's own pins, so the chip grid's drop
-comes on top of these. The base draws 124.8 mW on the sustained workload at
-130 MHz (typical corner), the ECO revision 124.7 mW (``runs/signoff-top-04.rst``,
-``runs/eco-04.rst``).
+comes on top of these. The base draws 125.9 mW on the sustained workload at
+130 MHz (typical corner), and the ECO revision 125.7 mW, each lane counted
+with the 12.95 mW of its own run (``runs/signoff-top-05.rst``,
+``runs/eco-05.rst``).
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each domain leaves reset
+on the second rising edge of its own clock after its pin rises. Hold each
+reset low for at least four cycles of both clocks. A core reset alone aborts
+the burst in process and empties both sample buffers. The Interface
+specification (section Resets) gives what each reset clears and what a read
+returns around it.
 
 Test
 ----
 
 In the ``shift`` mode the tester drives ``scan_en`` and ``scan_mode`` high and
 both clocks at 25 MHz. The block has 32 chains. Chains 0 to 7 run through
-the four lanes (675 and 655 flops each), chains 8 to 30 hold the top's
+the four lanes (667 and 663 flops each), chains 8 to 30 hold the top's
 core-clock flops, and chain 31 holds the 164 fabric-clock flops. The scan
 ports are budgeted at a quarter of the 40 ns period.
+
+Choosing a revision
+-------------------
+
+Both revisions have the same outline, pins, abstract, clock tree, scan
+chains and constraints, so either drops into the same place. The base
+saturates the decoder's posterior from -128 to +127; the ECO revision
+saturates it at +/-127 at the write-back adder and in the forward of all
+32 decoder lanes. The ECO revision adds 219 cells to the base and moves or
+resizes none. Take the ECO revision for a decoder whose posterior must be
+symmetric, and the base otherwise. Each revision's views are in its own
+folder of ``make handoff``.
+
+Open and waived items
+---------------------
+
+Nothing is waived, and sign-off lists no pending item. These are open:
+
+- The global router overflows the capture band over the lanes before
+  detailed routing (3,206 tracks in run top-10), though detailed routing
+  ends with no violation (``runs/top-10.rst``).
+- The core clock's port skew passes by 5 ps in the base and 3 ps in the
+  ECO revision.
+- The timing models cover the ``func`` mode only, and their clock-to-output
+  arcs are nominal (see Hand-off views).
+- The scan inputs' nets carry up to 0.35 pF of wire inside the block, which
+  the chip's shift timing must drive.
+- Seven mutants survive sign-off's mutants check and are argued in the
+  verification notes.
