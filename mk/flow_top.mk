@@ -105,9 +105,12 @@ top-repair-round:
 TOP_STAGE ?= place
 TOP_DEF ?= $(TOP_OUT)/$(TOP_STAGE).def
 TOP_LANE_DEF ?=
-TOP_LANE_AREA_UM2 ?= $(shell awk '/^area/ {print $$2}' $(BUILD)/synth/prx_fft_lane/area.rpt 2>/dev/null)
+# The lane's figures are read where they are used. A make that starts
+# before the lane's synthesis, as make signoff does, would otherwise export
+# them empty to every make below it.
+TOP_LANE_AREA_UM2 = $(shell awk '/^area/ {print $$2}' $(BUILD)/synth/prx_fft_lane/area.rpt 2>/dev/null)
 # A lane's two chains share its registers, so each counts half of them
-TOP_LANE_CHAIN_FLOPS ?= $(shell awk '/^total/ {print int(($$3 + 1) / 2)}' $(BUILD)/synth/prx_fft_lane/units.rpt 2>/dev/null)
+TOP_LANE_CHAIN_FLOPS = $(shell awk '/^total/ {print int(($$3 + 1) / 2)}' $(BUILD)/synth/prx_fft_lane/units.rpt 2>/dev/null)
 export TOP_LANE_DEF TOP_LANE_AREA_UM2 TOP_LANE_CHAIN_FLOPS
 
 # Hold the layout to the floorplan
