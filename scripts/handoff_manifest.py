@@ -35,7 +35,9 @@ def signoff_run(folder, results, allow_unsigned, modes=MODES, also=()):
     matched = []
     for name in ("6_final.def", "6_final.gds"):
         here = os.path.join(results, name)
-        recorded = [digest for path, digest in inputs.items() if path.endswith("/" + name)]
+        # The lane's views carry the same file names, so the path must match
+        recorded = [digest for path, digest in inputs.items()
+                    if os.path.normpath(path) == os.path.normpath(here)]
         if name == "6_final.def" and not recorded:
             raise ValueError(f"{report_path} records no {name} among its inputs")
         if recorded:
