@@ -52,10 +52,16 @@ Excerpts of the items::
   size cells                     65877 cells (at most 1.44e+05), buffers and ties aside
 
 The core clock's port skew at the slow corner passes by 5 ps. Its extreme
-register, ``u_input.sample_wr_data[45]``, hangs on a leaf of the north
-trunk at 1.928 ns, against a mean of 2.423 ns over all registers. Run 09
-read 0.468 ns with a mean of 2.502 ns: the demapper's registers, which no
-longer pass two gates, pulled the mean down. This margin is listed as a
+register, ``u_input.sample_wr_data[45]``, is the first flop of scan chain
+30: its scan input is driven from ``scan_in[30]``, so sign-off counts it
+among the 422 port registers, although the clock script gives port
+branches only to the registers of the s_axis and m_axis ports. It hangs on
+a leaf of the north trunk at 1.928 ns, against a mean of 2.423 ns over all
+registers. Run 09 read 0.468 ns with a mean of 2.502 ns: the demapper's
+registers, which no longer pass two gates, pulled the mean down. Giving
+the first and last flop of each chain a port branch, or stitching each
+chain to start and end at registers near the mean, would widen the
+margin; neither was tried in this run. The margin is listed as a
 weakness.
 
 =============================  ===============  =====================

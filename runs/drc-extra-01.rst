@@ -1,0 +1,23 @@
+DRC run extra-01: the kit's extra rules
+=======================================
+
+A whole sign-off run of this size leaves the kit's extra DRC rules out, and
+so does a release run over 10,000 cells, so they had never run on this
+design. Each level has an ``_extra`` configuration with ``extra_rules =
+true``, run with ``--only drc`` into a folder outside ``build/signoff``, so
+that the levels check of later runs never reads these partial runs.
+
+=============  ==========================================  ==============  ============================
+Level          Command                                     Time            Result
+=============  ==========================================  ==============  ============================
+lane           ``signoff run signoff/prx_fft_lane_extra``  311 s           PASS, 862 KLayout rules, no
+               ``.toml --only drc -j 2``                                   marker
+top (base)     ``signoff run signoff/paroquet_rx_extra``   still running   see below
+               ``.toml --only drc -j 2``
+ECO revision   ``signoff/paroquet_rx_eco_extra.toml``      not run         see below
+=============  ==========================================  ==============  ============================
+
+The lane's run read the lane's GDS of its passing sign-off run. The top's
+run reads run top-10's GDS; its main rules (front end, back end, wells)
+finished in 28 minutes with the tiles of a whole run, and the extra rules
+run on one core in a single KLayout session.
