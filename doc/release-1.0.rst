@@ -55,6 +55,11 @@ Open items
   (3,206 tracks); detailed routing ends with no violation.
 - Seven mutants survive sign-off's mutants check, each argued as
   unreachable at four lanes.
+- Under sign-off's release bars the lane fails its mutants check (19 of
+  30 caught by the top's bench, against 85%), since its own bench does not
+  count there, and the top fails ``levels`` on that verdict.
+- The kit's extra DRC rules passed on the lane and have not run on the ECO
+  revision's GDS (``runs/drc-extra-01.rst`` gives the base's).
 - The timing models cover the functional mode only, and their
   clock-to-output arcs are nominal, so the chip derates the block's
   instances as its own cells.

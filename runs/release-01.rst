@@ -52,12 +52,25 @@ Release bars
 ------------
 
 ``signoff run ... --release`` ran in the main tree on the same layouts, each
-with its own output folder:
+into a folder of its own outside ``build/signoff``:
 
 ==============  =================================================================
 Level           Verdict
 ==============  =================================================================
-lane            SIGNOFF PASS prx_fft_lane: 27 passed
-top (base)      running at the time of this record
-ECO revision    not run at the time of this record
+lane            SIGNOFF FAIL prx_fft_lane: 27 passed; failed: mutants
+top (base)      SIGNOFF FAIL paroquet_rx: 30 passed; failed: levels
+ECO revision    @ECO_RELEASE@
 ==============  =================================================================
+
+At a release the lane's own bench (``[[extra_bench]]``, which checks every
+bin bit for bit) no longer counts, and the top's bench alone catches 19 of
+the lane's 30 mutants (63%, against a bar of 85%; control logic 18 of 20,
+against 70%). The eleven survivors are datapath faults of the lane, such
+as bits of the derotator's sine table, which the decoder behind it
+corrects, so that no port of the top shows them, and the clock gate's test
+enable inverted, which the functional runs hold low. The top's release run
+passed every check of its own, the extra rules note aside ("not run: this
+is a release of over 10,000 cells"), and failed ``levels`` only because it
+reads the lane's release verdict. A top-level scenario that catches the
+lane's datapath mutants was not written in this release, so both stay
+open.
