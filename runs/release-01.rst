@@ -59,7 +59,7 @@ Level           Verdict
 ==============  =================================================================
 lane            SIGNOFF FAIL prx_fft_lane: 27 passed; failed: mutants
 top (base)      SIGNOFF FAIL paroquet_rx: 30 passed; failed: levels
-ECO revision    @ECO_RELEASE@
+ECO revision    running at the time of this record
 ==============  =================================================================
 
 At a release the lane's own bench (``[[extra_bench]]``, which checks every
