@@ -57,7 +57,8 @@ Open items
   unreachable at four lanes.
 - Under sign-off's release bars the lane fails its mutants check (19 of
   30 caught by the top's bench, against 85%), since its own bench does not
-  count there, and the top fails ``levels`` on that verdict.
+  count there, and the top and the ECO revision fail ``levels`` on that
+  verdict.
 - The kit's extra DRC rules passed on the lane and have not run on the ECO
   revision's GDS (``runs/drc-extra-01.rst`` gives the base's).
 - The timing models cover the functional mode only, and their

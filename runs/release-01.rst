@@ -59,7 +59,7 @@ Level           Verdict
 ==============  =================================================================
 lane            SIGNOFF FAIL prx_fft_lane: 27 passed; failed: mutants
 top (base)      SIGNOFF FAIL paroquet_rx: 30 passed; failed: levels
-ECO revision    running at the time of this record
+ECO revision    SIGNOFF FAIL paroquet_rx_eco: 31 passed; failed: levels
 ==============  =================================================================
 
 At a release the lane's own bench (``[[extra_bench]]``, which checks every
@@ -68,9 +68,9 @@ the lane's 30 mutants (63%, against a bar of 85%; control logic 18 of 20,
 against 70%). The eleven survivors are datapath faults of the lane, such
 as bits of the derotator's sine table, which the decoder behind it
 corrects, so that no port of the top shows them, and the clock gate's test
-enable inverted, which the functional runs hold low. The top's release run
-passed every check of its own, the extra rules note aside ("not run: this
-is a release of over 10,000 cells"), and failed ``levels`` only because it
-reads the lane's release verdict. A top-level scenario that catches the
+enable inverted, which the functional runs hold low. The top's and the ECO
+revision's release runs passed every check of their own, the extra rules
+note aside ("not run: this is a release of over 10,000 cells"), and failed
+``levels`` only because they read the lane's release verdict. A top-level scenario that catches the
 lane's datapath mutants was not written in this release, so both stay
 open.
