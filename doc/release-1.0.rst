@@ -59,8 +59,9 @@ Open items
   30 caught by the top's bench, against 85%), since its own bench does not
   count there, and the top and the ECO revision fail ``levels`` on that
   verdict.
-- The kit's extra DRC rules passed on the lane and have not run on the ECO
-  revision's GDS (``runs/drc-extra-01.rst`` gives the base's).
+- The kit's extra DRC rules passed on the lane; the base's run had not
+  finished after 143 minutes, and the ECO revision's has not run
+  (``runs/drc-extra-01.rst``).
 - The timing models cover the functional mode only, and their
   clock-to-output arcs are nominal, so the chip derates the block's
   instances as its own cells.

@@ -12,12 +12,15 @@ Level          Command                                     Time            Resul
 =============  ==========================================  ==============  ============================
 lane           ``signoff run signoff/prx_fft_lane_extra``  311 s           PASS, 862 KLayout rules, no
                ``.toml --only drc -j 2``                                   marker
-top (base)     ``signoff run signoff/paroquet_rx_extra``   still running   see below
-               ``.toml --only drc -j 2``
-ECO revision   ``signoff/paroquet_rx_eco_extra.toml``      not run         see below
+top (base)     ``signoff run signoff/paroquet_rx_extra``   over 143 min    no result: still running
+               ``.toml --only drc -j 2``                                   when this record was written
+ECO revision   ``signoff/paroquet_rx_eco_extra.toml``      not run         no result
 =============  ==========================================  ==============  ============================
 
 The lane's run read the lane's GDS of its passing sign-off run. The top's
 run reads run top-10's GDS; its main rules (front end, back end, wells)
 finished in 28 minutes with the tiles of a whole run, and the extra rules
-run on one core in a single KLayout session.
+run on one core in a single KLayout session, which had taken 143 minutes
+and 9.6 GB without a result when this record was written. The ECO
+revision's run was not started, since it would have taken as long again.
+Both stay open: the extra rules have been judged on the lane alone.
