@@ -170,6 +170,9 @@ export TOP_NODE_GATES ?= 6
 export TOP_BRANCH_GATE_LOADS ?= 64
 # Main trunk level whose nodes clock the gate copies (leaves are level 0)
 export TOP_GATE_NODE_LEVEL ?= 3
+# Scan chain ends that arrive this much before the mean get a delay cell
+# (scan_ends.tcl)
+export TOP_SCAN_END_WINDOW ?= 0.25
 export HOLD_SLACK_MARGIN ?= 0.1
 export SETUP_SLACK_MARGIN ?= 0.0
 export TNS_END_PERCENT ?= 100

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)/scan_ends.tcl
 
 # Report the tree before repair
 report_clock_latency -clock core_clk > $::env(REPORTS_DIR)/4_clock_latency.rpt
