@@ -1,6 +1,6 @@
 include = "signoff/paroquet_rx.limits.toml"
 design = "designs/paroquet_rx_eco.json"
-patience = 3
+patience = 10
 
 # The kit's extra DRC rules, which a full sign-off run leaves out at this
 # size, since they take over an hour on one core. Run with --only drc.
