@@ -58,7 +58,8 @@
     "seconds": 40,
     "instance": "dut.gen_lane[0].u_lane",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=crafted"
     ],
     "timescale": "1ns/1ps"
   },

@@ -73,7 +73,9 @@ described in their own README. The bench reads:
 * ``malformed.beats`` and ``malformed.blocks``, the model's malformed stream
   and its six blocks,
 * ``crafted.hex`` and ``crafted.blocks``, vector 4 and its three records,
-  which ``tb/gen_extra.py`` writes from the model.
+  which ``tb/gen_extra.py`` writes from the model,
+* ``sweep.hex`` and ``sweep.blocks``, the sweep bursts (vectors 5 to 8) and
+  their records at PASSES 2, which the same script writes.
 
 Vector 4 is zero except in hop 0. Each of its eight symbols ties tones 0 and
 8 for the largest metric, with a sample on the derotator's rounding edge and
@@ -82,6 +84,20 @@ zero, so the check messages are zero in the first pass and each bit 0 is
 decided by the sign of its own channel LLR. An error of one LSB in the
 derotator or the FFT of any lane then changes the block, which the four noisy
 vectors hide because they decode correctly either way.
+
+Vector 4 reaches the derotator at phase 0 alone, because the first pass
+runs without correction. Each sweep burst (vector ``5 + k``) therefore holds
+samples in the symbols of lane ``k`` alone and is decoded in two passes.
+The re-estimator sets each hop's estimate from the first pass, and the
+second pass derotates the lane's 1,024 samples at phases that reach all 128
+entries of the quarter-wave table, with frequencies of 64 to 160 steps a
+sample. In that pass every symbol ties two complementary tones, one with
+its DFT sum on the edge where one LSB less lowers its bin and the other on
+the edge where one LSB more raises it, so either change turns the block. In
+two hops a strong tone 0 saturates its bin at 127 instead. The blocks are
+all zero with no failing check, and the generator fails unless the model
+shows every designed symbol turning the block on its one-LSB change and all
+128 table entries reached. Their README gives the construction.
 
 The bench frames every accepted beat by the rules of the interface
 specification (section Sample stream) with a small model of its own. It
@@ -220,7 +236,9 @@ Plusargs                     What it does                                       
                              then vector 4 at PASSES 1 whole and closed by TLAST
                              after 480 beats; the short burst's symbols 0 and 1
                              decide otherwise without their first beat, so a
-                             first word that is not read from the macro shows
+                             first word that is not read from the macro shows;
+                             then the four sweep bursts (vectors 5 to 8) at
+                             PASSES 2
 ``+test=reset_release``      31 rounds of beats dropped with the fabric running,   R4, R8
                              a fabric reset, more beats dropped, a core reset,
                              and both releases with the fabric's moved from 60
@@ -270,7 +288,8 @@ Checks seen to fail
 -------------------
 
 Each check below was run once on a bad input and failed as it should. The
-broken copies sit in ``build/tb`` and are never committed.
+broken copies sit in ``build/tb`` and are never committed, except the bad
+sweep record.
 
 ============================================  ==============  ==========================================
 Bad input                                     Run             First error
@@ -290,7 +309,16 @@ status copy taken only while the request is   reset_release   DROPPED_BEATS read
 low (a sign-off mutant)                                       6840, expected 0 to 0
 +127 limit of the a-priori left out at        passes          block 11, beat 0 expected 896db6ce seen
 position 10 (a sign-off mutant, replayed)                     09f324ff
+bit 0 of beat 3 set in the record of vector   crafted         block 5 (input 0 burst 5) matches no
+5 (``tests/cases/sweep_bad``)                                 allowed configuration, beat 3 expected
+                                                              00000001 seen 00000000
+no ``sweep.hex`` or ``sweep.blocks`` in the   crafted         no record of sweep vector 5 was read
+vector folder
 ============================================  ==============  ==========================================
+
+The bad sweep record is kept in ``tests/cases/sweep_bad``, and ``make
+bench-sweep-bad`` (part of ``make test-bench``) requires ``crafted`` to fail
+on it at vector 5.
 
 Results
 -------
@@ -312,6 +340,18 @@ simulation time of its twelve runs grows from 4.1 to 4.4 s of CPU.
 ``passes`` also passes on the RTL from random starts 1 to 6 and from all
 ones. The LANES 6 cases and the other runs from random starts were not run
 again.
+
+The sweep bursts lengthen ``crafted`` from 11,138 to 22,470 core cycles.
+With them ``make bench-verilator`` passes all twelve runs in 6.6 s
+(crafted 0.3 s), and ``make bench-sim`` passes ``crafted`` in the four-state
+simulator. Sign-off's bench of the top (run top-bench-01) passes 16 of 16
+items with 4.3 s of simulation for the twelve runs, against 5.4 s in the
+release run on a busier machine (crafted 0.30 s against 0.18 s), and its
+coverage passes with 98.9% of lines and 97.6% of branches, against 98.7%
+and 97.5% before. The lane's bench (run lane-bench-01, ``workload`` and
+``crafted``) passes with 0.65 s of simulation, against 0.35 s for
+``workload`` alone in the release run. Gate simulation and the LANES 6
+cases were not run again.
 
 Sign-off's gate simulation runs every case from three random starts and from
 all ones, which also fill the bench's own uninitialised variables. The same
@@ -447,6 +487,86 @@ and output stage idle whenever its enable fell.
   by choosing the a-priori source of ``zero_3`` for a bin that does not
   exist. The a-priori register, the maxima and the LLRs load only with a
   valid, and the first bin of the pass comes tens of cycles later.
+
+FFT lane mutants
+~~~~~~~~~~~~~~~~
+
+The lane is signed off with this bench as its main bench, and its mutants
+are drawn in ``prx_fft_lane``, so every lane of the design carries the
+mutant. Its unit bench checks every bin bit for bit, but at a release only
+the main bench counts. With ``workload`` alone the main bench caught 19 of
+the lane's 30 mutants over all modules, under the bar of 26, and 18 of 20
+in control logic (the release run). The survivors change bins, but the
+decoder corrects them at the workload's noise level, so its blocks stay
+the same.
+
+The lane's design description now lists ``crafted`` beside ``workload``,
+and ``crafted`` ends with the sweep bursts. Run lane-mut-01
+(``signoff run signoff/prx_fft_lane.toml --only mutants -j 4 --out
+build/lane-mut-01``) draws the same 50 mutants and gives 28 of 30 over all
+modules and 18 of 20 in control logic by the main bench alone, the figures
+that bind at a release. Sign-off refuses ``--only`` with ``--release``, so
+this is not the release verdict itself, and no whole release run of the
+lane has been made since. The top's own check (run top-mut-01) draws the
+same 50 mutants as the release run and gives the same verdicts, 26 of 30
+and 17 of 20. Only mutant 3 of the re-estimator's CORDIC is now first
+caught by ``crafted`` instead of ``passes``.
+
+The nine mutants below were caught in lane-mut-01. The first failing block
+comes from a replay of each mutant in that check's mutated design, built
+with this bench.
+
+===============================================  =====================================
+Mutant                                           First failing block in ``crafted``
+===============================================  =====================================
+bit 1 of the cosine table stuck at 1             vector 5, then 6, 7 and 8
+bit 0 of the sine magnitude register stuck at 0  vector 5, then 6, 7 and 8
+bit 2 of the stage 2 twiddle's imaginary sum     vector 5, then 7
+stuck at 1
+positive saturation of ``bin_i`` left out        vector 5, then 6, 7 and 8
+bit 7 of the stage 2 twiddle table's imaginary   vector 0 at PASSES 1
+weight stuck at 0
+bit 11 of ``phase_start`` inverted as it is      vector 0 at PASSES 1
+loaded
+bit 7 of stage 4's held real part inverted in    vector 0 at PASSES 1
+its difference
+the constant 176 of the 8-point twiddle as 177   vector 0 at PASSES 1
+bit 3 of the sine term's sign mask inverted      vector 0 at PASSES 1
+===============================================  =====================================
+
+The first four need the sweep bursts. The cosine table's bit 1 is already
+1 at phase 0 and the sine magnitude there is even, so vector 4 cannot show
+the two table mutants, and the noisy vectors decode to the same blocks
+with any of the four. The last five were already caught by the earlier
+part of ``crafted``, which the lane's description did not list.
+
+Four mutants survive, two of them in control logic. None of them changes
+a bin that the lane sends while the lane is used as the lane's
+specification requires, which is how the top uses it.
+
+* The clock gate's test enable inverted (all). In functional operation
+  ``scan_en`` is low, so the mutant keeps the lane's clock running in every
+  cycle. The enable only saves power: the sample store raises it at
+  ``pass_start`` and drops it after a tail that drains every stage, so
+  while it is low the lane's stages are idle and ``bin_valid`` stays low
+  without ``sample_first``. Each delay line is refilled with the next
+  symbol's first half before its butterfly pairs, as for lane 1's enable
+  held on above. With ``scan_en`` high the mutant closes the gate while
+  ``lane_enable`` is low, which only a scan shift through stitched chains
+  can show, and the RTL has no chains (``scan_out`` is tied low).
+* Bit 5 of the derotator's held sample ``input_i`` stuck at 0 (all), and
+  ``input_q`` loaded in every cycle instead of with ``sample_valid``
+  (control). Both change the captured sample only in a cycle without a
+  sample. The lane takes the 32 samples of a symbol in 32 consecutive
+  cycles, and the sample store sends each lane its symbol as eight words
+  of four samples that follow each other without a gap. Stage 1 takes
+  exactly 32 positions after each start pulse, so a value captured in a
+  cycle without a sample never enters a symbol, and the next sample
+  overwrites it.
+* The output stage's ``position`` left without reset (control). It selects
+  ``pair``, ``rotate`` and the tone of a sum, and every one of these acts
+  only while ``busy`` is high. ``busy`` is reset, and the first start
+  pulse after a reset loads ``position`` with 0.
 
 The bench found three faults in earlier RTL, all since fixed:
 

@@ -25,10 +25,10 @@ TB_SEED ?= 1
 # LANES 6 does not divide 128, so its own top runs the workload and a framing case
 LANES6_RUNS := workload framing_short
 
-.PHONY: test-bench test-lanes6 bench-verilator bench-sim
+.PHONY: test-bench test-lanes6 bench-verilator bench-sim bench-sweep-bad
 test: test-bench
 
-test-bench: bench-verilator bench-sim
+test-bench: bench-verilator bench-sim bench-sweep-bad
 
 # Build once in Verilator, then run every case and time them together
 bench-verilator:
@@ -65,6 +65,21 @@ bench-sim:
 	  test "$$verdict" = "BENCH PASS" || { failed=$$((failed + 1)); grep -m 5 "ERROR\|Assertion\|assertion failed" $(TB_BUILD)/$$run.sim.log; }; \
 	done; \
 	test $$failed -eq 0 || { echo "bench: $$failed runs failed in the simulator"; exit 1; }
+
+# Show the crafted run failing on a sweep record with one wrong bit
+TB_SWEEP_BAD := $(TB_BUILD)/sweep_bad
+
+bench-sweep-bad: bench-verilator
+	rm -rf $(TB_SWEEP_BAD)
+	mkdir -p $(TB_SWEEP_BAD)
+	cp tests/cases/top/*.hex tests/cases/top/*.blocks tests/cases/top/*.beats $(TB_SWEEP_BAD)/
+	cp tests/cases/sweep_bad/sweep.blocks $(TB_SWEEP_BAD)/
+	-$(TB_BUILD)/verilator/bench +test=crafted +seed=$(TB_SEED) +period_ns=7.692 +vectors=$(TB_SWEEP_BAD) \
+	  > $(TB_SWEEP_BAD)/crafted.log 2>&1
+	@grep -m 3 "ERROR\|^  beat" $(TB_SWEEP_BAD)/crafted.log || true
+	@grep -q "^BENCH FAIL" $(TB_SWEEP_BAD)/crafted.log && grep -q "input 0 burst 5, flags" $(TB_SWEEP_BAD)/crafted.log \
+	  || { echo "bench: the bad sweep record did not fail at vector 5"; exit 1; }
+	@echo "bench: the bad sweep record failed at vector 5, as it must"
 
 # The same bench at LANES 6, in Verilator
 test-lanes6:

@@ -90,6 +90,10 @@ module prx_bench #(
   localparam int INPUT_MALFORMED = 1;
   localparam int VECTORS = 4;
   localparam int CRAFTED = 4;
+  localparam int SWEEP = 5;
+  localparam int SWEEP_VECTORS = 4;
+  localparam int SWEEP_PASSES = 2;
+  localparam logic [7:0] SWEEP_SCALE = 8'h40;
   localparam int MAX_RECORDS = 64;
   localparam int RECORD_WORDS = 14;
   localparam int MALFORMED_LIMIT = 8192;
@@ -98,7 +102,7 @@ module prx_bench #(
   localparam logic [68:0] NO_BEAT = '1;
   localparam int JUNK = 16'hFFFF;
 
-  logic [63:0] sample_memory [(VECTORS + 1) * BURST_BEATS];
+  logic [63:0] sample_memory [(SWEEP + SWEEP_VECTORS) * BURST_BEATS];
   logic [31:0] record_memory [MAX_RECORDS * RECORD_WORDS];
   logic [68:0] malformed_beats [MALFORMED_LIMIT];
   logic [31:0] malformed_blocks [MALFORMED_BURSTS * BLOCK_BEATS];
@@ -305,6 +309,7 @@ module prx_bench #(
     end
     $readmemh({folder, "/samples.hex"}, sample_memory);
     $readmemh({folder, "/crafted.hex"}, sample_memory, CRAFTED * BURST_BEATS);
+    $readmemh({folder, "/sweep.hex"}, sample_memory, SWEEP * BURST_BEATS);
     $readmemh({folder, "/blocks.hex"}, record_memory);
     $readmemh({folder, "/malformed.beats"}, malformed_beats);
     $readmemh({folder, "/malformed.blocks"}, malformed_blocks);
@@ -322,10 +327,20 @@ module prx_bench #(
       fail("no reference records were read");
     end
 
-    // Append the records of the crafted vectors
+    // Append the records of the crafted and sweep vectors
     $readmemh({folder, "/crafted.blocks"}, record_memory, record_count * RECORD_WORDS);
     while (record_count < MAX_RECORDS && record_memory[record_count * RECORD_WORDS] !== '1) begin
       record_count++;
+    end
+    $readmemh({folder, "/sweep.blocks"}, record_memory, record_count * RECORD_WORDS);
+    while (record_count < MAX_RECORDS && record_memory[record_count * RECORD_WORDS] !== '1) begin
+      record_count++;
+    end
+    for (int vector = SWEEP; vector < SWEEP + SWEEP_VECTORS; vector++) begin
+      logic [31:0] words [BLOCK_BEATS];
+      if (!reference_block(INPUT_VECTORS, vector, SWEEP_PASSES, SWEEP_SCALE, BURST_BEATS, words)) begin
+        fail($sformatf("no record of sweep vector %0d was read", vector));
+      end
     end
     for (int block = 0; block < MALFORMED_BURSTS; block++) begin
       if (malformed_blocks[block * BLOCK_BEATS + 8][3:0] !== 4'd6) begin
@@ -1753,9 +1768,11 @@ module prx_bench #(
   // symbol zero, so each of its bit 0 decisions follows one LSB of the
   // derotator and FFT. Closed after 480 beats, it shows a first word of
   // symbol 0 or 1 that is not read from the macro, because both symbols
-  // decide otherwise without their first beat.
+  // decide otherwise without their first beat. Each sweep burst holds
+  // symbols of one lane alone, tied in the second pass at phases that
+  // reach every entry of the derotator's table.
   task automatic run_crafted();
-    watchdog_cycles = 6 * BUDGET_CYCLES;
+    watchdog_cycles = 8 * BUDGET_CYCLES;
     power_up();
 
     // Send two noisy bursts at one pass, then the crafted burst at two
@@ -1775,6 +1792,14 @@ module prx_bench #(
     queue_burst(INPUT_VECTORS, CRAFTED);
     queue_burst(INPUT_VECTORS, CRAFTED, 0, 0, 1'b0, 480);
     wait_blocks(5);
+
+    // Send the sweep bursts at two passes
+    write_config(SWEEP_PASSES, SWEEP_SCALE);
+    wait_cycles(60);
+    for (int vector = SWEEP; vector < SWEEP + SWEEP_VECTORS; vector++) begin
+      queue_burst(INPUT_VECTORS, vector);
+    end
+    wait_blocks(5 + SWEEP_VECTORS);
     read_counters();
   endtask
 
