@@ -12,8 +12,8 @@ Level          Command                                     Time            Resul
 =============  ==========================================  ==============  ============================
 lane           ``signoff run signoff/prx_fft_lane_extra``  311 s           PASS, 862 KLayout rules, no
                ``.toml --only drc -j 2``                                   marker
-top (base)     ``signoff run signoff/paroquet_rx_extra``   over 143 min    no result: still running
-               ``.toml --only drc -j 2``                                   when this record was written
+top (base)     ``signoff run signoff/paroquet_rx_extra``   9,836 s         PASS, 862 KLayout rules, no
+               ``.toml --only drc -j 2``                                   marker (run top-11's GDS)
 ECO revision   ``signoff/paroquet_rx_eco_extra.toml``      not run         no result
 =============  ==========================================  ==============  ============================
 
@@ -24,3 +24,9 @@ run on one core in a single KLayout session, which had taken 143 minutes
 and 9.6 GB without a result when this record was written. The ECO
 revision's run was not started, since it would have taken as long again.
 Both stay open: the extra rules have been judged on the lane alone.
+
+The base's run was repeated on run top-11's GDS with ``patience = 10``
+(``build/drc-extra/top-03``): it passed, 862 rules and no marker, in
+9,836 s, with the lane and the SRAMs as black boxes and density not
+checked. A run on the ECO revision's GDS was started and stopped when its
+base was rebuilt, and was not run again, so the ECO revision stays open.

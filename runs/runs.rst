@@ -36,4 +36,5 @@ rc-01            top    extraction  +0.231    0         +0.098     n/a       n/a
 top-10           top    GDS         +0.364    0         +0.088     3,206     0    1,740,500
 eco-05           top    ECO, GDS    +0.364    0         +0.088     n/a       0    1,742,400
 release-01       top    GDS         +0.364    0         +0.088     3,206     0    1,740,500
+top-11           top    GDS         +0.381    0         +0.089     315       0    1,739,230
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========
