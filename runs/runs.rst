@@ -37,4 +37,5 @@ top-10           top    GDS         +0.364    0         +0.088     3,206     0  
 eco-05           top    ECO, GDS    +0.364    0         +0.088     n/a       0    1,742,400
 release-01       top    GDS         +0.364    0         +0.088     3,206     0    1,740,500
 top-11           top    GDS         +0.381    0         +0.089     315       0    1,739,230
+eco-06           top    ECO, GDS    +0.381    0         +0.089     n/a       0    1,740,840
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========

@@ -18,19 +18,19 @@ paroquet_rx,wire_length_um,1.09365e+07
 paroquet_rx_eco,bench_burst_cycles,7591
 paroquet_rx_eco,bench_lanes,4
 paroquet_rx_eco,burst_budget_margin_cycles,777
-paroquet_rx_eco,cell_area_um2,1.74241e+06
+paroquet_rx_eco,cell_area_um2,1.74084e+06
 paroquet_rx_eco,core_area_um2,6.18666e+06
 paroquet_rx_eco,die_area_um2,6.3238e+06
 paroquet_rx_eco,excepted_endpoints,2814
 paroquet_rx_eco,exceptions,10
-paroquet_rx_eco,hold_slack_ns,0.087963
+paroquet_rx_eco,hold_slack_ns,0.089467
 paroquet_rx_eco,max_delays_ns,47.692
 paroquet_rx_eco,period_ns,7.692
-paroquet_rx_eco,power_mw,125.721
-paroquet_rx_eco,setup_slack_ns,0.364082
+paroquet_rx_eco,power_mw,125.61
+paroquet_rx_eco,setup_slack_ns,0.380912
 paroquet_rx_eco,synth_cells,71747
 paroquet_rx_eco,timed_endpoints,65264
-paroquet_rx_eco,wire_length_um,1.09161e+07
+paroquet_rx_eco,wire_length_um,1.09456e+07
 prx_fft_lane,bench_burst_cycles,7591
 prx_fft_lane,bench_lanes,4
 prx_fft_lane,cell_area_um2,149955
