@@ -84,7 +84,7 @@ that held, its fix, and the test or run that covers it.
      - With only an upper bound on insertion delay, a 1.8 ns tree beside a 3.0 ns neighbour fails hold on the chip after a clean block sign-off.
      - medium
      - The arrival at the port registers is a target agreed with the neighbours: 2.7 ns with 0.3 ns tolerance at the slow corner, 1.25 ns with 0.15 ns at the fast corner.
-     - The clock check script (``make top-clock-check``), which holds both bounds at both corners and fails outside the band; on sign-off's parasitics of the signed-off top 2.72 and 2.66 ns slow, 1.26 and 1.28 ns fast (``runs/netcheck-05.rst``)
+     - The clock check script (``make top-clock-check``), which holds both bounds at both corners and fails outside the band; on sign-off's parasitics of the signed-off top, means of 2.696 and 2.559 ns slow, 1.252 and 1.215 ns fast (release run 02, ``runs/release-02.rst``)
    * - F1
      - The decoder's registers were fenced into the band alone. A placement fence holds only its own group, so after global placement the band held 6,258 registers and 227 other cells, the decoder's logic stood north of the posterior row and in the west strip, and 14,946 nets had to cross the row's line over 4,874 tracks (428,001 gcell edges over capacity).
      - high
@@ -109,12 +109,12 @@ that held, its fix, and the test or run that covers it.
      - Sample port registers and their input buffers placed up to 1.8 mm from their pins spread the port branch of the tree, and sign-off's port skew reached 0.559 ns against 0.5.
      - medium
      - After global placement the registers on the s_axis ports and the cells between them and their pins, searched eight cells deep past the ports' input buffers, stand under the pins.
-     - Runs top-09 and top-10, the sign-off ``clocks`` item and ``make top-clock-check``
+     - Runs top-09 to top-11, the sign-off ``clocks`` item (port skew 0.320 ns in release run 02) and ``make top-clock-check``
    * - F6
      - The demapper's 126 inner clock gates stood behind its own gate, so 230 registers passed two gates and two trees and arrived up to 3.074 ns on sign-off's parasitics, over the 3.0 ns insertion limit.
      - high
      - Each inner gate takes the free clock with the demapper's enable in its own. Gate copies take their clock three levels above the trunk's leaves, and the small gates of a crowded node share a buffer of their own.
-     - ``make top-clock-check`` on sign-off's parasitics: latest pin 2.869 ns (``runs/netcheck-05.rst``)
+     - ``make top-clock-check`` on sign-off's parasitics: latest pin 2.841 ns (release run 02, ``runs/release-02.rst``)
    * - F7
      - The flow read every cut at 2 ohm and extracted at nominal, where sign-off reads 20 ohm and scales capacitance by 1.12 at the slow corner, so the flow read setup up to 1.1 ns better than sign-off and the routed top needed three repair rounds on sign-off's parasitics.
      - medium
@@ -129,4 +129,4 @@ that held, its fix, and the test or run that covers it.
      - The global router overflows the capture band before detailed routing, since the band is the only horizontal route north of the lanes and the sample read buses of macros 2 and 3 meet at the gap between them.
      - medium
      - The capture band and the sample macro gaps were widened; detailed routing ends with no violation. The overflow is not closed and is listed.
-     - Run top-10 (open)
+     - Runs top-10 and top-11 and trials 13a to 13c (``runs/grt-01.rst``; open)
