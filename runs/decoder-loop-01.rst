@@ -73,7 +73,7 @@ Results
 =============================================  =========  =========
 Figure                                         Before     After
 =============================================  =========  =========
-Top synthesis, estimate (FLOW-040)             +0.09 ns   -0.02 ns
+Top synthesis, estimate                        +0.09 ns   -0.02 ns
 Top synthesis, forward path                    +0.24 ns   +0.54 ns
 Top synthesis, message and add stage           -0.54 ns   +0.53 ns
 Top synthesis, minimum search                  +0.78 ns   -0.26 ns

@@ -43,19 +43,19 @@ Fix
 Results
 -------
 
-=====================  ==========  ==========
-Figure                 Before      After
-=====================  ==========  ==========
-Cells                  53,262      25,729
-Registers              8,546       5,957
-Area (um2)             832,789     484,689
-Slack, layout estimate +0.03 ns    +0.07 ns
-Slack before repair    -1.11 ns    -1.30 ns
-=====================  ==========  ==========
+=======================  ==========  ==========
+Figure                   Before      After
+=======================  ==========  ==========
+Cells                    53,262      25,729
+Registers                8,546       5,957
+Area (um2)               832,789     484,689
+Slack, layout estimate   +0.03 ns    +0.07 ns
+Slack before repair      -1.11 ns    -1.30 ns
+=======================  ==========  ==========
 
 Lines from the synthesis log and unit report after the change::
 
-  [FLOW-040] 25729 cells, 5957 of them registers, area 484689.2; the clock
+  25729 cells, 5957 of them registers, area 484689.2; the clock
   of 7.69 ns is met with 0.07 ns to spare, by an estimate of the layout
   unit                            cells    flops  unreset     area_um2
   (top)                            7069      777      776     101602.8
@@ -64,7 +64,7 @@ Lines from the synthesis log and unit report after the change::
 
 and before::
 
-  [FLOW-040] 53262 cells, 8546 of them registers, area 832789.3; the clock
+  53262 cells, 8546 of them registers, area 832789.3; the clock
   of 7.69 ns is met with 0.03 ns to spare, by an estimate of the layout
   unit                            cells    flops  unreset     area_um2
   (top)                            8415      777      776     114183.8

@@ -20,7 +20,7 @@ router cleared it in six passes:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 30 gcell edges exceed the adjusted capacity by 32 tracks; all have free tracks.
+   30 gcell edges exceed the adjusted capacity by 32 tracks; all have free tracks.
    Metal3           61420         38051           61.95%             2 /  0 / 23
    Metal4           47784         12807           26.80%             0 /  1 /  2
    [INFO DRT-0199]   Number of violations = 0.

@@ -12,8 +12,8 @@ The overflow barely moved, and the tightest area got no better:
 
 .. code-block:: text
 
-   run 03  [INFO GRT-9011] Tightest area (403.2, 86.4) (432.0, 115.2) um: 122% of what detailed routing can fill; 16.1% of the die is above 100%.
-   run 04  [INFO GRT-9011] Tightest area (417.6, 115.2) (446.4, 144.0) um: 123% of what detailed routing can fill; 16.9% of the die is above 100%.
+   run 03  Tightest area (403.2, 86.4) (432.0, 115.2) um: 122% of what detailed routing can fill; 16.1% of the die is above 100%.
+   run 04  Tightest area (417.6, 115.2) (446.4, 144.0) um: 123% of what detailed routing can fill; 16.9% of the die is above 100%.
 
 =================================  ==========  ==========
 Figure (flow)                      Run 03      Run 04

@@ -52,7 +52,7 @@ Results
 -------
 
 Slack is from ``report_checks`` (ideal clock, wires by fan-out, before
-repair) unless marked as the synthesis estimate (FLOW-040). The top's
+repair) unless marked as the synthesis estimate. The top's
 figures before the fix are those of run synth-01 (LANES 8), and after it
 those of the current tree (LANES 4).
 
@@ -78,9 +78,9 @@ The unit's worst paths after the fix::
 
 The top's estimate is now set by the demapper, not by the re-estimator::
 
-    [FLOW-040] 68250 cells, 14389 of them registers, area 2866274.9; the clock of
+    68250 cells, 14389 of them registers, area 2866274.9; the clock of
     7.69 ns is missed by 1.37 ns
-    [FLOW-046] the latest path runs from u_demapper.gen_lane[0].u_lane.scale[2]
+    the latest path runs from u_demapper.gen_lane[0].u_lane.scale[2]
     to u_demapper.gen_lane[0].u_lane.value_3[10]
 
 The pipeline costs about 29,000 um2, 1% of the top's area, mostly in the
@@ -118,5 +118,5 @@ testbench's expected cycles unchanged (hop 0 updated 25 cycles after
 
 Not checked: equivalence of the re-estimator's netlist with its RTL, the
 top-level testbench with the new unit, and any layout. The top's estimate
-varies from run to run by more than this change, as the synthesis notes
-(FLOW-042), so the re-estimator's own paths are the figures to compare.
+varies from run to run by more than this change, as the synthesis notes,
+so the re-estimator's own paths are the figures to compare.

@@ -7,8 +7,7 @@ paths in the pass units set that figure, the demapper's scaled metric and
 the hop table's symbol lookup. This record covers the fix of both and of
 every other path below +0.2 ns in the demapper, the hop table and the
 sample store. Slacks are from ``report_checks`` (ideal clock, wires by
-fan-out, before repair) unless marked as the synthesis estimate
-(FLOW-040).
+fan-out, before repair) unless marked as the synthesis estimate.
 
 Cause
 -----
@@ -68,7 +67,7 @@ Results
 ==========================================  ===============  ===============
 Figure                                      Before           After
 ==========================================  ===============  ===============
-Top, estimate (FLOW-040)                    -1.37 ns         +0.09 ns
+Top, estimate                               -1.37 ns         +0.09 ns
 Top, worst path (WNS)                       -1.37 ns         -0.42 ns
 Top, TNS                                    -41.70 ns        -17.73 ns
 Demapper, worst endpoint                    -1.37 ns         +0.53 ns
@@ -77,7 +76,7 @@ Sample store, worst endpoint                +0.49 ns         +0.49 ns
 Hop table to store (``phase_hold``)         no logic         +1.40 ns
 Endpoints of the three units below +0.2 ns  161              0
 Top cells / registers                       68,250 / 14,389  69,167 / 14,818
-Top area (FLOW-040)                         2,866,275 um2    2,893,257 um2
+Top area                                    2,866,275 um2    2,893,257 um2
 ``u_demapper`` cells / registers            15,521 / 3,611   16,026 / 4,029
 ``u_hop_table`` cells / registers           2,618 / 544      2,405 / 547
 ``u_sample_store`` cells / registers        2,449 / 771      2,651 / 779
@@ -90,9 +89,9 @@ metric sums and the sums of the maxima with the a-priori.
 
 The synthesis log after the change::
 
-    [FLOW-040] 69167 cells, 14818 of them registers, area 2893256.7; the clock
+    69167 cells, 14818 of them registers, area 2893256.7; the clock
     of 7.69 ns is met with 0.09 ns to spare, by an estimate of the layout
-    [FLOW-046] the latest path runs from u_reestimator.step[2]$_DFFE_PP0P_/Q
+    the latest path runs from u_reestimator.step[2]$_DFFE_PP0P_/Q
     to u_reestimator.sum_i[10]$_DFFE_PP_/D
 
 and the worst endpoint of each unit::
@@ -127,7 +126,7 @@ Unchecked
 * The decoder's ``updated`` paths (-0.42 ns) now set the top's worst
   path. They are outside these units and were not changed.
 * The re-estimator sets the estimate's latest path at +0.09 ns. The
-  estimate moves from run to run by about this much (FLOW-042).
+  estimate moves from run to run by about this much.
 * A hop's words now reach the posterior array through a three-way select
   after the LLR buffer rather than from a register. The path is +0.53 ns
   or better in synthesis, but it crosses from the east end to the

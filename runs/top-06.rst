@@ -3,7 +3,7 @@ Top run 06: global routing fails at the two macro walls
 
 The tree of run 05 was routed globally with the flow's settings (Metal2
 to Metal5 for signals, Metal4 and Metal5 for clocks). Global routing
-failed every time (GRT-0116), so no detailed routing was started.
+failed every time, so no detailed routing was started.
 
 Scan links
 ----------
@@ -28,10 +28,10 @@ straps cross them every 20 um. Routes between the decoder band and the
 rest pass the 50 um gaps between macros, the free strip at the west end
 and the east end of the rows. The router reports::
 
-  [WARNING GRT-1285] 12095 nets must cross the edge of the area from
+  12095 nets must cross the edge of the area from
   (288.0, 0.0) to (4993.9, 496.8) um, but at these settings the router
   counts 3022 tracks across it, so the route can't finish.
-  [INFO GRT-9011] Tightest area (3153.6, 676.8) (3182.4, 705.6) um: 13206%
+  Tightest area (3153.6, 676.8) (3182.4, 705.6) um: 13206%
   of what detailed routing can fill; 58.5% of the die is above 100%.
 
 Counting the nets that have pins both inside that area and outside it,

@@ -43,7 +43,7 @@ The first placement of this kind (07a) cut the overflow from 428,001 to
 places: the capture band over the lanes and the decoder band's east half,
 both short of horizontal tracks::
 
-  [WARNING GRT-1285] 675 nets must cross the edge of the area from (1814.4, 676.8)
+  675 nets must cross the edge of the area from (1814.4, 676.8)
   to (2584.8, 1065.6) um, but at these settings the router counts 464 tracks
   across it, so the route can't finish.
 
@@ -77,7 +77,7 @@ Run  Lane     Capture  Decoder  Channel  Metal3 /   After the tree: WNS,  Global
 
 Run 06 is the old netlist. The overflow counts gcell edges over the
 adjusted capacity, and in 07g none of them is short of free tracks
-(``GRT-9010 ... all have free tracks``), so global routing finishes. A
+(every such edge still has free tracks), so global routing finishes. A
 decoder band of 340 or 330 um packs the fence too tightly, and repair then
 misses by 1.1 to 4.5 ns, so the capture band can only grow from the lane
 and the channel.

@@ -54,7 +54,8 @@ Run  Change                                After the tree:      Global route    
 08b  lane fence 0.72, west strip included  -1.07, -131.8        9,949 over, fails  stopped
 08c  lane fence 0.68, from the band's      -1.21                8,326 over, fails  stopped
      west end
-08d  08c, timing-driven placement          +0.07, 0             GRT-0232, fails    stopped
+08d  08c, timing-driven placement          +0.07, 0             router error,      stopped
+                                                                fails
 08e  no fence, clock and scan changes      n/a                  passes             -1.136
 08f  08e, timing-driven placement          n/a                  passes             -0.929
 08g  08d, scan enable given the period     n/a                  passes             +0.228
