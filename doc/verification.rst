@@ -505,9 +505,9 @@ and ``crafted`` ends with the sweep bursts. Run lane-mut-01
 (``signoff run signoff/prx_fft_lane.toml --only mutants -j 4 --out
 build/lane-mut-01``) draws the same 50 mutants and gives 28 of 30 over all
 modules and 18 of 20 in control logic by the main bench alone, the figures
-that bind at a release. Sign-off refuses ``--only`` with ``--release``, so
-this is not the release verdict itself, and no whole release run of the
-lane has been made since. The top's own check (run top-mut-01) draws the
+that bind at a release. The lane's whole ``--release`` run in release run
+02 (``runs/release-02.rst``) gave the same figures, 28 of 30 and 18 of 20,
+and passed. The top's own check (run top-mut-01) draws the
 same 50 mutants as the release run and gives the same verdicts, 26 of 30
 and 17 of 20. Only mutant 3 of the re-estimator's CORDIC is now first
 caught by ``crafted`` instead of ``passes``.

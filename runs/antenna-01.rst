@@ -21,6 +21,8 @@ GDS                              SHA-256 (first)   Markers         Time
 run 09's base, no lane diodes    (run 09)          0 in 31 rules   27 min
 run 10's base                    d196573c28e90c60  0 in 31 rules   31 min
 ECO run 05                       cee262e63c213cdc  0 in 31 rules   34 min
+run top-11's base                1d6875f94fe1c883  0 in 31 rules   33 min
+ECO run 06                       b8039f1535328e18  0 in 31 rules   36 min
 ===============================  ================  ==============  ========
 
 The runs were ``make antenna-strict ANTENNA_REVISION=base`` and
@@ -37,3 +39,13 @@ Run 09's layout, without the diodes, showed no marker either, so the diodes
 guard against a rule that this layout did not break. The deck ran on one
 core in a single KLayout session each, with about 4 GB of memory. The
 release run rebuilt both GDS files with the same contents (``runs/release-01.rst``).
+
+Runs top-11 and eco-06 were checked the same way (``make antenna-strict
+ANTENNA_REVISION=base`` and ``eco``, one core each, beside other runs);
+release run 02 rebuilt both GDS files with the same layouts
+(``runs/release-02.rst``)::
+
+  antenna: 31 rules read from build/antenna/base/antenna.lyrdb
+  antenna: PASS 0 markers, none over 220
+  antenna: 31 rules read from build/antenna/eco/antenna.lyrdb
+  antenna: PASS 0 markers, none over 220

@@ -14,7 +14,8 @@ lane           ``signoff run signoff/prx_fft_lane_extra``  311 s           PASS,
                ``.toml --only drc -j 2``                                   marker
 top (base)     ``signoff run signoff/paroquet_rx_extra``   9,836 s         PASS, 862 KLayout rules, no
                ``.toml --only drc -j 2``                                   marker (run top-11's GDS)
-ECO revision   ``signoff/paroquet_rx_eco_extra.toml``      not run         no result
+ECO revision   ``signoff run signoff/paroquet_rx_eco``     13,825 s        PASS, 862 KLayout rules, no
+               ``_extra.toml --only drc -j 1``                             marker (ECO run 06's GDS)
 =============  ==========================================  ==============  ============================
 
 The lane's run read the lane's GDS of its passing sign-off run. The top's
@@ -30,3 +31,11 @@ The base's run was repeated on run top-11's GDS with ``patience = 10``
 9,836 s, with the lane and the SRAMs as black boxes and density not
 checked. A run on the ECO revision's GDS was started and stopped when its
 base was rebuilt, and was not run again, so the ECO revision stays open.
+
+The ECO revision's run then ran on ECO run 06's GDS (``build/drc-extra/eco-02``,
+one core, ``patience = 10``, beside the release run): it passed, 862 rules
+and no marker, in 13,825 s, with the lane and the SRAMs as black boxes and
+density not checked. Release run 02 rebuilt the base's and the ECO
+revision's GDS with layouts equal to those checked here
+(``runs/release-02.rst``). The extra rules have now passed on all three
+levels; density was not checked by these runs.

@@ -3,8 +3,8 @@ Global-route overflow, trials 13a to 13c
 
 The global router of run top-10 ended its first route with 3,206 tracks
 of overflow against the adjusted capacity, and 2,441 after the repairs
-that follow it. Every overflowing gcell edge still has free tracks
-(``GRT-9010``), and detailed routing ends with no violation, but the
+that follow it. Every overflowing gcell edge still has free tracks,
+and detailed routing ends with no violation, but the
 global routes are not clean. This record finds where the overflow
 comes from and what three floorplan changes did to it.
 
@@ -69,6 +69,35 @@ clock tree, and its overflow fell from 3,206 to 315. A single trial is
 therefore no measure of a change, and none of 13a to 13c showed a gain
 beyond that spread, so none was kept. Run 11 went to detailed routing with
 444 tracks of overflow.
+
+Trials 14a to 14d: the router's own behaviour
+---------------------------------------------
+
+The global route log of run top-11 shows how its figure comes about. The
+router's congestion loop falls from 21,015 tracks to about 4,000 and
+stalls at its 23rd extra iteration, where 50 nets with a non-default rule
+(clock trunks and gate copies) give up
+their rules; a second phase then brings it to 315. Every overflowing gcell
+edge still has free tracks: the overflow is counted against
+the capacity left after the layer adjustments of ``flow/top/fastroute.tcl``
+(Metal2 0.3, Metal3 0.10, Metal4 0.15, Metal5 0.05), not against the
+layers' tracks. Each trial below reran the global route stage alone from
+run top-11's ``4_cts.odb`` on four threads, beside other runs:
+
+========  ==============================================  ===========  =============
+Trial     Change from run top-11                          First route  After repairs
+========  ==============================================  ===========  =============
+14a       none (run top-11 at four threads)               315          444
+14b       100 congestion iterations in place of 30        191          239
+14c       clock nets on Metal3 to Metal5, not Metal4-5    3,191        2,684
+14d       non-default rule taken off all 620 clock nets   2,770        1,984
+========  ==============================================  ===========  =============
+
+Trial 14a reproduced run top-11's figures at another thread count. In 14b
+the loop still ended at iteration 23, when the same 50 nets gave up their
+rules, so the extra iterations are not what limits it, and 191 lies
+within the spread above. Trials 14c and 14d read worse. None was kept,
+none went on to detailed routing, and none was judged at eight threads.
 
 What was not tried
 ------------------

@@ -1,5 +1,5 @@
 Release run 02: make signoff from a clean clone, release bars, hand-off
-======================================================================
+=======================================================================
 
 A clean clone of commit ``038524e``, with its ``build`` folder a link to
 an empty folder, ran ``make signoff``: synthesis, layout, views and whole
