@@ -70,16 +70,15 @@ therefore no measure of a change, and none of 13a to 13c showed a gain
 beyond that spread, so none was kept. Run 11 went to detailed routing with
 444 tracks of overflow.
 
-Trials 14a to 14d: the router's own behaviour
----------------------------------------------
+Trials 14a to 14f: the router's settings and the gaps' mouths
+-------------------------------------------------------------
 
 The global route log of run top-11 shows how its figure comes about. The
 router's congestion loop falls from 21,015 tracks to about 4,000 and
 stalls at its 23rd extra iteration, where 50 nets with a non-default rule
-(clock trunks and gate copies) give up
-their rules; a second phase then brings it to 315. Every overflowing gcell
-edge still has free tracks: the overflow is counted against
-the capacity left after the layer adjustments of ``flow/top/fastroute.tcl``
+(clock trunks and gate copies) give up their rules; a second phase then
+brings it to 315. Every overflowing gcell edge still has free tracks: the
+overflow is counted against the capacity left after the layer adjustments of ``flow/top/fastroute.tcl``
 (Metal2 0.3, Metal3 0.10, Metal4 0.15, Metal5 0.05), not against the
 layers' tracks. Each trial below reran the global route stage alone from
 run top-11's ``4_cts.odb`` on four threads, beside other runs:
@@ -93,11 +92,28 @@ Trial     Change from run top-11                          First route  After rep
 14d       non-default rule taken off all 620 clock nets   2,770        1,984
 ========  ==============================================  ===========  =============
 
+Trials 14e and 14f ran the whole top flow from the floorplan to global
+routing on eight threads, with each macro row gap's soft blockage carried
+30 um (14e) and 60 um (14f) past both ends of the gap into the bands, to
+keep logic out of the gaps' mouths, where run top-11's hot spots are:
+
+========  ==============================================  ===========  =============
+Trial     Change from run top-11                          First route  After repairs
+========  ==============================================  ===========  =============
+14e       gap blockages 30 um past each mouth             946          878
+14f       gap blockages 60 um past each mouth             2,098        see below
+========  ==============================================  ===========  =============
+
+After 14f's repairs the incremental route reported 197 tracks more than
+its first route and 5 gcell edges with more wires than free tracks, the
+only trial here whose overflow reached the layers' own tracks.
+
 Trial 14a reproduced run top-11's figures at another thread count. In 14b
 the loop still ended at iteration 23, when the same 50 nets gave up their
 rules, so the extra iterations are not what limits it, and 191 lies
-within the spread above. Trials 14c and 14d read worse. None was kept,
-none went on to detailed routing, and none was judged at eight threads.
+within the spread above. Trials 14c to 14f read worse. None was kept,
+none went on to detailed routing, and 14b to 14d were not judged at
+eight threads.
 
 What was not tried
 ------------------
