@@ -21,6 +21,11 @@ pin edges, clock targets, budgets, power, resets and the choice of
 revision. The release's views and their checks are recorded in
 ``runs/handoff-03.rst``.
 
+The views were built from commit ``038524e``, which the manifests name. The
+tag ``v1.0`` stands on the commit that records the release run; the
+commits between them change only the README, ``doc/`` and ``runs/``, so a
+build of the tag gives the same views.
+
 Status
 ------
 
