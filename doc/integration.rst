@@ -206,7 +206,8 @@ Nothing is waived, and sign-off lists no pending item. These are open:
 - The global router overflows before detailed routing (315 tracks at the
   first route of run top-11, 444 after its repairs), at the mouths of the
   macro rows' gaps, though detailed routing ends with no violation
-  (``runs/grt-01.rst``).
+  (``runs/grt-01.rst``, where trials 15a to 15i trace it to the demand of
+  the capture and decoder bands).
 - The timing models cover the ``func`` mode only, and their clock-to-output
   arcs are nominal (see Hand-off views).
 - The scan inputs' nets carry up to 0.35 pF of wire inside the block, which

@@ -60,7 +60,8 @@ Open items
 
 - The global router overflows before detailed routing (315 tracks at the
   first route of run top-11, 444 after its repairs); detailed routing ends
-  with no violation (``runs/grt-01.rst``).
+  with no violation (``runs/grt-01.rst``; trials 15a to 15i were made after
+  the release and change nothing in it).
 - Seven mutants survive sign-off's mutants check at the top, each argued
   as unreachable at four lanes.
 - The kit's extra DRC rules passed on the lane, the base and the ECO

@@ -124,8 +124,108 @@ What was not tried
   demapper's 126 clock gates and their tree, whose insertion delay was
   closed at 2.869 ns against 3.0 ns, and the read timing of the sample
   store, so it needs a full rebuild and sign-off cycle of its own.
+  Trial 15c below has since tried it, with the re-estimator and the hop
+  table in the same fence.
 * Fewer wires across the decoder band. The read rotator's crossing follows
   from the posterior array's columns, and shorter crossings need an RTL
   change to the rotator.
+
+Trials 15a to 15i: demand and the supply stacks
+-----------------------------------------------
+
+These trials read where the overflow of run top-11 comes from, net by net,
+and tried the changes that the reading pointed to. Run top-11 was rebuilt
+from commit aff4526 first; its global route read 315 tracks at the first
+route and 444 after the repairs again, as recorded above.
+
+What the overflowing gcell edges carry. The nets on the overflowing edges
+were traced through their buffers to the registers, macros and pins that
+they join:
+
+* In the capture band, at the lanes' pin groups: each lane's phase
+  registers (``lane_phase_start`` and ``lane_phase_step``, 32 bits a lane)
+  stand in the area east of the lane row, beside the hop table that feeds
+  them, and the staging words of lanes 0 and 2 stand in the west strip,
+  those of lanes 1 and 3 in the east area. Their wires to the lanes' pins
+  run along the band. Beside them run the sample macros' read data, the
+  write data from the input unit to all four macros, and the demapper:
+  each of its four lanes spreads from about x = 70 um to x = 4,000 to
+  4,400 um (tenth and ninetieth percentiles of its cells), since it takes the bins of one lane
+  at the lane row's east end of that lane and exchanges 512 bits with the
+  posterior macros across the decoder band.
+* In the gap between posterior macros 6 and 7: the posterior read data
+  (256 bits) on its way to the demapper's and the re-estimator's cells in
+  the area east of the rows, which climbs to Metal5 over macro 7 because
+  the decoder band's northern edge is full.
+* Every gcell column that holds a supply stack loses about four horizontal
+  tracks of 31 (a stack from the Metal1 rail to the TopMetal1 strap at
+  every rail, with its pads on Metal2 to Metal5). Those columns are 49% of
+  the columns, and they hold 126 of the 150 horizontal overflow tracks in
+  the capture band and 15 of 16 in the decoder band.
+
+The trials, each run on eight threads. 15a, 15g and 15h reran the global
+route alone on run top-11's placement, so that they differ from it in
+nothing else; the others ran the whole top flow from the floorplan to
+global routing. The last column gives the share of the die that the router's report
+finds above what detailed routing can fill, and the tightest area's load.
+
+=====  =============================================  ===========  =============  ===============
+Trial  Change from run top-11                         First route  After repairs  Die above fill
+=====  =============================================  ===========  =============  ===============
+top-11 none (rebuilt)                                 315          444            17.4%, 126%
+15a    no layer adjustment on Metal3 to Metal5        44 (failed)  not run        19.6%, 136%
+15b    each lane's staging and phase registers        8,806        not run        20.2%, 177%
+       fenced over its input pins (200 x 48 um)       (failed)
+15c    15b, and the demapper, re-estimator and hop    102,109      not run        29.1%, 2086%
+       table fenced into the area east of the rows    (failed)
+15d    lane pins spread eight tracks apart, inputs    2,164        see below      18.2%, 134%
+       from 200 um and bins from 600 um into the lane
+15e    supply stacks on every other strap pair only,  215          274            17.5%, 131%
+       between the lane row's ends
+15f    15e, with each lane's phase registers alone    1,279        1,032          17.1%, 137%
+       fenced beside its input pins (300 x 48 um)
+15g    15e's stacks, on run top-11's placement        2,568        2,007          18.4%, 135%
+15h    stacks on every other strap pair across the    2,748        2,226          18.4%, 137%
+       core, on run top-11's placement
+15i    15h as a whole flow                            2,179        1,661          18.3%, 136%
+=====  =============================================  ===========  =============  ===============
+
+In 15a the horizontal overflow went to 0, but 44 tracks stood on Metal2
+and 5 gcell edges needed more wires than they had tracks, so the stage
+failed: the adjustments only moved the margin, not the demand. In 15b the
+fences packed 385 cells a lane over the pins, and the pins' own gcells
+rose to 177%. In 15c the 512 bits between the posterior macros and the
+demapper had to enter the east area beside check-state macro 0, whose
+gcells rose to twenty times what they can take. 15d needed the lane
+rebuilt with its pins moved (its own flow passed; its sign-off was not
+run), and after its repairs one gcell edge needed more wires than it had
+tracks. In 15e to 15i a stack on
+every other strap pair leaves each Metal1 rail joined every 90.72 um and
+adds 2.3% (15e) or 4.8% (15h) to the router's resources; the supply check
+of the grid passes, and a rail with no other stack keeps its own.
+
+The pair 15g and top-11 decides the question of measure: on the same
+placement, with 2.3% more resources and nothing else changed, the router
+ended with 2,007 tracks of overflow against 444. The figure is not
+monotone in the capacity that it is counted against, and the spread seen
+between placements (317 to 3,206) is seen on one placement too. The share
+of the die above what detailed routing can fill stays between 17.1% and
+18.4% in every trial that did not move whole units, and it is the
+steadier measure: the capture band and the decoder band carry close to
+what the layers hold, and no change of fences, pins or supply stacks tried
+here lowered it. None of 15a to 15i was kept, and none went on to detailed
+routing.
+
+What this leaves. A global route without overflow needs less wire across
+the two bands, not a few percent more tracks. The units named above are the
+demand: phase and staging registers that a lane's fence can not take
+without crowding its pins, a demapper whose four lanes each span the die,
+and the posterior read and write data between the decoder band and the
+east area. Reducing it means a change of the RTL (for instance one phase
+bus with a lane select, in place of four lane-wide copies, or the demapper
+split by the posterior macro columns it writes) or a larger outline, which
+the locked die area does not allow. Neither was made after RTL freeze in
+this run of work. Detailed routing has ended with no violation on every
+build.
 
 The overflow stays open.
