@@ -16,11 +16,13 @@ From the ECO script's report::
   router markers: 0, antenna violations: 0
   eco  saturation setup 3.159 ns (bit 0 3.159), hold 0.289 ns (bit 0 0.289)
 
-The script's whole-design line reads the slow corner alone on the flow's
-extraction and gives the same figures before and after the edit (setup
-0.471 ns, hold -0.579 ns); it is not a sign-off figure, and which path sets
-that hold figure was not looked into. The repair and sign-off read both
-corners on sign-off's parasitics.
+The script's whole-design line gives the same figures before and after the
+edit (setup 0.471 ns, hold -0.579 ns); it is not a sign-off figure. This
+record first said that the line read the flow's extraction: ECO run 07
+(``runs/eco-07.rst``) found that every timing line of the script,
+the saturation lines above included, had no wire parasitics at all, and
+corrected the script. The repair and sign-off read both corners on
+sign-off's parasitics and are not affected.
 
 The repair on sign-off's parasitics of the ECO revision, with every existing
 cell kept::
@@ -65,8 +67,9 @@ cells_removed       0
 nets_rerouted       693
 ==================  =====  ==========================
 
-The revision's worst setup and hold paths are the base's (run top-11), and
-the saturation paths keep 3.16 ns of setup slack. Its port skew has 181 ps
+The revision's worst setup and hold paths are the base's (run top-11). The
+saturation paths' 3.16 ns of setup slack, read without wire parasitics,
+is 0.554 ns with them (``runs/eco-07.rst``). Its port skew has 181 ps
 to spare, where run eco-05's had 3 ps.
 
 ``make top-clock-check TOP_WORK=build/eco TOP_VARIANT=eco TOP_STAGE=finish

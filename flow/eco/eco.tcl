@@ -32,9 +32,16 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
 }
 
+# Timing reads an extraction only once it is written and read back as
+# SPEF. Without that step the figures below had no wire parasitics at all:
+# run top-11's base read hold -0.579 ns that way, and +0.095 ns with its
+# extraction read (sign-off: +0.089 ns).
 proc update_parasitics {} {
   if {$::routed} {
+    set spef $::env(ECO_REPORTS)/eco_extracted.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
   } else {
     estimate_parasitics -placement
   }
