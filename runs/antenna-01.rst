@@ -23,6 +23,7 @@ run 10's base                    d196573c28e90c60  0 in 31 rules   31 min
 ECO run 05                       cee262e63c213cdc  0 in 31 rules   34 min
 run top-11's base                1d6875f94fe1c883  0 in 31 rules   33 min
 ECO run 06                       b8039f1535328e18  0 in 31 rules   36 min
+ECO run 07                       71cf7a3abadff564  0 in 31 rules   35 min
 ===============================  ================  ==============  ========
 
 The runs were ``make antenna-strict ANTENNA_REVISION=base`` and
@@ -47,5 +48,12 @@ release run 02 rebuilt both GDS files with the same layouts
 
   antenna: 31 rules read from build/antenna/base/antenna.lyrdb
   antenna: PASS 0 markers, none over 220
+  antenna: 31 rules read from build/antenna/eco/antenna.lyrdb
+  antenna: PASS 0 markers, none over 220
+
+ECO run 07's layout (``runs/eco-07.rst``), which routes 245 nets
+differently from run 06, was checked the same way (``make antenna-strict
+ANTENNA_REVISION=eco``, one core, beside other runs)::
+
   antenna: 31 rules read from build/antenna/eco/antenna.lyrdb
   antenna: PASS 0 markers, none over 220

@@ -73,6 +73,9 @@ Rebuild and sign-off
 The check count is 32 where run 06 had 31, because sign-off's lock check
 now passes in the main tree.
 
+The strict antenna deck found no marker on this layout's GDS (31 rules,
+35 minutes on one core, ``runs/antenna-01.rst``).
+
 Not run on this layout
 ----------------------
 
@@ -80,6 +83,5 @@ Not run on this layout
   ECO GDS (``runs/drc-extra-01.rst``), not on this one, whose 245
   rerouted nets the extra rules have therefore not checked. Sign-off's
   own DRC passed on it.
-* The strict antenna deck: see ``runs/antenna-01.rst``.
 * The release run (``runs/release-02.rst``) built run 06's layout from
   commit 038524e; no release run has built this one.
