@@ -208,6 +208,11 @@ Nothing is waived, and sign-off lists no pending item. These are open:
   macro rows' gaps, though detailed routing ends with no violation
   (``runs/grt-01.rst``, where trials 15a to 15i trace it to the demand of
   the capture and decoder bands).
+- The DRC deck flags NW.b1 (1.80 um of p-well between n-wells of
+  different nets) at the three lane abutments, where the lanes' n-wells
+  are 1.44 um apart, inside the lanes' black boxes, so sign-off does not
+  count it. Both wells are VDD; the chip's own DRC of the merged layout
+  should be read there (``runs/drc-extra-01.rst``).
 - The timing models cover the ``func`` mode only, and their clock-to-output
   arcs are nominal (see Hand-off views).
 - The scan inputs' nets carry up to 0.35 pF of wire inside the block, which

@@ -39,3 +39,31 @@ density not checked. Release run 02 rebuilt the base's and the ECO
 revision's GDS with layouts equal to those checked here
 (``runs/release-02.rst``). The extra rules have now passed on all three
 levels; density was not checked by these runs.
+
+ECO run 07's GDS (``runs/eco-07.rst``) was checked the same way
+(``signoff run signoff/paroquet_rx_eco_extra.toml --only drc -j 3``, into
+a folder outside ``build/signoff``, beside a release run): it passed, 862
+rules and no counted marker, in 5,626 s, with the lane and the SRAMs as
+black boxes and density not checked.
+
+Markers that sign-off does not count
+------------------------------------
+
+The deck's own marker files of this run were read, not only sign-off's
+verdict. They hold 112 markers that fall inside the lanes' black boxes,
+where sign-off does not count them:
+
+* 111 of rule NW.b1 (at least 1.80 um of p-well between n-wells of
+  different nets), 37 at each of the three lane abutments (x = 1,097.5,
+  1,914.0 and 2,730.5 um, over the lane row's height): the n-wells of two
+  abutted lanes end 0.72 um from each lane's edge, 1.44 um apart.
+* 1 of rule M3.d, a 0.29 by 0.21 um shape at (1,075.1, 951.6) um, on
+  lane 0's north edge.
+
+The main DRC run of the base's sign-off (``build/signoff/paroquet_rx``,
+run top-11 rebuilt) holds the same 111 NW.b1 markers. Both lanes' n-wells
+belong to VDD in the design, so the rule for wells of one net (NW.b,
+0.62 um) would apply and is met; why the deck reads them as different nets
+was not established, and the M3.d shape was not examined. The marker
+files of the earlier runs in this record were not read. These stay open
+and are listed in the README.
