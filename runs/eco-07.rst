@@ -76,11 +76,9 @@ now passes in the main tree.
 The strict antenna deck found no marker on this layout's GDS (31 rules,
 35 minutes on one core, ``runs/antenna-01.rst``).
 
-Not run on this layout
-----------------------
-
-* The release run (``runs/release-02.rst``) built run 06's layout from
-  commit 038524e.
+Release run 03 (``runs/release-03.rst``) rebuilt this layout from a clean
+clone with DEF, netlist and GDS equal to the main tree's. Sign-off's
+release bars and the hand-off views have not been made for it.
 
 The kit's extra DRC rules passed on this layout's GDS (862 rules, 5,626 s,
 ``runs/drc-extra-01.rst``), with markers inside the lanes' black boxes

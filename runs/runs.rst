@@ -4,8 +4,9 @@ Runs
 Each row is one run that decided something. Slacks are sign-off's where the
 run reached it (setup at the slow corner, hold at the fast corner), else the
 flow's, and for synthesis its own estimate. Overflow is the final global
-route's, except in rows top-10, release-01, top-11 and release-02, which
-give the first route's (final 2,441, 2,441, 444 and 444). DRC counts
+route's, except in rows top-10, release-01, top-11, release-02 and
+release-03, which give the first route's (final 2,441, 2,441, 444, 444 and
+444). DRC counts
 router and deck markers, and area is the cell area.
 
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========
@@ -41,4 +42,6 @@ release-01       top    GDS         +0.364    0         +0.088     3,206     0  
 top-11           top    GDS         +0.381    0         +0.089     315       0    1,739,230
 eco-06           top    ECO, GDS    +0.381    0         +0.089     n/a       0    1,740,840
 release-02       top    GDS         +0.381    0         +0.089     315       0    1,739,230
+eco-07           top    ECO, GDS    +0.381    0         +0.089     n/a       0    1,740,840
+release-03       top    GDS         +0.381    0         +0.089     315       0    1,739,230
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========
