@@ -5,7 +5,11 @@ LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/prx_fft_lane/base
 LANE_LOGS = $(LANE_WORK)/logs/ihp-sg13g2/prx_fft_lane/base
 LANE_REPORTS = $(LANE_WORK)/reports/ihp-sg13g2/prx_fft_lane/base
 LANE_STAMPS = $(LANE_WORK)/stamps
-LANE_DENSITY ?= 0.67
+# At 0.67 the core's three-site margins (flow/lane/die.tcl) round the rows up
+# from 73.97 to 74.06, and the 75th row would take 3.78 um from the top's
+# channel under the lanes, which then falls under the macros' halo. At 0.671
+# the lane keeps 74 rows and its 816.48 by 287.28 um.
+LANE_DENSITY ?= 0.671
 LANE_PITCHES ?= 18
 SYNTH_DIR ?= $(BUILD)/synth
 LANE_SYNTH = $(SYNTH_DIR)/prx_fft_lane

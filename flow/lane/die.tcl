@@ -22,14 +22,18 @@ set scan_area [expr {$area + $flops * 3.84 * 3.78 + $unreset * 1.92 * 3.78}]
 
 # Fix the width on the strap pitch and find the rows
 # The die is a whole number of strap pitches of 45.36 um wide, a multiple of
-# both the site width and the row height. The core keeps two sites clear on
-# each side and one row at the top and bottom.
+# both the site width and the row height. The core keeps three sites clear on
+# each side and one row at the top and bottom. A row's n-well reaches 0.24 um
+# past its first and last cell, so with two sites it ended 0.72 um inside the
+# die, and two abutted lanes left 1.44 um of p-well between their n-wells,
+# under the 1.80 um of the kit's rule NW.b1 (111 markers at the three
+# abutments of run top-11). With three sites the gap is 2.40 um.
 set pitch 45.36
 set die_width [expr {$pitches * $pitch}]
 set site 0.48
 set row 3.78
-set core_x0 [expr {2 * $site}]
-set core_width [expr {floor(($die_width - 4 * $site) / $site) * $site}]
+set core_x0 [expr {3 * $site}]
+set core_width [expr {floor(($die_width - 6 * $site) / $site) * $site}]
 set rows [expr {int(ceil($scan_area / $density / $core_width / $row))}]
 set core_y0 $row
 set die_height [expr {($rows + 2) * $row}]
