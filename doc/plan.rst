@@ -223,7 +223,8 @@ and check-state 2, 1                 north
 
 The lane is eighteen of the top's 45.36 um strap pitches wide, so the four
 lanes (3,266 um) fit under the row of sample macros (3,388 um with its
-gap), and at 67% density it is 287 um high. Every lane pin is on the north
+gap), and at 67% density (67.1% since its core keeps three sites from each
+edge, ``flow/lane/README.rst``) it is 287 um high. Every lane pin is on the north
 edge, so all samples, phases and bins run along the capture band, and only
 the band's own height carries them. The lanes close all five signal layers,
 and a route reaches Metal5 over a sample macro only through the gaps beside
@@ -238,7 +239,8 @@ posterior macros 4 to 7 holds no cells, because neither row has pins on the
 facing edges, so one halo serves both.
 
 Posterior macro ``m + 4`` sits above macro ``m``. Check-state macro 0
-stands at the east edge, level with the lane row, with its pins facing
+stands at the east edge, one halo (20 um) inside it since run top-12 so that
+routes pass on both its sides, level with the lane row, with its pins facing
 south across the decoder's east area to check-state macros 2 and 1 at the
 east end of the southern row. East of the northern row the core is then
 open from the southern row to the north edge. The decoder, the posterior
@@ -255,8 +257,8 @@ placement, so that repair buffers can stand where their wires need them.
 
 Within that group, the decoder lanes, both rotators, the forward and the
 posterior array's own logic have a fence of their own: the band from its
-west end, then as far into the east area as holds them at 68% (to about
-4.35 mm), so that no lane stands farther from a macro column than the
+west end, then as far into the east area as holds them at 72% (to about
+4.13 mm; 68% and 4.35 mm before run top-12, ``runs/grt-01.rst``), so that no lane stands farther from a macro column than the
 band is long. The rest of the decoder keeps the east area beyond it. Left
 to the placer in the band and the whole east area, the lanes spread to the
 east edge and the forward's worst path ran 5.8 mm (``runs/top-08.rst``).
@@ -271,6 +273,13 @@ only the narrow gaps between neighbouring macros of one row. After global
 placement every SRAM capture register is placed over the read data pin that
 it captures, in the first row beside the macro, so that no read path runs
 along the macro.
+
+Each lane's staging word and phase registers, with the logic that feeds
+only them, are fenced into the capture band over that lane (since run
+top-12). Left free, the placer put those of two lanes in the area east of
+the lane row and those of the other two in the west strip, and their read,
+staged and phase bits ran the length of the band (``runs/grt-01.rst``,
+trials 16a to 16c).
 
 RTL freeze
 ~~~~~~~~~~

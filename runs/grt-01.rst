@@ -229,3 +229,98 @@ this run of work. Detailed routing has ended with no violation on every
 build.
 
 The overflow stays open.
+
+Trials 16a to 16i: the lane's edge, the staging fences and the decoder fence
+---------------------------------------------------------------------------
+
+The lane was rebuilt with its core three sites (1.44 um) from its edges, so
+that two abutted lanes leave 2.40 um of p-well between their n-wells (the
+kit's rule NW.b1 wants 1.80 um; see ``runs/drc-extra-01.rst``). Its
+outline and pins are unchanged, but its timing views changed, and with them
+the top's timing-driven placement. Every trial below ran the whole top flow
+from the floorplan to global routing on eight threads with that lane.
+
+The congestion report of run top-11 names the nets on its overflowing
+gcell edges. At the capture band's east end (x = 3,528 um) and over lane 3's
+input pins they were chiefly the lanes' phase registers
+(``lane_phase_start`` and ``lane_phase_step``), the staging words of lanes
+1 and 3 and the sample macros' read data on the way to them: the placer had
+left the phase registers beside the hop table in the area east of the lane
+row and the staging words in that area and in the west strip, so that each
+lane's 32 phase bits, 64 read bits and 16 staged bits ran along the band.
+Trial 16b fences each lane's phase registers, and 16c its staging word with
+its pending and first flags as well (101 registers and about 300 logic cells
+a lane, whose every load lies among them), into the capture band over the
+lane's whole width, between its halo plus two rows and the SRAM capture
+fences (``flow/top/staging_fence.tcl``). Only the shared phase buses and the
+two read buses then run along the band.
+
+With the staging fenced, the decoder band's middle column (x = 2,300 to
+2,500 um, in line with the gap between posterior macros 6 and 7) carried most
+of the overflow, on the decoder lanes' and the rotators' own nets. The lane
+fence spans the band from its west end as far east as its density needs, and
+every output group of the read rotator takes data from every macro column,
+so the crossing at the fence's middle grows with its length. Trials 16d to
+16g set the fence's density; 16e also moves check-state macro 0 one halo
+(20 um) west of the core's east edge, since the only passage east of it had
+been the die's 9.6 um margin, a partial gcell column that 16c overfilled by
+190 tracks. 16h fences the demapper's 12,238 cells into the area east of
+the lane row and above it, out of the west strip and the capture band.
+
+"Demand" is the router's total of used tracks, "die above fill" the share of
+the die that its report finds above what detailed routing can fill. Overflow
+is split into the capture band with the sample row, and the decoder band
+with both posterior rows.
+
+======  =========================================  ========  =========  =======  =========  ==========
+Trial   Change                                     Overflow  Capture    Decoder  Demand     Die above
+                                                                                            fill
+======  =========================================  ========  =========  =======  =========  ==========
+top-11  (run top-11, the lane before)              315       176        139      1,528,251  17.4%
+16a     the rebuilt lane alone                     8,252     5,765      983      1,658,010  20.0%
+16b     16a, phase registers fenced over the lane  2,474     237        2,229    1,558,917  17.3%
+16c     16a, phase and staging registers fenced    1,307     184        933      1,473,618  16.2%
+16d     16c, lane fence density 0.64               2,880     564        2,043    1,597,033  18.7%
+16e     16c, check-state macro 0 20 um from the    1,866     197        1,668    1,503,298  16.6%
+        east edge
+16f     16e, lane fence density 0.72               1,580     708        871      1,429,005  15.4%
+16g     16e, lane fence density 0.76               559       203        356      1,411,490  14.4%
+16h     16f, demapper fenced east of the lane row  86,192    --         --       1,896,086  26.0%
+======  =========================================  ========  =========  =======  =========  ==========
+
+The overflow itself moves as before between placements: the capture band
+read 176 tracks on run top-11 without any staging fence and 5,765 on
+16a, which differs from it only by the lane's timing views, and 184 to 708
+in the trials with the fence. The demand and the die's share above fill are
+the steadier measures, and both fell with the staging fence (16a to 16c,
+about 185,000 tracks fewer) and with each step of the lane fence's density
+(16d to 16g). The east-edge column read 190 tracks in 16c and 1 in 16e.
+
+At 0.76 (16g) setup missed by 0.64 ns after the clock tree's repair, against
++0.35 ns at 0.72 (16f) and +0.30 ns at 0.68 (16e). The repair log names its
+worst path inside the re-estimator (-0.639 ns, from ``u_reestimator.step`` to
+``u_reestimator.sum_q``); why the denser fence slowed it was not looked
+into, and 0.76 was not taken further. In 16h the demapper's traffic with the posterior columns, which on
+the other placements runs partly through the west strip around the lane row,
+had to leave its fence at the lane row's south-east corner, where the
+router found 21 times what detailed routing can fill; it failed, like trial
+15c before it.
+
+The build of 16f's configuration, run top-12, repeated 16f's global route
+(1,580 tracks) and ended at 1,343 tracks after its repairs, at two places:
+the capture band at the mouth of the gap between sample macros 2 and 3,
+where lane 1's bins and lane 3's input pins meet the gap, and the decoder
+band under the gap between posterior macros 6 and 7. Trial 16i moved the
+lane's pin groups to the middle of the lane (inputs ending 19 um west of
+the clock pin, bins from 19 um east of it), away from the gaps, with the
+lane rebuilt on them: the overflow read 1,752 tracks, with 534 still in
+the capture band at x = 2,600 to 2,800 um, so the through-traffic at that
+gap (the write bus to sample macro 3, the read buses of macros 2 and 3, the
+bins of lanes 0 to 2 and the phase buses) holds it rather than the pins;
+and setup missed by 2.90 ns after the clock tree's repair. It was not kept.
+
+Kept: the lane's new margins (16a), the staging fences (16c), the gap east
+of check-state macro 0 (16e) and the lane fence at 0.72 (16f), in run
+top-12 (``runs/top-12.rst``). The overflow is not closed: the capture band
+at that gap and the decoder band's middle carry close to what their layers
+hold, and the changes above lowered the demand without removing it.

@@ -14,7 +14,7 @@ paroquet_rx,power_mw,125.748
 paroquet_rx,setup_slack_ns,0.380912
 paroquet_rx,synth_cells,71747
 paroquet_rx,timed_endpoints,65264
-paroquet_rx,wire_length_um,1.09365e+07
+paroquet_rx,wire_length_um,1.02154e+07
 paroquet_rx_eco,bench_burst_cycles,7591
 paroquet_rx_eco,bench_lanes,4
 paroquet_rx_eco,burst_budget_margin_cycles,777

@@ -56,6 +56,11 @@ export TOP_LANE_CHANNEL ?= 12.44
 export TOP_DECODER_BAND ?= 360
 export TOP_WEST_BAND ?= 240
 export TOP_LANE_GAP ?= 0
+# Check-state macro 0 stands this far west of the core's east edge. Flush
+# with it, the only gap beside the macro's east side was the die's 9.6 um
+# margin, a partial gcell whose vertical tracks the global router overfilled
+# by 190 (trial 16c); with the halo as a gap that column read 1 (trial 16e).
+export TOP_CHECK_EAST_GAP ?= 20
 
 # Outline
 # The core is sized from the flat logic area (standard cells of every level)
@@ -90,7 +95,23 @@ export TOP_CAPTURE_DEPTH ?= 12
 # included (run 08b) and at 0.68 without timing-driven placement (08c),
 # global routing overflowed.
 export TOP_LANE_FENCE ?= 1
-export TOP_LANE_DENSITY ?= 0.68
+# With each lane's staging fenced (below), the decoder band's middle column
+# was the most overflowed part of the global route. Over fence densities of
+# 0.64, 0.68, 0.72 and 0.76 the global route's overflow read 2,880, 1,866,
+# 1,580 and 559 tracks, the decoder band's share 2,042, 1,667, 870 and 342,
+# and the die's share above what detailed routing can fill 18.7%, 16.6%,
+# 15.4% and 14.4% (16d without the gap east of check-state macro 0): a
+# shorter fence shortens the rotators' crossing. At 0.76
+# setup missed by 0.64 ns after the clock tree's repair (+0.35 ns at 0.72),
+# so the fence holds 0.72 (trials 16d to 16g).
+export TOP_LANE_DENSITY ?= 0.72
+# Each lane's staging and phase registers are fenced over the lane
+# (staging_fence.tcl). On the same lane views, the global route's overflow
+# fell from 8,252 to 1,307 tracks with it, the capture band's from 4,810 to
+# 184, and the share of the die above what detailed routing can fill from
+# 20.0% to 16.2% (trials 16a and 16c).
+export TOP_STAGING_FENCE ?= 1
+export TOP_STAGING_ROWS ?= 2
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 # The halo is kept by cutting the rows, so the macro placer, which only
 # skips the fixed macros, is told to add no halo blockages of its own.

@@ -230,3 +230,8 @@ foreach inst $reset_cells {
   $group addInst $inst
 }
 puts [format "fences: core reset synchronizer at %.1f %.1f, with %d logic cells behind it" $centre_x $centre_y $bypass]
+
+# Fence each lane's staging and phase registers over the lane
+if {$::env(TOP_STAGING_FENCE)} {
+  source $::env(TOP_FLOW_DIR)/staging_fence.tcl
+}

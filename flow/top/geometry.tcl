@@ -141,8 +141,9 @@ lappend south_row [list u_ldpc/u_check_sram_1/u_macro [expr {$post_x0 + 5 * $pos
 # Put check-state macro 0 at the east edge, level with the lane row
 # Its pins face south into the decoder's area east of the rows, across from
 # check-state macros 1 and 2, and the units north of the rows keep the area
-# west of it.
-set check_x [snap $core_x0 $site_width [expr {$core_x1 - $post_w}]]
+# west of it. It stands TOP_CHECK_EAST_GAP west of the core's edge, so that
+# routes between the east area's north and south parts pass on both sides.
+set check_x [snap $core_x0 $site_width [expr {$core_x1 - $post_w - $::env(TOP_CHECK_EAST_GAP)}]]
 set check_row [list [list u_ldpc/u_check_sram_0/u_macro $check_x $lane_y R0]]
 set lane_row {}
 set position 0
