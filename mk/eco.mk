@@ -170,10 +170,14 @@ eco-final:
 # written again. Every existing cell is kept as it is (REPAIR_KEEP_CELLS):
 # a first try that could resize cells moved one of the two that it resized,
 # which the frozen placement counts. At a setup margin of 0.05 ns, run
-# eco-04 ended at +0.060 ns, so the margin is the base's 0.1 ns, which
-# leaves the revision that much room on the paths that it slows.
+# eco-04 ended at +0.060 ns, so the margin was the base's 0.1 ns. On run
+# top-12 the revision then read +0.150 ns, above that margin, so the round
+# added hold cells only: the worst path runs from the decoder's message
+# selects through an inverter driving 460 fF (1.17 ns) into a decoder
+# lane's saturation and the ECO's gate. A buffer can mend that net where no
+# cell may be resized, so the round repairs setup to 0.3 ns.
 ECO_PARASITICS_OUT = $(BUILD)/signoff/eco-parasitics
-ECO_REPAIR_SETUP_MARGIN ?= 0.1
+ECO_REPAIR_SETUP_MARGIN ?= 0.3
 eco-repair:
 	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-repair: no routed ECO revision"; exit 1; }
 	signoff run signoff/paroquet_rx_eco.toml --only parasitics -j $(TOP_REPAIR_JOBS) --out $(ECO_PARASITICS_OUT) \

@@ -4,9 +4,9 @@ Runs
 Each row is one run that decided something. Slacks are sign-off's where the
 run reached it (setup at the slow corner, hold at the fast corner), else the
 flow's, and for synthesis its own estimate. Overflow is the final global
-route's, except in rows top-10, release-01, top-11, release-02 and
-release-03, which give the first route's (final 2,441, 2,441, 444, 444 and
-444). DRC counts
+route's, except in rows top-10, release-01, top-11, release-02,
+release-03 and top-12, which give the first route's (final 2,441, 2,441,
+444, 444, 444 and 1,343). DRC counts
 router and deck markers, and area is the cell area.
 
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========
@@ -44,4 +44,7 @@ eco-06           top    ECO, GDS    +0.381    0         +0.089     n/a       0  
 release-02       top    GDS         +0.381    0         +0.089     315       0    1,739,230
 eco-07           top    ECO, GDS    +0.381    0         +0.089     n/a       0    1,740,840
 release-03       top    GDS         +0.381    0         +0.089     315       0    1,739,230
+lane-06          lane   GDS         +1.867    0         +0.059     0         0    149,770
+top-12           top    GDS         +0.516    0         +0.100     1,580     0    1,745,600
+eco-08           top    ECO, GDS    +0.464    0         +0.100     n/a       0    1,747,900
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========

@@ -30,7 +30,7 @@ paroquet_rx_eco,power_mw,125.61
 paroquet_rx_eco,setup_slack_ns,0.380912
 paroquet_rx_eco,synth_cells,71747
 paroquet_rx_eco,timed_endpoints,65264
-paroquet_rx_eco,wire_length_um,1.09456e+07
+paroquet_rx_eco,wire_length_um,1.02253e+07
 prx_fft_lane,bench_burst_cycles,7591
 prx_fft_lane,bench_lanes,4
 prx_fft_lane,cell_area_um2,149955
