@@ -109,12 +109,12 @@ that held, its fix, and the test or run that covers it.
      - Sample port registers and their input buffers placed up to 1.8 mm from their pins spread the port branch of the tree, and sign-off's port skew reached 0.559 ns against 0.5.
      - medium
      - After global placement the registers on the s_axis ports and the cells between them and their pins, searched eight cells deep past the ports' input buffers, stand under the pins.
-     - Runs top-09 to top-11, the sign-off ``clocks`` item (port skew 0.320 ns in release run 02) and ``make top-clock-check``
+     - Runs top-09 to top-11, the sign-off ``clocks`` item (port skew 0.320 ns in release run 02, 0.211 ns in run top-12) and ``make top-clock-check``
    * - F6
      - The demapper's 126 inner clock gates stood behind its own gate, so 230 registers passed two gates and two trees and arrived up to 3.074 ns on sign-off's parasitics, over the 3.0 ns insertion limit.
      - high
      - Each inner gate takes the free clock with the demapper's enable in its own. Gate copies take their clock three levels above the trunk's leaves, and the small gates of a crowded node share a buffer of their own.
-     - ``make top-clock-check`` on sign-off's parasitics: latest pin 2.841 ns (release run 02, ``runs/release-02.rst``)
+     - ``make top-clock-check`` on sign-off's parasitics: latest pin 2.841 ns (release run 02, ``runs/release-02.rst``), 2.952 ns on run top-12 (``runs/top-12.rst``)
    * - F7
      - The flow read every cut at 2 ohm and extracted at nominal, where sign-off reads 20 ohm and scales capacitance by 1.12 at the slow corner, so the flow read setup up to 1.1 ns better than sign-off and the routed top needed three repair rounds on sign-off's parasitics.
      - medium
@@ -128,5 +128,5 @@ that held, its fix, and the test or run that covers it.
    * - F9
      - The global router overflows the capture band before detailed routing, since the band is the only horizontal route north of the lanes and the sample read buses of macros 2 and 3 meet at the gap between them.
      - medium
-     - The capture band and the sample macro gaps were widened; detailed routing ends with no violation. The overflow is not closed and is listed.
-     - Runs top-10 and top-11 and trials 13a to 13c (``runs/grt-01.rst``; open)
+     - The capture band and the sample macro gaps were widened, and since run top-12 each lane's staging and phase registers are fenced over the lane; detailed routing ends with no violation. The overflow is not closed and is listed.
+     - Runs top-10 to top-12 and trials 13a to 16i (``runs/grt-01.rst``; open)

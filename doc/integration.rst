@@ -136,15 +136,16 @@ registers. Because of that, the core clock arrival at the port registers is
 a target agreed with the neighbours: 2.7 ns at the slow corner with 0.3 ns
 either way, and 1.25 ns at the fast corner with 0.15 ns either way, never
 above 3.0 ns. On the signed-off top, read on sign-off's parasitics by
-``make top-clock-check`` in release run 02 (``runs/release-02.rst``), the
-sample port registers arrive at 2.684 to 2.706 ns and the block port
-registers at 2.549 to 2.565 ns at the slow corner, and at 1.247 to 1.257
-and 1.202 to 1.221 ns at the fast corner. The ECO revision's tree is the
-base's, and its figures differ by 2 ps at most (``runs/eco-06.rst``).
+``make top-clock-check`` on run top-12 (``runs/top-12.rst``), the
+sample port registers arrive at 2.571 to 2.601 ns and the block port
+registers at 2.625 to 2.641 ns at the slow corner, and at 1.162 to 1.179
+and 1.259 to 1.274 ns at the fast corner. The ECO revision's tree is the
+base's, and its figures differ by 2 ps at most (``runs/eco-08.rst``).
 Every clock pin of the block, the lanes' registers included, arrives by
-2.841 ns, within the insertion limit of 3.0 ns. The core clock's port
-skew, which sign-off reads against the mean of all registers, is 0.320 ns
-in the base and 0.319 ns in the ECO revision against a limit of 0.5 ns.
+2.952 ns in the base and 2.955 ns in the ECO revision, within the insertion
+limit of 3.0 ns. The core clock's port skew, which sign-off reads against
+the mean of all registers, is 0.211 ns in the base and 0.210 ns in the ECO
+revision against a limit of 0.5 ns.
 The neighbours'
 trees should be built to the same targets, and hold between the blocks
 should be checked flat at the fast corner.
@@ -161,11 +162,12 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is shared out as 2.4% to the top and
-0.6% to the lane. Sign-off measured 0.045% at the top and 0.036% in the lane
-with their supplies fed at the block's own pins, so the chip grid's drop
-comes on top of these. The base draws 125.7 mW on the sustained workload at
-130 MHz (typical corner), and the ECO revision 125.6 mW, each lane counted
-with the 12.95 mW of its own run (release run 02, ``runs/release-02.rst``).
+0.6% to the lane. Sign-off measured 0.061% at the top and 0.039% in the lane
+(the worse rail of each) with their supplies fed at the block's own pins, so
+the chip grid's drop comes on top of these. The base draws 125.1 mW on the
+sustained workload at 130 MHz (typical corner), and the ECO revision
+125.0 mW, each lane counted with the 12.90 mW of its own run (runs top-12,
+eco-08 and lane-06).
 
 Resets
 ------
@@ -193,7 +195,7 @@ Both revisions have the same outline, pins, abstract, clock tree, scan
 chains and constraints, so either drops into the same place. The base
 saturates the decoder's posterior from -128 to +127; the ECO revision
 saturates it at +/-127 at the write-back adder and in the forward of all
-32 decoder lanes. The ECO revision adds 182 cells to the base and moves or
+32 decoder lanes. The ECO revision adds 249 cells to the base and moves or
 resizes none. Take the ECO revision for a decoder whose posterior must be
 symmetric, and the base otherwise. Each revision's views are in its own
 folder of ``make handoff``.
@@ -203,16 +205,14 @@ Open and waived items
 
 Nothing is waived, and sign-off lists no pending item. These are open:
 
-- The global router overflows before detailed routing (315 tracks at the
-  first route of run top-11, 444 after its repairs), at the mouths of the
-  macro rows' gaps, though detailed routing ends with no violation
-  (``runs/grt-01.rst``, where trials 15a to 15i trace it to the demand of
-  the capture and decoder bands).
-- The DRC deck flags NW.b1 (1.80 um of p-well between n-wells of
-  different nets) at the three lane abutments, where the lanes' n-wells
-  are 1.44 um apart, inside the lanes' black boxes, so sign-off does not
-  count it. Both wells are VDD; the chip's own DRC of the merged layout
-  should be read there (``runs/drc-extra-01.rst``).
+- The global router overflows before detailed routing (1,580 tracks at
+  the first route of run top-12, 1,343 after its repairs), at the mouth of
+  the gap between sample macros 2 and 3 and in the decoder band's middle,
+  though every such gcell edge has free tracks and detailed routing ends
+  with no violation (``runs/grt-01.rst``, trials 13a to 16i).
+- Since run top-12 the lane's core keeps three sites from its edges, and
+  the wells deck finds no NW.b1 marker at the lane abutments (run top-11's
+  merged layout held 111 there, inside the lanes' black boxes).
 - The timing models cover the ``func`` mode only, and their clock-to-output
   arcs are nominal (see Hand-off views).
 - The scan inputs' nets carry up to 0.35 pF of wire inside the block, which

@@ -24,6 +24,7 @@ ECO run 05                       cee262e63c213cdc  0 in 31 rules   34 min
 run top-11's base                1d6875f94fe1c883  0 in 31 rules   33 min
 ECO run 06                       b8039f1535328e18  0 in 31 rules   36 min
 ECO run 07                       71cf7a3abadff564  0 in 31 rules   35 min
+run top-12's base                a4e7f9cd525476fe  0 in 31 rules   38 min
 ===============================  ================  ==============  ========
 
 The runs were ``make antenna-strict ANTENNA_REVISION=base`` and
@@ -57,3 +58,12 @@ ANTENNA_REVISION=eco``, one core, beside other runs)::
 
   antenna: 31 rules read from build/antenna/eco/antenna.lyrdb
   antenna: PASS 0 markers, none over 220
+
+Run top-12's base GDS (``runs/top-12.rst``) was checked the same way, from
+a copy of the file, on one core beside other runs (``make antenna-strict
+ANTENNA_GDS=... ANTENNA_OUT=...``)::
+
+  antenna: 31 rules read from .../base-top12/antenna.lyrdb
+  antenna: PASS 0 markers, none over 220
+
+ECO run 08's GDS has not been checked with the strict deck.

@@ -79,6 +79,9 @@ the mouth of the gap between sample macros 2 and 3 (x = 2,650 to 2,970 um),
 and the decoder band under the gap between posterior macros 6 and 7
 (x = 2,340 to 2,550 um). Detailed routing ended with no violation.
 
+No clock net gave up its non-default rule in the global route (50 did in
+run top-11's).
+
 Picture: ``runs/top-12.png``; the overflow after the repairs over it in
 ``runs/top-12-congestion.png`` (``make top-picture TOP_STAGE=finish
 TOP_CONGESTION=...congestion_post_recover_power.rpt``).
