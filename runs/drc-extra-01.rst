@@ -67,3 +67,26 @@ belong to VDD in the design, so the rule for wells of one net (NW.b,
 was not established, and the M3.d shape was not examined. The marker
 files of the earlier runs in this record were not read. These stay open
 and are listed in the README.
+
+The M3.d shape lies at the lane-relative point (793.3, 286.3) um, beside
+lane 0's ``bin_q[5]`` pin on Metal4: a Metal3 patch of the top's route to
+that pin, under the rule's minimum area. Why the deck reads the two VDD
+wells as different nets was still not established; the fix below removes
+the spacing, whatever the nets.
+
+Run top-12
+----------
+
+Lane run 06 keeps the lane's core three sites from its edges, so that two
+abutted lanes leave 2.40 um between their n-wells (``runs/lane-06.rst``).
+Run top-12's base GDS (``runs/top-12.rst``) was then checked the same way
+(``signoff run signoff/paroquet_rx_extra.toml --only drc -j 3``, into a
+folder outside ``build/signoff``, beside other runs): it passed, 862 rules,
+in 6,655 s, with the lane and the SRAMs as black boxes and density not
+checked. Its marker files were read: every one of them (front, back, wells
+and the six extra groups) is empty, so the 111 NW.b1 markers and the M3.d
+shape are gone. The base's main DRC run in its whole sign-off run found no
+wells marker either.
+
+ECO run 08's GDS has not been checked with the extra rules; it differs from
+run top-12's by 249 added cells and their routes.
