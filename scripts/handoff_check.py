@@ -17,6 +17,11 @@ CHIP_LAYERS = ["TopMetal2", "TopVia2"]
 CHIP_GDS_LAYERS = {133: "TopVia2", 134: "TopMetal2"}
 ECO_GATES = re.compile(r"(.+\.u_sat)/eco_(nor_high|nor_low|nand_clear|nand_range|lift)")
 REPAIR_CELLS = re.compile(r"sg13g2_(buf|dlygate)\w*")
+# Setup repair may also split a net with inverters (in an even number on
+# every path, which the equivalence proof holds); those carry the repair's
+# own instance names.
+REPAIR_INVERTERS = re.compile(r"sg13g2_inv\w*")
+REPAIR_NAMES = re.compile(r"(rebuffer|split|fanout|load_slew|max_cap|wire|hold)\d+")
 
 
 class Findings:
@@ -359,6 +364,8 @@ def compare_revisions(args):
         if match:
             gates.setdefault(match.group(1), []).append(name)
         elif REPAIR_CELLS.fullmatch(eco[name][0]):
+            repair.append(name)
+        elif REPAIR_INVERTERS.fullmatch(eco[name][0]) and REPAIR_NAMES.fullmatch(name):
             repair.append(name)
         else:
             findings.fail(f"added cell {name} ({eco[name][0]}) is neither an ECO gate nor a repair buffer")
