@@ -25,6 +25,7 @@ run top-11's base                1d6875f94fe1c883  0 in 31 rules   33 min
 ECO run 06                       b8039f1535328e18  0 in 31 rules   36 min
 ECO run 07                       71cf7a3abadff564  0 in 31 rules   35 min
 run top-12's base                a4e7f9cd525476fe  0 in 31 rules   38 min
+ECO run 08                       61fb9f1bf1b7cb3b  0 in 31 rules   39 min
 ===============================  ================  ==============  ========
 
 The runs were ``make antenna-strict ANTENNA_REVISION=base`` and
@@ -66,4 +67,7 @@ ANTENNA_GDS=... ANTENNA_OUT=...``)::
   antenna: 31 rules read from .../base-top12/antenna.lyrdb
   antenna: PASS 0 markers, none over 220
 
-ECO run 08's GDS has not been checked with the strict deck.
+ECO run 08's GDS (``runs/eco-08.rst``) was checked the same way::
+
+  antenna: 31 rules read from .../eco-08/antenna.lyrdb
+  antenna: PASS 0 markers, none over 220
