@@ -63,7 +63,7 @@ Level           Verdict
 ==============  ===========================================================
 lane            SIGNOFF PASS prx_fft_lane: 28 passed
 top (base)      SIGNOFF PASS paroquet_rx: 31 passed
-ECO revision    not finished when this record was written (see below)
+ECO revision    SIGNOFF PASS paroquet_rx_eco: 32 passed
 ==============  ===========================================================
 
 The top's run at the release bars caught 26 of 30 mutants (bar 85%) and 17
@@ -71,7 +71,9 @@ of 20 in control logic (bar 70%), and carries the note that the kit's extra
 rules were not run in a release of over 10,000 cells; those rules ran apart
 on the base (``runs/drc-extra-01.rst``). The ECO revision's run at the
 release bars was stopped twice by the memory guard, after 21 checks had
-passed the first time; its third start ran alone after the release run.
+passed the first time; its third start ran alone after the release run
+and passed in about 1,640 s, with 26 of 30 mutants and 17 of 20 in control
+logic caught.
 
 Hand-off
 --------
