@@ -93,7 +93,7 @@ that held, its fix, and the test or run that covers it.
    * - F2
      - With all lane pins on the north edge, the capture band over the lanes carries the sample buses, the phases and the bins, and at 60 um and at 80 um its horizontal tracks ran out.
      - high
-     - The lane is eighteen strap pitches wide (287 um high), and the capture band is 110.56 um, two rows of the channel under the lanes, which keeps 21.8 um. The gaps within each pair of sample macros are 100 um, so that routes reach Metal5 over the macros.
+     - The lane is eighteen strap pitches wide (287 um high), and the capture band is 118.12 um: two rows of the channel under the lanes, which keeps 21.8 um, and since run top-13 two rows of the decoder band (``runs/grt-02.rst``). The gaps within each pair of sample macros are 100 um, so that routes reach Metal5 over the macros.
      - Runs top-07 and top-10 and the lane's sign-off at eighteen pitches; the global router's overflow there is still open (``runs/top-10.rst``)
    * - F3
      - A capture fence spans the whole SRAM, so capture registers stood up to 695 um from their pins, 12 of 15 macros broke the 100 um rule and sample macro 0 missed its read by 0.23 ns.

@@ -208,14 +208,14 @@ sample macros            191 um      macros 0 to 3 in R0, flush with the north
                                      edge, pins facing south, a 150 um gap between
                                      1 and 2 for the sample pins and the input unit,
                                      100 um between the macros of each pair
-capture band             110.56 um   sample capture registers over their pins, the
+capture band             118.12 um   sample capture registers over their pins, the
                                      sample buses, the staging for each lane, the
                                      phases and the bins
 lane row                 287 um      four lanes of 816.48 by 287.28 um, abutted,
                                      even lanes in the western half
 channel                  21.8 um     no cells, at least one halo
 posterior macros 4-7     137 um      R0, pins facing south
-decoder band             360 um      32 decoder lanes, both rotators, the check
+decoder band             352.44 um   32 decoder lanes, both rotators, the check
                                      state logic
 posterior macros 0-3     137 um      MX, flush with the south edge, pins facing
 and check-state 2, 1                 north
@@ -234,7 +234,10 @@ one halo under the lanes, and its rounding left 29.4 um there. The band has
 since taken two of those rows, and the gaps within each pair of sample
 macros grew from 50 to 100 um, because the global router overflowed the
 band and climbed through the gap between macros 2 and 3, where their read
-buses meet (``runs/top-10.rst``). The channel between the lanes and
+buses meet (``runs/top-10.rst``). Since run top-13 it has two more rows,
+taken from the decoder band, so that the outline stays as frozen: with the
+supply stacks thinned (below), every gcell row of the band between sample
+macros 2 and 3 was still full (``runs/grt-02.rst``). The channel between the lanes and
 posterior macros 4 to 7 holds no cells, because neither row has pins on the
 facing edges, so one halo serves both.
 
@@ -340,7 +343,13 @@ connects. TopMetal2 is not used. Macro grids cross the SRAMs' Metal4 supply
 pins with Metal5 straps. The lane routes signals on Metal1 to Metal4, and its
 supply straps and pins are vertical Metal5 on the top's TopMetal1 pitch,
 joined to its Metal1 rails by via stacks. The lanes are placed on that pitch,
-so the top's straps lie over them. The static IR-drop limit of 3% per rail is
+so the top's straps lie over them. The top's rails join the TopMetal1
+straps by via stacks of at most three cuts a row (about 1.1 um wide), and
+between the lane row's ends only under every other strap pair, so that
+each rail there is joined every 90.72 um: full-width stacks at every strap
+had closed about 17% of the vertical and 13% of the horizontal tracks
+there, where the global route overflowed (``runs/grt-02.rst``, since run
+top-13). The static IR-drop limit of 3% per rail is
 shared out as 2.4% for the top and 0.6% for the lane, since the drops of the
 two levels add.
 

@@ -47,13 +47,18 @@ export TOP_SAMPLE_GAP ?= 150
 # overflowed it and climbed to Metal5 over the sample macros through their
 # gaps (trial 10e). The channel keeps 21.8 um, still a halo, and the outline
 # counts the band's two rows out of TOP_LANE_CHANNEL, so that it stays as
-# frozen.
-export TOP_CAPTURE_BAND ?= 110.56
+# frozen. Since run top-13 the band has two more rows, taken from the decoder
+# band so that the outline stays the same: with the supply stacks thinned,
+# every gcell row of the band between sample macros 2 and 3 was still full,
+# and with the two rows the band's overflow fell to 17 tracks or less
+# (runs/grt-02.rst, trials t1, t3 and t5 to t6).
+export TOP_CAPTURE_BAND ?= 118.12
 export TOP_LANE_CHANNEL ?= 12.44
 # The decoder band holds the decoder with its logic, with the area east of
 # the northern row. At 330 and 340 um the fence grew too dense and repair
-# missed by 1.1 to 4.5 ns.
-export TOP_DECODER_BAND ?= 360
+# missed by 1.1 to 4.5 ns. At 344.88 um setup missed by 0.53 ns after the
+# clock tree (trial t4); at 352.44 um it read +0.45 ns (t9).
+export TOP_DECODER_BAND ?= 352.44
 export TOP_WEST_BAND ?= 240
 export TOP_LANE_GAP ?= 0
 # Check-state macro 0 stands this far west of the core's east edge. Flush
@@ -82,6 +87,11 @@ export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core $(TOP_OUTLINE
 
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+# On run top-12 the global router's congestion loop was still removing 30 to
+# 60 tracks of overflow an iteration at its 30th and last; with 150 allowed
+# it went from 1,580 to 718 tracks on the same placement (runs/grt-02.rst,
+# trials g0 and g1), in about a minute.
+export GLOBAL_ROUTE_ARGS ?= -congestion_iterations 150 -congestion_report_iter_step 50 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
@@ -121,7 +131,16 @@ export MACRO_PLACE_HALO = 0 0
 # A lane's own Metal5 straps repeat at TOP_STRAP_PITCH, VDD at
 # TOP_STRAP_OFFSET from its west edge and VSS half a pitch further.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/lane_vias.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
+# Each Metal1 rail joins the TopMetal1 straps by via stacks of at most
+# TOP_STACK_COLUMNS cuts a row, and between the lane row's ends only under
+# every TOP_STACK_STEP-th strap pair (pdn.tcl, rail_stacks.tcl). On run
+# top-12's placement the thinning alone took the global route's overflow
+# from 718 to 112 tracks (trials g1 and g3), and in whole-flow trials the
+# narrower stacks from 153 to 104 (t6, t9). Each rail stays joined every
+# 90.72 um; sign-off's IR drop check judges the grid.
+export TOP_STACK_STEP ?= 2
+export TOP_STACK_COLUMNS ?= 3
 export TOP_STRAP_PITCH ?= 45.36
 export TOP_STRAP_OFFSET ?= 11.34
 export TOP_STRAP_WIDTH ?= 4.00

@@ -190,7 +190,7 @@ set ::floorplan [dict create \
   placements $placements macro_rows $macro_rows halo $halo \
   core [list $core_x0 $core_y0 $core_x1 $core_y1] \
   lane_pitch $lane_pitch lane_x0 $lane_x0 lane_row [list $lane_y [expr {$lane_y + $lane_h}]] \
-  lane_count $lane_count \
+  lane_count $lane_count lane_row_x1 $lane_row_x1 capture [list [expr {$lane_y + $lane_h}] $sample_y] \
   sample_gap [list $sample_gap_x0 $sample_gap_x1] \
   south_row_x1 $south_row_x1 north_row_x1 $north_row_x1 decoder [list $decoder_y0 $decoder_y1] \
   check [list $check_x $lane_y] \

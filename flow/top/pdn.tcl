@@ -13,12 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails run parallel to Metal5, so every rail is joined straight up
 # to the TopMetal1 straps by via stacks. Metal5 straps in the core would only
 # block those stacks (PDN-0179) and signal tracks, so Metal5 carries supply
-# only where it crosses the SRAMs.
+# only where it crosses the SRAMs. A stack as wide as the strap closed the
+# eight Metal2 and Metal4 tracks under it; TOP_STACK_COLUMNS cuts a via
+# keep it about a micron wide (runs/grt-02.rst). The stacks are thinned
+# between the lane row's ends afterwards (rail_stacks.tcl).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP_STRAP_WIDTH) \
   -pitch $::env(TOP_STRAP_PITCH) -offset $::env(TOP_STRAP_OFFSET)
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(TOP_STACK_COLUMNS)
 
 # Cross the SRAMs' Metal4 supply pins with Metal5 straps
 # The straps' pitch puts at least one pair over the periphery's VDD! pins,
