@@ -273,7 +273,11 @@ if {$stage eq "floorplan"} {
       }
       set next "NULL"
       set frontier [list $net]
-      for {set depth 0} {$depth < 16 && $next eq "NULL" && [llength $frontier]} {incr depth} {
+      # The search follows buffer and inverter trees to the next scan input.
+      # On run top-13 a placement repair left a tree 33 levels deep between
+      # u_ldpc.capture_step[1] and the next flop of chain 21, so the search
+      # goes 64 levels deep (16 before).
+      for {set depth 0} {$depth < 64 && $next eq "NULL" && [llength $frontier]} {incr depth} {
         set buffered {}
         foreach search $frontier {
           foreach iterm [$search getITerms] {
