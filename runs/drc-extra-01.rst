@@ -90,3 +90,11 @@ wells marker either.
 
 ECO run 08's GDS has not been checked with the extra rules; it differs from
 run top-12's by 249 added cells and their routes.
+
+ECO run 08's GDS (``runs/eco-08.rst``) was checked the same way
+(``signoff run signoff/paroquet_rx_eco_extra.toml --only drc -j 2``, into a
+folder outside ``build/signoff``): it passed, 862 rules, in 11,604 s, and
+its four marker files (front end, back end, wells, extra) hold no marker;
+the lane and the SRAMs were black boxes and density was not checked. The
+layouts of runs top-13 and ECO run 09 have not been checked with the extra
+rules.

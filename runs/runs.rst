@@ -47,4 +47,6 @@ release-03       top    GDS         +0.381    0         +0.089     315       0  
 lane-06          lane   GDS         +1.867    0         +0.059     0         0    149,770
 top-12           top    GDS         +0.516    0         +0.100     1,580     0    1,745,600
 eco-08           top    ECO, GDS    +0.464    0         +0.100     n/a       0    1,747,900
+top-13           top    GDS         +0.180    0         +0.101     96        0    1,734,100
+eco-09           top    ECO, GDS    +0.308    0         +0.102     n/a       0    1,736,200
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========
