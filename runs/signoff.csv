@@ -7,14 +7,14 @@ paroquet_rx,core_area_um2,6.18666e+06
 paroquet_rx,die_area_um2,6.3238e+06
 paroquet_rx,excepted_endpoints,2814
 paroquet_rx,exceptions,10
-paroquet_rx,hold_slack_ns,0.089468
+paroquet_rx,hold_slack_ns,0.101444
 paroquet_rx,max_delays_ns,47.692
 paroquet_rx,period_ns,7.692
 paroquet_rx,power_mw,125.748
-paroquet_rx,setup_slack_ns,0.380912
+paroquet_rx,setup_slack_ns,0.18008
 paroquet_rx,synth_cells,71747
 paroquet_rx,timed_endpoints,65264
-paroquet_rx,wire_length_um,1.02154e+07
+paroquet_rx,wire_length_um,1.05585e+07
 paroquet_rx_eco,bench_burst_cycles,7591
 paroquet_rx_eco,bench_lanes,4
 paroquet_rx_eco,burst_budget_margin_cycles,777
@@ -30,7 +30,7 @@ paroquet_rx_eco,power_mw,125.61
 paroquet_rx_eco,setup_slack_ns,0.380912
 paroquet_rx_eco,synth_cells,71747
 paroquet_rx_eco,timed_endpoints,65264
-paroquet_rx_eco,wire_length_um,1.02253e+07
+paroquet_rx_eco,wire_length_um,1.05683e+07
 prx_fft_lane,bench_burst_cycles,7591
 prx_fft_lane,bench_lanes,4
 prx_fft_lane,cell_area_um2,149955
