@@ -131,19 +131,23 @@ if {$mode eq "flow"} {
 
 # Asynchronous resets
 # Both resets are asserted at any time and only enter two-flop reset
-# synchronizers, or every reset pin directly in scan mode, so a bound of one
-# core period keeps the tree short and the hold check is meaningless.
+# synchronizers, one in each clock domain, or every reset pin directly in
+# scan mode, so a bound of one core period keeps the tree short and the hold
+# check is meaningless.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n fabric_rst_n}]
 # Hold on an asynchronous reset has no launching clock to check against
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # Core and fabric crossings
-# Configuration and status cross by a request and acknowledge handshake with
-# two-flop synchronizers, and the copied words are held stable while they
-# cross, so one core period bounds the skew between the words and their
-# qualifier.
+# Configuration and status cross by a request and acknowledge handshake, the
+# request through three flops and the acknowledge through two, and each
+# holding register is stable from its request's toggle until it is copied, so
+# one core period bounds the skew between a word and its request.
+# Into the fabric half: the status holding register, the status request and
+# the configuration acknowledge
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# Status words and acknowledge into the fabric half are bounded the same way
+# Into the core half: the configuration holding register, the configuration
+# request and the status acknowledge
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them has no fixed edge
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

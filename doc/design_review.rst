@@ -78,8 +78,8 @@ that held, its fix, and the test or run that covers it.
    * - S2
      - A fabric reset falls while the core captures the holding register, so the core can capture 0000, 1110 or a metastable PASSES and never end its passes.
      - high
-     - The holding registers have no reset, and a side reloads its holding register only after the other side's handshake is seen idle.
-     - The register unit test with a fabric reset during a capture, and the crossing check in sign-off
+     - The holding registers have no reset, and a source reloads its holding register only once its request is acknowledged. Each reset also reaches the other domain through a reset synchronizer and a two-flop synchronizer, and a destination copies only while it sees the source out of reset. The request passes three flops, one more than that path, so a reset that leaves the holding register half reloaded, and forces a toggle, has closed the capture before the toggle arrives. The destination re-arms without copying once the source is out of reset.
+     - The register unit test, which gives each holding register a mixed word at the other side's reset and requires the destination to keep a word that was written, and the crossing check in sign-off
    * - S3
      - With only an upper bound on insertion delay, a 1.8 ns tree beside a 3.0 ns neighbour fails hold on the chip after a clean block sign-off.
      - medium

@@ -38,6 +38,8 @@ module paroquet_rx #(
 
   logic                   core_rst_sync_n;
   logic                   fabric_rst_sync_n;
+  logic                   core_rst_fabric_n;
+  logic                   fabric_rst_core_n;
 
   logic                   write_buffer;
   logic                   buffer_available;
@@ -139,12 +141,29 @@ module paroquet_rx #(
     .rst_out_n (fabric_rst_sync_n)
   );
 
+  // Bring each reset into the other clock domain for the register crossings
+  prx_reset_sync u_core_reset_fabric_sync (
+    .clk       (fabric_clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_fabric_n)
+  );
+
+  prx_reset_sync u_fabric_reset_core_sync (
+    .clk       (core_clk),
+    .rst_in_n  (fabric_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (fabric_rst_core_n)
+  );
+
   // Registers
   prx_regs u_regs (
     .fabric_clk          (fabric_clk),
     .fabric_rst_n        (fabric_rst_sync_n),
+    .core_rst_fabric_n   (core_rst_fabric_n),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
+    .fabric_rst_core_n   (fabric_rst_core_n),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),

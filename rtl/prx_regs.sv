@@ -3,6 +3,7 @@
 module prx_regs (
   input  logic        fabric_clk,
   input  logic        fabric_rst_n,
+  input  logic        core_rst_fabric_n,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -16,6 +17,7 @@ module prx_regs (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        fabric_rst_core_n,
   input  logic        core_busy,
   input  logic        buffers_full,
   input  logic        event_burst_done,
@@ -28,6 +30,9 @@ module prx_regs (
 
   localparam logic [31:0] IdValue = 32'h5052_0001;
   localparam int StatusBits = 78;
+
+  // Status word of a core in reset
+  localparam logic [StatusBits-1:0] StatusReset = {1'b0, 1'b0, 8'h40, 4'd6, 64'd0};
 
   // Own cycles after a reset before a side trusts the other side's
   // handshake signal. They cover the other side's reaction to the reset
@@ -122,19 +127,34 @@ module prx_regs (
 
   // Status copy from the core
   logic                  status_req_seen;
+  logic                  core_up;
   logic                  status_armed;
+  logic                  status_take;
   logic                  status_valid;
   logic [StatusBits-1:0] status_hold;
   logic [StatusBits-1:0] status_copy;
 
-  prx_sync u_status_req_sync (
+  // Take the request through three flops and the core reset through two.
+  // A core reset forces the request low, which looks like a toggle, and may
+  // catch the holding register half reloaded. The reset's own path is one
+  // flop shorter, so it always closes the copy before that toggle arrives.
+  prx_sync #(.Stages(3)) u_status_req_sync (
     .clk   (fabric_clk),
     .rst_n (fabric_rst_n),
     .d     (status_req),
     .q     (status_req_seen)
   );
 
-  // Arm on the first settled sample without copying, then copy on every toggle
+  prx_sync u_core_up_sync (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_n),
+    .d     (core_rst_fabric_n),
+    .q     (core_up)
+  );
+
+  // Arm on the first settled sample of a running core, then copy on every toggle
+  assign status_take = fabric_settled & core_up & status_armed & (status_req_seen != status_ack);
+
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       status_ack <= 1'b0;
@@ -142,20 +162,23 @@ module prx_regs (
       status_valid <= 1'b0;
     end else if (fabric_settled) begin
       status_ack <= status_req_seen;
-      status_armed <= 1'b1;
-      if (status_armed && status_req_seen != status_ack) begin
+      status_armed <= core_up;
+      if (status_take || !core_up) begin
         status_valid <= 1'b1;
       end
     end
   end
 
+  // Show the reset values while the core is in reset
   always_ff @(posedge fabric_clk) begin
-    if (fabric_settled && status_armed && status_req_seen != status_ack) begin
+    if (fabric_settled && !core_up) begin
+      status_copy <= StatusReset;
+    end else if (status_take) begin
       status_copy <= status_hold;
     end
   end
 
-  // Hold the slave off until the first status copy
+  // Hold the slave off until the first status copy or the core's reset values
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       ahb_hreadyout <= 1'b0;
@@ -242,15 +265,27 @@ module prx_regs (
   assign core_settled = core_settle_count == CoreSettle;
 
   // Configuration copy
+  // The request takes one flop more than the fabric reset, as for the status.
   logic config_req_seen;
+  logic fabric_up;
   logic config_armed;
+  logic config_take;
 
-  prx_sync u_config_req_sync (
+  prx_sync #(.Stages(3)) u_config_req_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (config_req),
     .q     (config_req_seen)
   );
+
+  prx_sync u_fabric_up_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (fabric_rst_core_n),
+    .q     (fabric_up)
+  );
+
+  assign config_take = core_settled & fabric_up & config_armed & (config_req_seen != config_ack);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -260,11 +295,18 @@ module prx_regs (
       config_llr_scale <= 8'h40;
     end else if (core_settled) begin
       config_ack <= config_req_seen;
-      config_armed <= 1'b1;
-      if (config_armed && config_req_seen != config_ack) begin
+      config_armed <= fabric_up;
+      if (config_take) begin
         config_passes <= config_hold[3:0];
         config_llr_scale <= config_hold[11:4];
       end
+    end
+  end
+
+  // Passes in use stay within 1 to 8
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (config_passes >= 4'd1 && config_passes <= 4'd8);
     end
   end
 

@@ -1,22 +1,24 @@
-// Two-flop synchronizer
+// Synchronizer
 
-module prx_sync (
+module prx_sync #(
+  parameter int Stages = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
   output logic q
 );
 
-  logic stage1;
+  logic [Stages-1:0] stages;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= 1'b0;
-      q <= 1'b0;
+      stages <= '0;
     end else begin
-      stage1 <= d;
-      q <= stage1;
+      stages <= {stages[Stages-2:0], d};
     end
   end
+
+  assign q = stages[Stages-1];
 
 endmodule

@@ -100,16 +100,22 @@ reason = "no register has these bits: transfers are at most a word, NONSEQ and S
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.config_ack", "u_regs.config_req", "u_regs.status_ack", "u_regs.status_req"]
-reason = "toggles of the configuration and status handshakes, each into a two-flop synchronizer of the other domain"
+from = ["u_regs.config_ack", "u_regs.status_ack"]
+reason = "acknowledge toggles of the configuration and status handshakes, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_req", "u_regs.status_req"]
+stages = 3
+reason = "request toggles of the configuration and status handshakes, each into a three-flop synchronizer of the other domain, one flop longer than the path of the source's reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.config_hold", "u_regs.status_hold"]
-reason = "holding registers, captured only once the synchronized toggle of their own handshake has arrived, and never changed while the other side captures"
+reason = "holding registers, captured only once the synchronized toggle of their own handshake has arrived and only while the source side is seen out of reset; a reset of the source side, which may leave the register half reloaded and forces a toggle, closes the capture one destination cycle before that toggle can arrive, and otherwise the register is stable from its toggle until it is copied"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
-reason = "each reset pin reaches only its own two-flop reset synchronizer"
+reason = "each reset pin reaches only two-flop reset synchronizers, its own domain's and the register crossing's copy in the other domain"
