@@ -5,9 +5,10 @@ Three units surround the decoder in every pass. The hop table holds the
 phase and frequency estimate of each of the 16 hops and gives the lanes the
 start phase and step of each symbol. The demapper turns the tone bins from
 the lanes and the decoder's a-priori into channel LLRs, and stores the bins
-for the re-estimator. The re-estimator correlates the decoder's decisions
-with the stored bins and corrects each hop's estimate before the next pass
-derotates it.
+for the re-estimator. The re-estimator correlates the decoder's soft
+symbols, the tone probabilities that its final posteriors give, with the
+stored bins and corrects each hop's estimate before the next pass derotates
+it.
 
 The bit-exact models are ``model/demapper.py``, ``model/hop_table.py`` and
 ``model/reestimator.py``. Where this page and a model disagree, the model
@@ -192,17 +193,79 @@ corrects the hops in order 0 to 15, one hop a round. It is armed by
 the slot counter is 0, and the counter must then advance by one every
 cycle.
 
-Decision and correlation
-~~~~~~~~~~~~~~~~~~~~~~~~
+Tone probabilities and correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tone of symbol ``j`` is decided from the signs of the final posteriors
-``P(4j + b)``: a negative value gives bit 1, zero and positive give bit 0.
-The decided tone's bin of each symbol is summed over the first four and
-the last four symbols of the hop, which gives ``(I1, Q1)`` and ``(I2, Q2)``,
-11 bits each. The two sums are centred 128 samples apart.
+Each symbol's bins are weighted by the probabilities of its tones, which
+follow from its four final posteriors ``P(4j + b)``. The re-estimator reads
+a posterior as a log-likelihood ratio of ``P / 4`` binary digits, so bit
+``b`` is 0 with odds of ``2^(P/4)`` to 1. The decided tone ``t`` has bit
+``b`` at 1 where ``P`` is negative and at 0 otherwise, and the reliability
 
-Each sum is turned into an angle by a vectoring CORDIC. The input is
-shifted left by 3 into 16-bit registers. If ``x < 0``, both coordinates are
+``r(b) = min(a >> 2, 7)``, with ``a = P`` for ``P >= 0`` and ``a = -1 - P``
+for negative ``P``,
+
+gives odds of ``2^r(b)`` to 1 that the bit agrees with ``t``. The one's
+complement stands in for the negation, so -128 reads as 127. A tone's
+probability is the product of its four bit probabilities. The neighbour
+``t xor (8 >> b)``, which differs from ``t`` in bit ``b`` alone, is
+therefore ``2^-r(b)`` times as likely as ``t``, and ``t`` itself has the
+probability
+
+``w(t) = product over b of 1 / (1 + 2^-r(b))``.
+
+The correlation term of a symbol is ``w(t)`` times the sum of ``bin(t)``
+and the four neighbours' bins, each weighted by ``2^-r(b)``. A bit of
+reliability 7 is taken as certain, and its neighbour drops out. With every
+bit certain the term is ``bin(t)`` alone, as a hard decision would give.
+
+The scale suits the decoder's posteriors rather than the demapper's LLR
+unit. At ``LLR_SCALE`` 1.0 that unit is a bin LSB, which is
+``2A / sigma^2`` nat for a tone of bin amplitude ``A`` in bin noise
+``sigma`` per part, about 0.6 nat at the level of the top-level vectors.
+Posteriors after min-sum overstate their reliability, and a quarter of a
+binary digit (0.17 nat) a unit suits them better and costs only a shift. In
+the model, of 300 bursts drawn like the top-level vectors with noise 58 per
+part (``model/reestimator_study.py``, seed 300), 25 fail after six passes,
+against 57 with hard decisions and 34 with one binary digit a unit.
+
+The term leaves out the 11 tones that differ from ``t`` in two bits or
+more. Each of them is at most ``2^-(r(b) + r(b'))`` times as likely as
+``t``, so they matter only where two bits of a symbol are unreliable at
+once. The five weights are not scaled up to make up for them. The full sum
+over 16 tones needs 32 shifted bins and two adder trees of 16 inputs for
+every bin word, about 3,900 cells, where the five nearest tones need about
+1,300.
+
+In fixed point, for I and Q alike, the term is formed as follows:
+
+1. The decided tone's bin is taken with three fraction bits, ``8 * bin``,
+   and each neighbour's as ``(8 * bin) >> r(b)``. The five are added in 14
+   bits (``V``).
+2. ``w(t)`` is coded in half binary digits. The table below gives ``g(r)``,
+   eighths of a digit, and ``k = (g(r(0)) + g(r(1)) + g(r(2)) + g(r(3)) +
+   2) >> 2`` runs from 0 to 8. ``w(t)`` is ``2^-(k/2)`` for even ``k`` and
+   ``3/4 * 2^-((k - 1)/2)`` for odd ``k``.
+3. The term is ``c = (m * V) >> ((k >> 1) + 2)``, with ``m = 3`` for odd
+   ``k`` and 4 for even, in eighths of a bin.
+4. The terms of the first four and the last four symbols of the hop are
+   added in 14 bits to ``(I1, Q1)`` and ``(I2, Q2)``, which are centred 128
+   samples apart.
+
+=========  ===  ===  ===  ===  ===  ===  ===  ===
+``r``      0    1    2    3    4    5    6    7
+=========  ===  ===  ===  ===  ===  ===  ===  ===
+``g(r)``   8    5    3    1    1    0    0    0
+=========  ===  ===  ===  ===  ===  ===  ===  ===
+
+``g(r)`` is ``8 * log2(1 + 2^-r)``, rounded. A term is at most 1.22 times
+the largest bin magnitude (128), so the half sums cannot overflow.
+
+Angle
+~~~~~
+
+Each half sum is turned into an angle by a vectoring CORDIC. The sum is
+sign-extended into 16-bit registers. If ``x < 0``, both coordinates are
 negated and the angle starts at 0x8000, otherwise at 0. Ten steps
 ``i = 0`` to ``9`` follow. If ``y >= 0``, the step is
 ``x += y >> i``, ``y -= x >> i``, ``z += T(i)``, otherwise the signs of the
@@ -237,33 +300,42 @@ Schedule
 ~~~~~~~~
 
 Step 0 is the cycle with ``round_slot`` 0 in which a hop starts. Read data
-is valid two steps after the read.
+is valid two steps after the read. Symbol ``j`` enters the pipeline in step
+``3 + j`` and reaches its half sum in step ``8 + j``.
 
 =====  ================================================================
 Step   Work
 =====  ================================================================
 0      read posterior word ``h``
 1-8    read bin words ``32 + 8h + j``
-2      decide the eight tones
-3-10   select the decided bin and add it to the first or second sum
-7-17   CORDIC of the first sum (load, then ten steps)
-11-21  CORDIC of the second sum
-18     hold the first angle
-22     ``d``
-23     ``phase`` and ``step``, ``theta`` and ``freq`` from the estimate port
-24     new ``theta`` and ``freq``
-25     ``update_en`` and ``hop_updated``
+2      take the eight decided tones and the 32 reliabilities
+3-10   select the decided tone's bin and its four neighbours' bins
+4-11   weight the neighbours, add the terms in pairs, and find ``k``
+5-12   add the five terms (``V``)
+6-13   multiply by 3 or 4
+7-14   shift right by ``(k >> 1) + 2``
+8-15   add to the first or second sum
+12-22  CORDIC of the first sum (load, then ten steps)
+16-26  CORDIC of the second sum
+23     hold the first angle
+27     ``d``
+28     ``phase`` and ``step``, ``theta`` and ``freq`` from the estimate port
+29     new ``theta`` and ``freq``
+30     ``update_en`` and ``hop_updated``
 =====  ================================================================
 
-``hop_updated`` for hop 0 is asserted 25 cycles after ``pass_start``, and
+``hop_updated`` for hop 0 is asserted 30 cycles after ``pass_start``, and
 each later hop 32 cycles after the one before. The reads use slots 0 to 8
 only, and an assertion in the RTL checks this.
 
-The CORDIC is a pipeline of one load stage and ten step stages, each with
-its shift and arctangent fixed. One pair of sum registers serves both
-halves, and the two sums enter the pipeline four cycles apart, in steps 7
-and 11. The estimate port is read in step 23 and its value held for the add
-in step 24, so the hop table's select and the add are in different cycles.
+The eight tones and reliabilities are held in a shift register, so the
+symbol in the first place is the one whose bins are on the read data, and
+no select by symbol lies ahead of the bin multiplexers. The CORDIC is a
+pipeline of one load stage and ten step stages, each with its shift and
+arctangent fixed. One pair of sum registers serves both halves, and the two
+sums enter the pipeline four cycles apart, in steps 12 and 16. The estimate
+port is read in step 28 and its value held for the add in step 29, so the
+hop table's select and the add are in different cycles.
 
 Clock gating
 ------------
@@ -354,4 +426,5 @@ first three of which contain the +10 and -4 case above.
 The re-estimator testbench includes the hop table and a posterior array
 model. It runs three passes of 16 hops, checks each update and the timing
 of ``hop_updated`` and of the reads, and after each pass looks up all 128
-symbols.
+symbols. Hops 13 and 14 have posteriors of small magnitude, so the vectors
+reach every reliability and every value of ``k``.

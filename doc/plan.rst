@@ -78,9 +78,12 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer (``prx_reset_sync``) in its own domain, which ``scan_mode``
 bypasses. Configuration and status cross between the domains by a
 free-running request and acknowledge handshake over ``prx_sync``
-synchronizers, with holding registers that have no reset, so that a reset of
-one side never disturbs a word that the other side is capturing. The
-reset behaviour seen at the ports is specified in ``doc/interface.rst``.
+synchronizers, with holding registers that have no reset. Each reset also
+reaches the other domain through a second reset synchronizer, and a side
+copies the other side's holding register only while it sees that side out
+of reset, so that a reset of one side never hands the other side a word
+that was never written. The reset behaviour seen at the ports is specified
+in the interface specification.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``prx_clock_gate``, with
 ``scan_en`` on the test pin. The lanes, the decoder datapath, the demapper
@@ -110,11 +113,11 @@ of each layer, so a check message enters a posterior exactly once.
 
 The decoder runs two layered iterations. After every pass but the last, the
 re-estimator reads each hop's final posteriors and stored bins in hop order,
-correlates the decided tones' bins, and updates the hop's phase and
-frequency. The next pass starts as soon as hop 0 has its new estimate and
-never overtakes the re-estimator. After the last pass the output unit reads
-the hard decisions of block columns 0 to 7 and sends them with the status
-word.
+correlates the bins with the tone probabilities that the posteriors give,
+and updates the hop's phase and frequency. The next pass starts as soon as
+hop 0 has its new estimate and never overtakes the re-estimator. After the
+last pass the output unit reads the hard decisions of block columns 0 to 7
+and sends them with the status word.
 
 Memories
 --------
@@ -165,7 +168,7 @@ Six passes then take ``6 x (512 + 60 + 144) + 5 x 20 + 15``, about 4,410
 cycles, which leaves about 370 cycles of margin at eight lanes. At four
 lanes, the value chosen from the cell count (``runs/synth-02.rst``), the
 same sum is about 7,500 cycles against 8,368. The measured figure comes from
-the testbench's sustained workload (``FIGURE burst_cycles``), 7,603 cycles
+the testbench's sustained workload (``FIGURE burst_cycles``), 7,611 cycles
 at four lanes.
 
 Decoder loop

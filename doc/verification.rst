@@ -75,7 +75,9 @@ described in their own README. The bench reads:
 * ``crafted.hex`` and ``crafted.blocks``, vector 4 and its three records,
   which ``tb/gen_extra.py`` writes from the model,
 * ``sweep.hex`` and ``sweep.blocks``, the sweep bursts (vectors 5 to 8) and
-  their records at PASSES 2, which the same script writes.
+  their records at PASSES 2, which the same script writes,
+* ``soft.hex`` and ``soft.blocks``, vector 9 and its record at the reset
+  configuration, which ``model/gen_cases.py`` writes.
 
 Vector 4 is zero except in hop 0. Each of its eight symbols ties tones 0 and
 8 for the largest metric, with a sample on the derotator's rounding edge and
@@ -238,7 +240,10 @@ Plusargs                     What it does                                       
                              decide otherwise without their first beat, so a
                              first word that is not read from the macro shows;
                              then the four sweep bursts (vectors 5 to 8) at
-                             PASSES 2
+                             PASSES 2; then the soft burst (vector 9) at PASSES
+                             6, which decodes only when the re-estimator
+                             weights each symbol's bins by its tone
+                             probabilities
 ``+test=reset_release``      31 rounds of beats dropped with the fabric running,   R4, R8
                              a fabric reset, more beats dropped, a core reset,
                              and both releases with the fabric's moved from 60
@@ -248,8 +253,7 @@ Plusargs                     What it does                                       
                              from before the fabric reset shows as too old
 ===========================  ====================================================  ==========
 
-PASSES 6 at LLR_SCALE 0x40 is covered by every run but ``passes`` and
-``crafted``.
+PASSES 6 at LLR_SCALE 0x40 is covered by every run but ``passes``.
 
 Six lanes
 ---------
@@ -314,6 +318,9 @@ bit 0 of beat 3 set in the record of vector   crafted         block 5 (input 0 b
                                                               00000001 seen 00000000
 no ``sweep.hex`` or ``sweep.blocks`` in the   crafted         no record of sweep vector 5 was read
 vector folder
+the re-estimator of commit d218245, which     crafted         block 9 (input 0 burst 9) matches no
+adds each symbol's decided bin alone                          allowed configuration, beat 0 expected
+                                                              bf2ca373 seen 15ae2350
 ============================================  ==============  ==========================================
 
 The bad sweep record is kept in ``tests/cases/sweep_bad``, and ``make
@@ -361,11 +368,19 @@ the run options ``+verilator+rand+reset+2 +verilator+seed+N`` (or
 from seeds 1 to 40 and from all ones. Gate simulation run 01 gives the
 faults that these starts found.
 
+The re-estimator that weights the bins by the tone probabilities updates
+hop 0 five cycles later, 30 cycles after ``pass_start``. With it, sign-off's
+design and bench pass (16 of 16 items), ``crafted`` passes in the
+four-state simulator, ``make smoke`` passes every run in both simulators
+and ``make test-lanes6`` passes. The figures below come from these runs.
+Gate simulation, coverage, mutants and the random starts were not run
+again.
+
 ==========================  ===============  ==========  =========
 Figure                      Core cycles      Budget      LANES
 ==========================  ===============  ==========  =========
-``FIGURE burst_cycles``     7,591            8,368       4
-``FIGURE burst_cycles``     5,659            5,978       6
+``FIGURE burst_cycles``     7,611            8,368       4
+``FIGURE burst_cycles``     5,679            5,978       6
 ==========================  ===============  ==========  =========
 
 Mutants
@@ -455,18 +470,18 @@ and output stage idle whenever its enable fell.
   enable differs only in a cycle with ``running`` high and ``armed`` low
   outside ``pass_start``. A hop starts only with ``armed``, or in the
   ``pass_start`` cycle of a later pass, where ``armed`` is set on the same
-  edge. ``running`` falls at step 25 of every hop, and ``armed`` falls at
-  step 25 of hop 15 on the same edge, or at the pass start of a new burst.
+  edge. ``running`` falls at step 30 of every hop, and ``armed`` falls at
+  step 30 of hop 15 on the same edge, or at the pass start of a new burst.
   That needs the control's idle state, which follows the decoding of the
   last pass, and the last round of that pass could start only after
   ``hops_ready`` reached 16, which is after hop 15's update. A core reset
   clears both.
 * The re-estimator's copy of the old estimate loaded in every cycle but
-  step 23 (the condition ``running && step == 5'd23`` inverted). The copy
-  is read only at step 24, so it now holds the estimate seen in step 22
-  instead of step 23. ``estimate_hop`` is ``hop``, which changes only at
-  step 25, and the hop table's entry changes only with ``update_en``, which
-  is high only in step 25, or with ``burst_start``, which comes only while
+  step 28 (the condition ``running && step == 5'd28`` inverted). The copy
+  is read only at step 29, so it now holds the estimate seen in step 27
+  instead of step 28. ``estimate_hop`` is ``hop``, which changes only at
+  step 30, and the hop table's entry changes only with ``update_en``, which
+  is high only in step 30, or with ``burst_start``, which comes only while
   the re-estimator is idle. Both loads therefore see the same value.
 * Lane 1's clock enable held on after the lane phase (``lane_enable[1]``
   no longer cleared at the end of the tail). A core reset still clears it,

@@ -17,12 +17,16 @@ INTEG_SMOKE_RUNS ?= \
   sustained=+bursts=4 \
   passes_1=+bursts=1,+passes=1 \
   scale_ends=+bursts=2,+passes=8,+llr_scale=255 \
-  malformed=+beats=$(INTEG_CASES)/malformed.beats,+blocks_file=$(INTEG_CASES)/malformed.blocks,+blocks=6
+  malformed=+beats=$(INTEG_CASES)/malformed.beats,+blocks_file=$(INTEG_CASES)/malformed.blocks,+blocks=6 \
+  soft=+bursts=1,+samples=soft.hex,+records=soft.blocks,+first_vector=9
 
 # Revision of the unrestructured decoder loop
 # The commit is named by its hash, since a clone need not carry the tag
 # unrestructured that marks it.
 TRACE_REVISION ?= 2b8d07e0954ad10308cd6c2506d31b58402dc253
+
+# Functional changes made after that revision, applied to its copy in order
+TRACE_PATCHES ?= tests/cases/trace/register_crossing.patch tests/cases/trace/soft_reestimator.patch
 
 .PHONY: test-integ slot-table top-vectors smoke smoke-lanes trace-compare
 test: test-integ
@@ -75,4 +79,4 @@ smoke-lanes:
 	done
 
 trace-compare:
-	scripts/trace_compare $(TRACE_REVISION) --work $(INTEG_BUILD)/trace
+	scripts/trace_compare $(TRACE_REVISION) $(addprefix --patch ,$(TRACE_PATCHES)) --work $(INTEG_BUILD)/trace

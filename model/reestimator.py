@@ -11,9 +11,20 @@ from demapper import bin_word, pack_bytes  # noqa: E402
 from hop_table import phase_for_symbol  # noqa: E402
 
 CORDIC_STEPS = 10
-CORDIC_GUARD = 3
 ARCTANGENT = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20]
 HALF_TURN = 0x8000
+
+# Reliability of a posterior in binary digits of odds, 7 for a bit taken as certain
+RELIABILITY_SHIFT = 2
+CERTAIN = 7
+
+# 8 * log2(1 + 2^-r), rounded: eighths of a binary digit that a bit of
+# reliability r takes off the decided tone's probability
+DIGITS = [8, 5, 3, 1, 1, 0, 0, 0]
+
+# Fraction bits of the correlation terms and half sums
+FRACTION = 3
+SUM_BITS = 14
 
 
 def wrap16(value):
@@ -28,10 +39,39 @@ def decided_tone(posteriors32, j):
     return tone
 
 
+def reliability(posterior):
+    # Take the one's complement of a negative posterior, so -128 gives 127
+    magnitude = posterior if posterior >= 0 else -1 - posterior
+    return min(magnitude >> RELIABILITY_SHIFT, CERTAIN)
+
+
+def weight_code(reliabilities):
+    """Return (shift, three) for the decided tone's probability.
+
+    The probability is 2^-shift, or 3/4 of it when three is 1.
+    """
+    code = (sum(DIGITS[r] for r in reliabilities) + 2) >> 2
+    return code >> 1, code & 1
+
+
+def symbol_term(posteriors32, bins8, j):
+    """Soft correlation term (I, Q) of symbol j, in eighths of a bin."""
+    tone = decided_tone(posteriors32, j)
+    reliabilities = [reliability(posteriors32[4 * j + b]) for b in range(4)]
+    shift, three = weight_code(reliabilities)
+    term = []
+    for part in range(2):
+        total = bins8[j][tone][part] << FRACTION
+        for b, r in enumerate(reliabilities):
+            if r < CERTAIN:
+                total += (bins8[j][tone ^ (8 >> b)][part] << FRACTION) >> r
+        scaled = 3 * total if three else 4 * total
+        term.append(scaled >> (shift + 2))
+    return term
+
+
 def cordic_angle(x, y):
     """Angle of (x, y) in 2^16 steps a turn, by vectoring CORDIC."""
-    x <<= CORDIC_GUARD
-    y <<= CORDIC_GUARD
     angle = 0
     if x < 0:
         x, y, angle = -x, -y, HALF_TURN
@@ -49,9 +89,11 @@ def half_sums(posteriors32, bins8):
         total_i = 0
         total_q = 0
         for j in range(4 * half, 4 * half + 4):
-            i, q = bins8[j][decided_tone(posteriors32, j)]
+            i, q = symbol_term(posteriors32, bins8, j)
             total_i += i
             total_q += q
+        for total in (total_i, total_q):
+            assert -(1 << (SUM_BITS - 1)) <= total < 1 << (SUM_BITS - 1), "half sum overflows"
         sums.append((total_i, total_q))
     return sums
 
@@ -94,12 +136,12 @@ def hop_bins(rng, tones, phase_turns, freq_turns, amplitude, noise):
     return bins8
 
 
-def hop_posteriors(rng, tones, errors):
+def hop_posteriors(rng, tones, errors, largest):
     values = []
     for j in range(8):
         for b in range(4):
             bit = (tones[j] >> (3 - b)) & 1
-            magnitude = rng.randint(0, 127)
+            magnitude = rng.randint(0, largest)
             value = -magnitude if bit else magnitude
             if rng.random() < errors:
                 value = -value
@@ -123,13 +165,14 @@ def build_passes(seed=11):
             residual_freq = true_freq - freq / 65536
             tones = [rng.randint(0, 15) for _ in range(8)]
             if hop == 15:
-                amplitude, noise, errors = 0, 0, 0.0
+                amplitude, noise, errors, largest = 0, 0, 0.0, 127
             elif hop == 14:
-                amplitude, noise, errors = 400, 60, 0.3
+                amplitude, noise, errors, largest = 400, 60, 0.3, 11
             else:
                 amplitude, noise, errors = 90, 6 + 2 * pass_index, 0.02
+                largest = 15 if hop == 13 else 127
             bins8 = hop_bins(rng, tones, residual_phase, residual_freq, amplitude, noise)
-            posteriors = hop_posteriors(rng, tones, errors)
+            posteriors = hop_posteriors(rng, tones, errors, largest)
             theta_new, freq_new = reestimate(posteriors, bins8, theta, freq)
             estimates[hop] = (theta_new, freq_new)
             hops.append((posteriors, bins8, theta_new, freq_new))

@@ -2,8 +2,8 @@
 
 module prx_reest_cordic (
   input  logic        clk,
-  input  logic [10:0] x_in,
-  input  logic [10:0] y_in,
+  input  logic [13:0] x_in,
+  input  logic [13:0] y_in,
   output logic [15:0] angle
 );
 
@@ -22,16 +22,16 @@ module prx_reest_cordic (
   logic [15:0]        stage_angle [0:10];
 
   // start in the right half-plane
-  assign x_start = {{2{x_in[10]}}, x_in, 3'b000};
-  assign y_start = {{2{y_in[10]}}, y_in, 3'b000};
-  assign y_first = x_in[10] ? -y_start : y_start;
+  assign x_start = {{2{x_in[13]}}, x_in};
+  assign y_start = {{2{y_in[13]}}, y_in};
+  assign y_first = x_in[13] ? -y_start : y_start;
 
   always_ff @(posedge clk) begin
-    x[0] <= x_in[10] ? -x_start : x_start;
+    x[0] <= x_in[13] ? -x_start : x_start;
     y[0] <= y_first;
     x_clockwise[0] <= !y_first[15];
     y_clockwise[0] <= !y_first[15];
-    stage_angle[0] <= x_in[10] ? 16'h8000 : 16'h0000;
+    stage_angle[0] <= x_in[13] ? 16'h8000 : 16'h0000;
   end
 
   // rotate towards the x axis

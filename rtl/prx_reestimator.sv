@@ -27,13 +27,32 @@ module prx_reestimator (
   logic [4:0]        step;
   logic [3:0]        hop;
   logic [3:0]        hop_now;
-  logic [2:0]        bin_index;
   logic [7:0][3:0]   tones;
-  logic [15:0]       bin;
-  logic [10:0]       bin_i;
-  logic [10:0]       bin_q;
-  logic [10:0]       sum_i;
-  logic [10:0]       sum_q;
+  logic [7:0][11:0]  reliabilities;
+  logic [3:0]        tone;
+  logic [3:0][2:0]   reliability;
+  logic [3:0][15:0]  members;
+  logic [3:0][15:0]  flip_low;
+  logic [3:0][15:0]  flip_high;
+  logic [4:0][15:0]  selected;
+  logic [3:0][2:0]   selected_reliability;
+  logic [1:0][11:0]  pair_low;
+  logic [1:0][11:0]  pair_high;
+  logic [1:0][10:0]  single;
+  logic [1:0][13:0]  total;
+  logic [1:0][15:0]  scaled;
+  logic [1:0][15:0]  term;
+  logic [5:0]        digits;
+  logic [3:0]        code;
+  logic [3:0]        pair_code;
+  logic [3:0]        total_code;
+  logic [2:0]        scaled_shift;
+  logic              sum_restart;
+  logic              sum_enable;
+  logic [13:0]       sum_base_i;
+  logic [13:0]       sum_base_q;
+  logic [13:0]       sum_i;
+  logic [13:0]       sum_q;
   logic [15:0]       angle;
   logic [15:0]       first_angle;
   logic [15:0]       difference;
@@ -63,20 +82,20 @@ module prx_reestimator (
       hop <= 4'd0;
       update_en <= 1'b0;
     end else begin
-      update_en <= running && step == 5'd24;
+      update_en <= running && step == 5'd29;
       if (start) begin
         running <= 1'b1;
         step <= 5'd1;
       end else if (running) begin
         step <= step + 5'd1;
-        if (step == 5'd25) begin
+        if (step == 5'd30) begin
           running <= 1'b0;
         end
       end
       if (pass_start) begin
         armed <= !first_pass;
         hop <= 4'd0;
-      end else if (running && step == 5'd25) begin
+      end else if (running && step == 5'd30) begin
         hop <= hop + 4'd1;
         if (hop == 4'd15) begin
           armed <= 1'b0;
@@ -91,36 +110,138 @@ module prx_reestimator (
   assign reest_rd_en = start | (running & step <= 5'd8);
   assign reest_rd_addr = start ? {4'd0, hop_now} : 8'd32 + {1'b0, hop, step[2:0] - 3'd1};
 
-  // decide each symbol's tone from the posterior signs
+  // take each symbol's tone and reliabilities from its posteriors
+  // A negative posterior is inverted rather than negated, so -128 reads as
+  // 127 and no adder is needed. The eight symbols then shift down one a
+  // cycle, so that symbol j is in place 0 in step 3 + j.
   always_ff @(posedge clk) begin
     if (running && step == 5'd2) begin
       for (int j = 0; j < 8; j++) begin
         for (int b = 0; b < 4; b++) begin
+          logic [4:0] quarter;
+          quarter = post_rd_data[8 * (4 * j + b) + 7] ? ~post_rd_data[8 * (4 * j + b) + 2 +: 5]
+                                                       : post_rd_data[8 * (4 * j + b) + 2 +: 5];
           tones[j][3 - b] <= post_rd_data[8 * (4 * j + b) + 7];
+          reliabilities[j][3 * b +: 3] <= (quarter[4] | quarter[3]) ? 3'd7 : quarter[2:0];
         end
+      end
+    end else if (running && step >= 5'd3 && step <= 5'd9) begin
+      for (int j = 0; j < 7; j++) begin
+        tones[j] <= tones[j + 1];
+        reliabilities[j] <= reliabilities[j + 1];
       end
     end
   end
 
-  // add the decided bins over each half of the hop
-  // One pair of sums serves both halves. The CORDIC takes the first total in
-  // step 7, the cycle in which the second half's first bin replaces it.
-  assign bin_index = step[2:0] - 3'd3;
-  assign bin = post_rd_data[16 * tones[bin_index] +: 16];
-  assign bin_i = {{3{bin[7]}}, bin[7:0]};
-  assign bin_q = {{3{bin[15]}}, bin[15:8]};
+  assign tone = tones[0];
+
+  for (genvar b = 0; b < 4; b++) begin : g_reliability
+    assign reliability[b] = reliabilities[0][3 * b +: 3];
+  end
+
+  // select the decided tone's bin and the bins of its four neighbours
+  // Each group of four tones gives the member picked by the tone's low two
+  // bits, and by them with either bit flipped.
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    logic [3:0][15:0] group;
+
+    assign group = post_rd_data[64 * g +: 64];
+    assign members[g] = group[tone[1:0]];
+    assign flip_high[g] = group[{!tone[1], tone[0]}];
+    assign flip_low[g] = group[{tone[1], !tone[0]}];
+  end
 
   always_ff @(posedge clk) begin
-    if (running && (step == 5'd3 || step == 5'd7)) begin
-      sum_i <= bin_i;
-      sum_q <= bin_q;
-    end else if (running && step >= 5'd4 && step <= 5'd10) begin
-      sum_i <= sum_i + bin_i;
-      sum_q <= sum_q + bin_q;
+    selected[0] <= members[tone[3:2]];
+    selected[1] <= members[{!tone[3], tone[2]}];
+    selected[2] <= members[{tone[3], !tone[2]}];
+    selected[3] <= flip_high[tone[3:2]];
+    selected[4] <= flip_low[tone[3:2]];
+    selected_reliability <= reliability;
+  end
+
+  // weight each neighbour by its odds and add the terms in pairs
+  // A bit of reliability 7 is taken as certain, so its neighbour drops out.
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic [3:0][10:0] neighbour;
+
+    for (genvar b = 0; b < 4; b++) begin : g_neighbour
+      logic signed [10:0] bin;
+
+      assign bin = {selected[b + 1][8 * part +: 8], 3'b000};
+      assign neighbour[b] = selected_reliability[b] == 3'd7 ? 11'd0 : 11'(bin >>> selected_reliability[b]);
+    end
+
+    always_ff @(posedge clk) begin
+      pair_low[part] <= {selected[0][8 * part + 7], selected[0][8 * part +: 8], 3'b000} + {neighbour[0][10], neighbour[0]};
+      pair_high[part] <= {neighbour[1][10], neighbour[1]} + {neighbour[2][10], neighbour[2]};
+      single[part] <= neighbour[3];
+    end
+
+    // sum the five terms
+    always_ff @(posedge clk) begin
+      total[part] <= {{2{pair_low[part][11]}}, pair_low[part]} + {{2{pair_high[part][11]}}, pair_high[part]}
+                     + {{3{single[part][10]}}, single[part]};
+    end
+
+    // scale by the decided tone's probability, 3 or 4 quarters first
+    always_ff @(posedge clk) begin
+      if (total_code[0]) begin
+        scaled[part] <= {{2{total[part][13]}}, total[part]} + {total[part][13], total[part], 1'b0};
+      end else begin
+        scaled[part] <= {total[part], 2'b00};
+      end
+    end
+
+    // shift to the probability in a stage of its own, ahead of the sum
+    always_ff @(posedge clk) begin
+      term[part] <= $signed(scaled[part]) >>> scaled_shift;
     end
   end
 
-  // angle of each half sum, the first from step 18 and the second from step 22
+  // probability code of the decided tone from the four reliabilities
+  function automatic logic [3:0] digit(input logic [2:0] reliability_value);
+    case (reliability_value)
+      3'd0: digit = 4'd8;
+      3'd1: digit = 4'd5;
+      3'd2: digit = 4'd3;
+      3'd3: digit = 4'd1;
+      3'd4: digit = 4'd1;
+      default: digit = 4'd0;
+    endcase
+  endfunction
+
+  assign digits = 6'(digit(selected_reliability[0])) + 6'(digit(selected_reliability[1]))
+                  + 6'(digit(selected_reliability[2])) + 6'(digit(selected_reliability[3]));
+  assign code = 4'((digits + 6'd2) >> 2);
+
+  always_ff @(posedge clk) begin
+    pair_code <= code;
+    total_code <= pair_code;
+    scaled_shift <= total_code[3:1] + 3'd2;
+  end
+
+  // add the terms over each half of the hop
+  // One pair of sums serves both halves. The CORDIC takes the first total in
+  // step 12, the cycle in which the second half's first term replaces it.
+  // Both controls are decoded a step ahead to keep the step counter out of
+  // the adder's cycle.
+  always_ff @(posedge clk) begin
+    sum_restart <= running && (step == 5'd7 || step == 5'd11);
+    sum_enable <= running && step >= 5'd7 && step <= 5'd14;
+  end
+
+  assign sum_base_i = sum_restart ? 14'd0 : sum_i;
+  assign sum_base_q = sum_restart ? 14'd0 : sum_q;
+
+  always_ff @(posedge clk) begin
+    if (sum_enable) begin
+      sum_i <= sum_base_i + term[0][13:0];
+      sum_q <= sum_base_q + term[1][13:0];
+    end
+  end
+
+  // angle of each half sum, the first from step 23 and the second from step 27
   prx_reest_cordic u_cordic (
     .clk   (clk),
     .x_in  (sum_i),
@@ -129,7 +250,7 @@ module prx_reestimator (
   );
 
   always_ff @(posedge clk) begin
-    if (running && step == 5'd18) begin
+    if (running && step == 5'd23) begin
       first_angle <= angle;
     end
   end
@@ -138,10 +259,10 @@ module prx_reestimator (
   assign rounded = {difference[15], difference} + 17'd64;
 
   always_ff @(posedge clk) begin
-    if (running && step == 5'd22) begin
+    if (running && step == 5'd27) begin
       difference <= angle - first_angle;
     end
-    if (running && step == 5'd23) begin
+    if (running && step == 5'd28) begin
       phase <= first_angle - {difference[15], difference[15:1]};
       freq_step <= {{6{rounded[16]}}, rounded[16:7]};
     end
@@ -153,11 +274,11 @@ module prx_reestimator (
   assign estimate_hop = hop;
 
   always_ff @(posedge clk) begin
-    if (running && step == 5'd23) begin
+    if (running && step == 5'd28) begin
       old_theta <= estimate_theta;
       old_freq <= estimate_freq;
     end
-    if (running && step == 5'd24) begin
+    if (running && step == 5'd29) begin
       update_hop <= hop;
       update_theta <= old_theta + phase;
       update_freq <= old_freq + freq_step;

@@ -141,7 +141,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reestimator-slots", type=parse_slots, default=REESTIMATOR_SLOTS)
     parser.add_argument("--demapper-slots", type=parse_slots, default=DEMAPPER_SLOTS)
-    parser.add_argument("--reestimator-latency", type=int, default=25,
+    parser.add_argument("--reestimator-latency", type=int, default=30,
                         help="cycles from a hop's first read to its hop_updated")
     parser.add_argument("--demapper-buffers", type=int, default=3,
                         help="hops of a-priori that the demapper holds at once")

@@ -39,6 +39,7 @@ SWEEP_SEED = 21
 SWEEP_ATTEMPTS = 100
 SWEEP_MOVES = 4000
 SWEEP_BURSTS = 10
+SCALE_ROUNDS = 4
 
 # Symbol k + 4 of these hops carries a strong tone 0 whose second-pass bin
 # saturates, with a weak tone 15 that wins if the saturation is lost
@@ -151,11 +152,12 @@ def stage5(samples, phase_start, phase_step):
 
 
 def first_pass(samples):
-    # Decide the symbol noncoherently, as the first pass does with no a-priori
+    # Decide the symbol noncoherently, as the first pass does with no a-priori,
+    # and give the correlation term that the re-estimator takes from it
     bins = lane.lane_symbol(samples, 0, 0)
     llrs = demapper.demap_symbol(bins, [0] * 4, False, SWEEP_SCALE)
     tone = sum((llr < 0) << (3 - b) for b, llr in enumerate(llrs))
-    return tone, bins[tone], llrs
+    return tone, tuple(reestimator.symbol_term(llrs, [bins], 0)), llrs
 
 
 def hop_estimate(hop_symbols):
@@ -202,7 +204,7 @@ def anchor_cost(samples, tone):
 
 def tie_search(rng, samples, phase_start, phase_step, down, up):
     # Move single sample LSBs towards the tie, keeping the first pass's
-    # decided tone and its bin, on which the hop's estimate rests
+    # decided tone and its correlation term, on which the hop's estimate rests
     anchor = first_pass(samples)[:2]
     cost = tie_cost(samples, phase_start, phase_step, down, up)
     total = cost + anchor_cost(samples, anchor[0])
@@ -246,24 +248,35 @@ def sweep_hop(rng, lane_index, hop, phase, freq):
         symbols[j] = tone_symbol(*pairs[j], phase, freq, j)
     theta, step = hop_estimate(symbols)
 
-    # Scale the tone that loses the first pass so that its second-pass real
-    # sum lies 31 above or below the winner's, which keeps the estimate
-    for j, (tones, amplitudes, shifts) in pairs.items():
-        anchor = first_pass(symbols[j])[:2]
-        if anchor[0] not in tones:
+    # Choose the tone of each pair that must fall to its edge and the one that must rise
+    winners = {}
+    for j, (tones, _, _) in pairs.items():
+        winners[j] = first_pass(symbols[j])[0]
+        if winners[j] not in tones:
             return None
-        loser = tones[1 - tones.index(anchor[0])]
         down, up = tones if rng.random() < 0.5 else tones[::-1]
-        sums = stage5(symbols[j], *hop_table.phase_for_symbol(theta, step, j))
-        if min(sums[tone][0] for tone in tones) < 16 * 32:
-            return None
-        target = sums[anchor[0]][0] + (31 if loser == up else -31)
-        amplitudes[1 - tones.index(anchor[0])] *= target / sums[loser][0]
-        symbols[j] = tone_symbol(tones, amplitudes, shifts, phase, freq, j)
-        if first_pass(symbols[j])[:2] != anchor:
-            return None
         designs[8 * hop + j] = ("tie", down, up)
-    if hop_estimate(symbols) != (theta, step):
+
+    # Scale the tone that loses the first pass so that its second-pass real
+    # sum lies 31 above or below the winner's. The loser's metric sets the
+    # first pass's LLRs and through them the estimate, so scale again at the
+    # new estimate until it holds.
+    for _ in range(SCALE_ROUNDS):
+        for j, (tones, amplitudes, shifts) in pairs.items():
+            loser = tones[1 - tones.index(winners[j])]
+            sums = stage5(symbols[j], *hop_table.phase_for_symbol(theta, step, j))
+            if min(sums[tone][0] for tone in tones) < 16 * 32:
+                return None
+            target = sums[winners[j]][0] + (31 if loser == designs[8 * hop + j][2] else -31)
+            amplitudes[tones.index(loser)] *= target / sums[loser][0]
+            symbols[j] = tone_symbol(tones, amplitudes, shifts, phase, freq, j)
+            if first_pass(symbols[j])[0] != winners[j]:
+                return None
+        estimate = hop_estimate(symbols)
+        if estimate == (theta, step):
+            break
+        theta, step = estimate
+    else:
         return None
 
     # Finish each tie on single LSBs

@@ -94,6 +94,7 @@ module prx_bench #(
   localparam int SWEEP_VECTORS = 4;
   localparam int SWEEP_PASSES = 2;
   localparam logic [7:0] SWEEP_SCALE = 8'h40;
+  localparam int SOFT = SWEEP + SWEEP_VECTORS;
   localparam int MAX_RECORDS = 64;
   localparam int RECORD_WORDS = 14;
   localparam int MALFORMED_LIMIT = 8192;
@@ -102,7 +103,7 @@ module prx_bench #(
   localparam logic [68:0] NO_BEAT = '1;
   localparam int JUNK = 16'hFFFF;
 
-  logic [63:0] sample_memory [(SWEEP + SWEEP_VECTORS) * BURST_BEATS];
+  logic [63:0] sample_memory [(SOFT + 1) * BURST_BEATS];
   logic [31:0] record_memory [MAX_RECORDS * RECORD_WORDS];
   logic [68:0] malformed_beats [MALFORMED_LIMIT];
   logic [31:0] malformed_blocks [MALFORMED_BURSTS * BLOCK_BEATS];
@@ -310,6 +311,7 @@ module prx_bench #(
     $readmemh({folder, "/samples.hex"}, sample_memory);
     $readmemh({folder, "/crafted.hex"}, sample_memory, CRAFTED * BURST_BEATS);
     $readmemh({folder, "/sweep.hex"}, sample_memory, SWEEP * BURST_BEATS);
+    $readmemh({folder, "/soft.hex"}, sample_memory, SOFT * BURST_BEATS);
     $readmemh({folder, "/blocks.hex"}, record_memory);
     $readmemh({folder, "/malformed.beats"}, malformed_beats);
     $readmemh({folder, "/malformed.blocks"}, malformed_blocks);
@@ -327,7 +329,7 @@ module prx_bench #(
       fail("no reference records were read");
     end
 
-    // Append the records of the crafted and sweep vectors
+    // Append the records of the crafted, sweep and soft vectors
     $readmemh({folder, "/crafted.blocks"}, record_memory, record_count * RECORD_WORDS);
     while (record_count < MAX_RECORDS && record_memory[record_count * RECORD_WORDS] !== '1) begin
       record_count++;
@@ -336,10 +338,20 @@ module prx_bench #(
     while (record_count < MAX_RECORDS && record_memory[record_count * RECORD_WORDS] !== '1) begin
       record_count++;
     end
+    $readmemh({folder, "/soft.blocks"}, record_memory, record_count * RECORD_WORDS);
+    while (record_count < MAX_RECORDS && record_memory[record_count * RECORD_WORDS] !== '1) begin
+      record_count++;
+    end
     for (int vector = SWEEP; vector < SWEEP + SWEEP_VECTORS; vector++) begin
       logic [31:0] words [BLOCK_BEATS];
       if (!reference_block(INPUT_VECTORS, vector, SWEEP_PASSES, SWEEP_SCALE, BURST_BEATS, words)) begin
         fail($sformatf("no record of sweep vector %0d was read", vector));
+      end
+    end
+    begin
+      logic [31:0] words [BLOCK_BEATS];
+      if (!reference_block(INPUT_VECTORS, SOFT, RESET_PASSES, RESET_SCALE, BURST_BEATS, words)) begin
+        fail($sformatf("no record of soft vector %0d was read", SOFT));
       end
     end
     for (int block = 0; block < MALFORMED_BURSTS; block++) begin
@@ -835,6 +847,7 @@ module prx_bench #(
 
   int status_read_cycle [$];
   logic [31:0] status_read_value [$];
+  int status_reads_checked;
 
   function automatic void check_status(logic [31:0] value, int cycle);
     if ((value & ~32'h00FF_0F03) != 0) begin
@@ -1150,7 +1163,7 @@ module prx_bench #(
           end
           if (matched) begin
             history_used = entry;
-            check_status_reads(tag, start_high, first_cycle, history_passes[entry], history_scale[entry]);
+            check_status_reads(start_high, first_cycle, entry);
           end
         end
       end
@@ -1198,16 +1211,34 @@ module prx_bench #(
     previous_first_cycle = first_cycle;
   endfunction
 
-  // STATUS reads taken well inside a burst's processing show its configuration
-  function automatic void check_status_reads(int tag, int start_high, int first_cycle,
-                                             logic [3:0] passes, logic [7:0] scale);
+  // STATUS reads well inside a burst's processing show BUSY and a
+  // configuration that the core may hold at the copy. CONFIG can change
+  // during the burst, so that is the burst's own entry of the history or any
+  // later one written or restored by the read.
+  function automatic void check_status_reads(int start_high, int first_cycle, int own_entry);
     for (int index = 0; index < status_read_cycle.size(); index++) begin
-      if (status_read_cycle[index] >= start_high + ROUND_CYCLES
-          && status_read_cycle[index] <= first_cycle - ROUND_CYCLES - FORM_CYCLES) begin
-        if (status_read_value[index][0] !== 1'b1 || status_read_value[index][11:8] !== passes
-            || status_read_value[index][23:16] !== scale) begin
-          fail($sformatf("STATUS read 0x%08x at cycle %0d while a burst at passes %0d scale 0x%02x was processed",
-                         status_read_value[index], status_read_cycle[index], passes, scale));
+      int cycle;
+      logic [31:0] value;
+      bit possible [logic [11:0]];
+      string described;
+      cycle = status_read_cycle[index];
+      value = status_read_value[index];
+      if (cycle >= start_high + ROUND_CYCLES && cycle <= first_cycle - ROUND_CYCLES - FORM_CYCLES) begin
+        status_reads_checked++;
+
+        // Collect each configuration the core may hold
+        possible.delete();
+        described = "";
+        for (int entry = own_entry; entry < history_cycle.size(); entry++) begin
+          if (history_cycle[entry] <= cycle && !possible.exists({history_passes[entry], history_scale[entry]})) begin
+            possible[{history_passes[entry], history_scale[entry]}] = 1'b1;
+            described = {described, $sformatf(" passes %0d scale 0x%02x", history_passes[entry], history_scale[entry])};
+          end
+        end
+
+        if (value[0] !== 1'b1 || !possible.exists({value[11:8], value[23:16]})) begin
+          fail($sformatf("STATUS read 0x%08x at cycle %0d while a burst at passes %0d scale 0x%02x was processed, expected BUSY and one of:%s",
+                         value, cycle, history_passes[own_entry], history_scale[own_entry], described));
         end
       end
     end
@@ -1293,6 +1324,7 @@ module prx_bench #(
       fail($sformatf("%0d bursts never gave a block", expect_queue.size()));
     end
     check_counters();
+    $display("%0d STATUS reads checked inside bursts", status_reads_checked);
     $display("%0d blocks, %0d beats accepted, %0d dropped, %0d AHB transfers, %0d core cycles",
              blocks_received, beats_accepted, dropped_total, ahb_transfers, core_cycle);
     if (errors == 0) begin
@@ -1770,7 +1802,9 @@ module prx_bench #(
   // symbol 0 or 1 that is not read from the macro, because both symbols
   // decide otherwise without their first beat. Each sweep burst holds
   // symbols of one lane alone, tied in the second pass at phases that
-  // reach every entry of the derotator's table.
+  // reach every entry of the derotator's table. The soft burst is noisy and
+  // decodes only when the re-estimator weights each symbol's bins by its
+  // tone probabilities, and hard decisions give another block.
   task automatic run_crafted();
     watchdog_cycles = 8 * BUDGET_CYCLES;
     power_up();
@@ -1800,6 +1834,12 @@ module prx_bench #(
       queue_burst(INPUT_VECTORS, vector);
     end
     wait_blocks(5 + SWEEP_VECTORS);
+
+    // Send the soft burst at the reset configuration
+    write_config(RESET_PASSES, RESET_SCALE);
+    wait_cycles(60);
+    queue_burst(INPUT_VECTORS, SOFT);
+    wait_blocks(6 + SWEEP_VECTORS);
     read_counters();
   endtask
 
@@ -1868,6 +1908,7 @@ module prx_bench #(
     scan_mode = 1'b0;
     scan_in = '0;
     history_used = 0;
+    status_reads_checked = 0;
     core_epoch = 0;
     watchdog_cycles = 200000;
     hreadyout_free_after = NEVER;

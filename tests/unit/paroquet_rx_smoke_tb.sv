@@ -48,6 +48,9 @@ module paroquet_rx_smoke_tb #(
   string       blocks_file;
   string       trace_file;
   string       folder;
+  string       samples_name;
+  string       records_name;
+  int          first_vector;
   int          blocks;
   int          passes;
   int          llr_scale;
@@ -162,6 +165,9 @@ module paroquet_rx_smoke_tb #(
     if (!$value$plusargs("llr_scale=%d", llr_scale)) llr_scale = 64;
     if (!$value$plusargs("period=%d", period)) period = BUDGET;
     if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/top";
+    if (!$value$plusargs("samples=%s", samples_name)) samples_name = "samples.hex";
+    if (!$value$plusargs("records=%s", records_name)) records_name = "blocks.hex";
+    if (!$value$plusargs("first_vector=%d", first_vector)) first_vector = 0;
     if ($value$plusargs("trace=%s", trace_file)) trace_handle = $fopen(trace_file, "w");
 
     // Mark unused entries, because a two-state simulator reads X as zero
@@ -175,19 +181,19 @@ module paroquet_rx_smoke_tb #(
       $readmemh(beats_file, beats);
       $readmemh(blocks_file, expected);
     end else if ($value$plusargs("bursts=%d", blocks)) begin
-      beats_file = {folder, "/samples.hex"};
+      beats_file = {folder, "/", samples_name};
       $readmemh(beats_file, samples);
-      $readmemh({folder, "/blocks.hex"}, records);
+      $readmemh({folder, "/", records_name}, records);
       for (int burst = 0; burst < blocks; burst++) begin
         int record;
         record = -1;
         for (int r = 0; r < RECORDS; r++) begin
-          if (records[r * RECORD_WORDS] == 32'(burst % VECTORS) && records[r * RECORD_WORDS + 1] == 32'(passes)
+          if (records[r * RECORD_WORDS] == 32'(first_vector + burst % VECTORS) && records[r * RECORD_WORDS + 1] == 32'(passes)
               && records[r * RECORD_WORDS + 2] == 32'(llr_scale) && records[r * RECORD_WORDS + 3] == 32'd1024) begin
             record = r;
           end
         end
-        if (record < 0) $fatal(1, "FAIL: no record for vector %0d", burst % VECTORS);
+        if (record < 0) $fatal(1, "FAIL: no record for vector %0d", first_vector + burst % VECTORS);
         for (int beat = 0; beat < 1024; beat++) begin
           beats[burst * 1024 + beat] = {3'b000, beat == 1023, 4'(beat / 64), samples[(burst % VECTORS) * 1024 + beat]};
         end

@@ -114,11 +114,11 @@ module prx_reestimator_tb;
     if (update_en) begin
       logic [31:0] expected;
       expected = estimate_vector[pass_index * 16 + updates];
-      if (first_pass || update_hop != updates || pass_cycle != 32 * updates + 25
+      if (first_pass || update_hop != updates || pass_cycle != 32 * updates + 30
           || {update_freq, update_theta} !== expected) begin
         $display("ERROR pass %0d cycle %0d: hop %0d theta %h freq %h, expected hop %0d theta %h freq %h at cycle %0d",
                  pass_index + 2, pass_cycle, update_hop, update_theta, update_freq,
-                 updates, expected[15:0], expected[31:16], 32 * updates + 25);
+                 updates, expected[15:0], expected[31:16], 32 * updates + 30);
         errors++;
       end
       updates++;
