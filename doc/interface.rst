@@ -63,9 +63,8 @@ the 64 beats of a hop. The last beat carries ``s_axis_tlast``.
 The block holds two burst buffers. ``s_axis_tready`` is high while a buffer
 is free and the core is out of reset. It rises at most 4 cycles after a
 buffer becomes free, after the core reset's release or after a burst
-closes. After an early TLAST, one more beat can
-be accepted in the next cycle before TREADY falls, even when no buffer is
-free; it is held in the input register and becomes the first beat of the
+closes. After a TLAST, one more beat can be accepted in the next cycle
+before TREADY falls, even when no buffer is free; it is held in the input register and becomes the first beat of the
 next burst, so it is never lost. A beat is accepted in a cycle where
 ``s_axis_tvalid`` and ``s_axis_tready`` are both high. The source may hold
 TVALID low for any number of cycles.
@@ -94,10 +93,16 @@ never reach a buffer.
 
 Processing of a burst starts when its last beat is stored and the previous
 burst's processing has finished. When the core is idle, processing starts
-within 4 cycles after the last beat is accepted. A burst with PASSES passes
-is complete, with its status beat accepted by a sink that holds
+within 4 cycles after the last beat is accepted. A burst with at most six
+passes is complete, with its status beat accepted by a sink that holds
 ``m_axis_tready`` high, within ``7 * 4096 / LANES + 1200`` cycles of its
-last accepted beat (4,784 cycles at eight lanes).
+last accepted beat (4,784 cycles at eight lanes). Each further pass adds
+one pass of the schedule, ``4096 / LANES`` cycles of lane feed and about
+240 of lane, demapper and decoder latency and re-estimator lead, so a
+burst with seven or eight passes is complete within
+``7 * 4096 / LANES + 1200 + (PASSES - 6) * (4096 / LANES + 250)`` cycles.
+The smoke testbench measures 1,260 cycles a further pass at four lanes
+and 753 at eight.
 
 Block stream
 ------------
@@ -163,7 +168,8 @@ Offset   Register         Access  Fields
 A write of PASSES outside 1 to 8 is saturated into the range (0 gives 1,
 9 to 15 give 8), and reads back saturated. LLR_SCALE is unsigned with six fractional bits, so 0x40 is
 1.0. One write of CONFIG changes both fields together. BUSY is high while a
-burst is processed, FULL while neither sample buffer is free. The two copy
+burst is processed, FULL while both sample buffers hold a complete burst
+(a buffer that the input is filling counts as free). The two copy
 fields show the configuration that the core holds now, which the next burst
 to start will use. The counters
 count up by one for each event and wrap at 2^16. Unused bits read as zero.
@@ -172,27 +178,30 @@ Configuration and status crossing
 ---------------------------------
 
 CONFIG is copied to the core, and STATUS and the counters to the fabric, by
-a free-running request and acknowledge handshake with two-flop
-synchronizers. Neither side ever waits for the other. The core uses the
+a free-running request and acknowledge handshake through synchronizers.
+Neither side ever waits for the other. The core uses the
 copy that it holds when a burst's processing starts, for that whole burst.
 
 A CONFIG write whose data phase ends at least 32 core cycles before a
 burst's processing starts is used by that burst. A write closer to the
 start is used by that burst or by the next one, and which of the two is
 free. The bound follows from one round of the toggle handshake: a write
-waits at most for the round in progress, and a round takes at most eight
+waits at most for the round in progress, and a round takes at most ten
 core cycles and four fabric cycles of synchronization and copying, so a
-written value reaches the core's copy within 141.5 ns, or 19 core cycles.
+written value reaches the core's copy within 156.9 ns, or 21 core cycles.
 Control samples the copy one cycle later, and processing starts at most 4
 cycles after the last beat, which leaves margin inside 32 cycles. The
-derivation is in ``doc/io.rst``. Verification uses 40 cycles as the certain
-bound and accepts either outcome inside it.
+derivation is in the stream and register page, under Handshake bound.
+Verification uses 40 cycles as the certain bound and accepts either
+outcome inside it. A fabric reset asserted less than 21 core cycles after
+a CONFIG write may cancel it, and the core then keeps its earlier copy
+until it takes the reset values.
 
 A read of STATUS or a counter returns a copy that is at most one round old,
 so an event is visible in the counters at most 300 ns after it happens. A
-block counts in BURSTS when its status beat is accepted. For the same
-reason a read within one round of a core reset's release can still return
-the counters from before the reset.
+block counts in BURSTS, and in PARITY_FAILS or FRAMING_ERRORS when its
+status word has those flags, when its first beat is presented on the block
+stream, whether or not the sink takes it.
 
 Resets
 ------
@@ -209,23 +218,31 @@ and the output buffer, and clears the status counters, the sequence number
 and the hop estimates. ``s_axis_tready`` and ``m_axis_tvalid`` are low from
 the assertion until the synchronizer releases; a block that was partly sent
 is abandoned. The registers keep their values, and the core takes a fresh
-copy of CONFIG within one handshake round after its reset ends. After the
+copy of CONFIG within 37 core cycles after its synchronizer releases, so a
+burst whose processing starts earlier may run with PASSES 6 and
+LLR_SCALE 0x40. After the
 release, the input drops beats until the first beat with hop index 0. A beat
 offered in the first cycle after the release is accepted if
 ``s_axis_tready`` is high in that cycle.
 
 During a core reset alone the AHB-Lite slave keeps answering with zero
-wait states.
+wait states. STATUS and the four counters then read the core's reset
+values (BUSY 0, FULL 0, PASSES copy 6, LLR_SCALE copy 0x40, counters 0),
+from at most four fabric cycles after the assertion of ``core_rst_n``
+until the first status copy after the core's release.
 
 A fabric reset alone returns CONFIG to its reset values and leaves the core
 running. The core keeps the configuration that it last captured until a
 handshake round completes after the fabric reset, and then takes the reset
 values. The status counters are core state and keep counting. The slave
 holds ``ahb_hreadyout`` low from the assertion of ``fabric_rst_n`` until
-its synchronized reset has released and the first status copy has arrived,
-so a transfer that starts in the first fabric cycles after the release is
-delayed, never lost, and a read then returns the core's counters, never a
-reset value.
+its synchronized reset has released and the first status copy has
+arrived, or, while the core is in reset, until its own wait after the
+reset has passed. ``ahb_hreadyout`` is high at most 20 fabric cycles after
+``fabric_rst_n`` rises, whatever the core reset does, and 10 fabric cycles
+after it while the core is in reset. A transfer that starts in those
+cycles is delayed, never lost, and a read then returns the core's
+counters, or the reset values while the core is in reset.
 
 When both resets are asserted together, the block starts as at power-up.
 The reset values of the outputs are ``s_axis_tready`` 0, ``m_axis_tvalid`` 0,

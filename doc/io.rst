@@ -23,7 +23,7 @@ State      Beat                                                Next state
 =========  ==================================================  ===========================
 HUNT       hop index 0 and a buffer available: stored as 0     FILL (START if it has TLAST)
 HUNT       any other hop index: dropped                        HUNT
-START      buffer available: stored as beat 0                  FILL
+START      buffer available: stored as beat 0                  FILL (START if it has TLAST)
 FILL       stored at the next index                            FILL
 FILL       TLAST, or index 1023: stored, ``burst_stored``      START after TLAST, else DROP
 DROP       dropped                                             HUNT after TLAST, else DROP
@@ -39,17 +39,15 @@ after the rising edge that accepts it. ``burst_length`` and
 ``write_buffer`` and ``buffer_available`` at the edge after
 ``burst_stored``, so the input ignores ``buffer_available`` in the cycle
 after ``burst_stored``. ``buffer_available`` must not fall at any other
-time. With a free buffer, the first beat of the next burst is accepted
-four cycles after the last beat of the previous one.
+time.
 
 Because ``s_axis_tready`` is a register and the inputs are registered, a
-change of ``s_axis_tready`` can follow a beat only two edges after it.
-The input therefore looks one beat ahead. It lowers ``s_axis_tready``
-after the edge that may accept beat 1023, and it keeps it low while the
-beat after a burst would find no buffer. A burst that ends early by TLAST
-cannot be foreseen, so one more beat can be accepted in the cycle after
-that TLAST. That beat is held in the input register, with
-``s_axis_tready`` low, until a buffer is free. No beat is ever lost or
+change of ``s_axis_tready`` can follow a beat only two edges after it, so
+the beat after a TLAST can be accepted in the next cycle, beat 1023's
+TLAST included. That beat is held in the input register, with
+``s_axis_tready`` low, until a buffer is free. When a buffer is free, it
+becomes the first beat of the next burst, and the beat after it is
+accepted four cycles after the TLAST. No beat is ever lost or
 overwritten, which an assertion in the unit checks.
 
 Sample store
@@ -150,8 +148,9 @@ forwarded to that read. A read that was held by a reset is served from
 the captured address in the cycle before ``ahb_hreadyout`` rises.
 
 ``ahb_hreadyout`` is low from the fabric reset until the first status copy
-has arrived. From the release of the synchronized fabric reset this takes
-about 13 fabric cycles.
+has arrived, or, while the core is in reset, until the fabric side has
+waited its 6 cycles after the reset. The Handshake bound below gives the
+cycle counts.
 
 Crossings
 ~~~~~~~~~
@@ -159,11 +158,12 @@ Crossings
 CONFIG (12 bits) crosses to the core and the status word (BUSY, FULL,
 the configuration in use and the four counters, 78 bits) crosses to the
 fabric. Each uses a holding register without reset and a toggle
-handshake through two-flop synchronizers. The source reloads its holding
-register and toggles its request when the synchronized acknowledge
-equals the request. The destination copies the holding register when the
-synchronized request differs from its acknowledge and then sets the
-acknowledge equal to it.
+handshake, with the request through a three-flop synchronizer and the
+acknowledge through a two-flop synchronizer. The source reloads its
+holding register and toggles its request when the synchronized
+acknowledge equals the request. The destination copies the holding
+register when the synchronized request differs from its acknowledge and
+then sets the acknowledge equal to it.
 
 An asynchronous reset of one side could corrupt a word that the other
 side is copying, so each side waits after its own reset before it uses
@@ -176,35 +176,74 @@ when it sees its request acknowledged. The counters are core state and
 are cleared only by a core reset. The core's copy of CONFIG is reset to
 PASSES 6 and LLR_SCALE 0x40.
 
+A reset of the source side needs more than the wait. It forces the
+request low, which the destination cannot tell from a toggle, and when it
+falls at an edge that reloads the holding register, each bit of that
+register can keep its old value or take the new one. Each reset pin
+therefore also enters a reset synchronizer in the other domain
+(``u_core_reset_fabric_sync`` and ``u_fabric_reset_core_sync``), whose
+output passes a two-flop synchronizer (``core_up`` and ``fabric_up``). A
+destination copies only while it sees the source out of reset, and once
+the source is out of reset again it arms as after its own reset. The
+reset reaches the destination's logic one flop earlier than the forced
+toggle, so the capture is always closed before that toggle can arrive.
+This needs the reset to clear the destination's reset synchronizer less
+than one destination cycle after it clears the request. Both paths start
+at the reset pin and are held within one core period by the constraints,
+and no simulation can show a fault here, so the margin rests on timing.
+The destination keeps the last word that it copied. While the fabric sees
+the core in reset, it loads the core's reset values (BUSY 0, FULL 0, the
+configuration copy PASSES 6 and LLR_SCALE 0x40, every counter 0) as its
+status copy, and the slave is ready without waiting for a status copy.
+
 Handshake bound
 ~~~~~~~~~~~~~~~
 
-A signal that crosses is seen by the logic behind the synchronizer at
-most four destination cycles after it changes: up to one cycle to the
+An acknowledge that crosses is seen by the logic behind its synchronizer
+at most four destination cycles after it changes: up to one cycle to the
 first edge, one more when the first flop resolves late, one for the
-second flop and one for the register that acts on it. With ``C`` the core
-period (7.69 ns) and ``F`` the fabric period (20 ns), the worst CONFIG
-write completes just after the holding register was reloaded with the
-old value:
+second flop and one for the register that acts on it. A request takes
+five, with its third flop. With ``C`` the core period (7.69 ns) and ``F``
+the fabric period (20 ns), the worst CONFIG write completes just after the
+holding register was reloaded with the old value:
 
 =========================================================  ==============
 Step                                                       Time
 =========================================================  ==============
-core copies the old word and toggles its acknowledge       4 C
+core copies the old word and toggles its acknowledge       5 C
 fabric sees the acknowledge and reloads with the new word  4 F
-core copies the new word                                   4 C
-total                                                      8 C + 4 F
+core copies the new word                                   5 C
+total                                                      10 C + 4 F
 =========================================================  ==============
 
-This is 141.5 ns, or 19 core cycles, and control samples the copy at the
-next burst start. A write that completes at least 20 core cycles before
+This is 156.9 ns, or 21 core cycles, and control samples the copy at the
+next burst start. A write that completes at least 22 core cycles before
 a burst's processing starts is therefore used by that burst, within the
-32 cycles that the interface specification states.
+32 cycles that the interface specification states. A fabric reset that
+is asserted within those 21 core cycles after a write can close the
+core's capture before the new word arrives, and the write is then lost.
 
-An event reaches a STATUS or counter read within ``8 F + 4 C`` (191 ns)
+An event reaches a STATUS or counter read within ``10 F + 4 C`` (231 ns)
 by the same count with the roles exchanged, inside the stated 300 ns.
-After a core reset the first status copy can take the 20-cycle wait and
-one round longer.
+
+After a core reset, the core waits 20 cycles, arms in the next one and
+copies within one more round, ``4 F + 5 C``. Its first copy of CONFIG
+therefore comes at most ``26 C + 4 F`` (37 core cycles) after its
+synchronizer releases.
+
+After a fabric reset, the fabric waits 6 cycles after its synchronizer
+releases, so its first settled edge is the ninth after the pin rises.
+With the core in reset it loads the reset values at that edge, and
+``ahb_hreadyout`` rises at the tenth. With the core running, the fabric
+arms at the ninth edge, and the core may be waiting for that
+acknowledge. The core then sees it (4 C), reloads and toggles, the fabric
+copies (5 F), and ``ahb_hreadyout`` rises one edge later, at most
+``15 F + 4 C`` (17 fabric cycles) after the pin. The longest case is a
+core released just late enough to be seen running at the ninth edge, at
+most 5 F after the fabric pin. It first waits 22 core cycles (its
+synchronizer and its own 20), then toggles, the fabric copies (5 F) and
+``ahb_hreadyout`` rises one edge later, at most ``11 F + 22 C`` (20
+fabric cycles) after the fabric pin.
 
 Clock gating
 ------------
@@ -235,5 +274,10 @@ Testbench           Checks
                     read-back in the first and second fabric cycles after a
                     fabric reset swept over the fabric period, fabric and core
                     resets swept over the handshakes, counters after each
-                    reset, no holding register changing while it is copied
+                    reset, no holding register changing while it is copied,
+                    ``ahb_hreadyout`` within 20 fabric cycles of the fabric
+                    pin's release through a long core reset and with the
+                    core running or released near it, reset values read
+                    during a core reset, and a mixed holding register at
+                    each side's reset never reaching the other side
 ==================  ============================================================
