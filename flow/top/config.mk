@@ -210,6 +210,8 @@ export TOP_NODE_GATES ?= 6
 export TOP_BRANCH_GATE_LOADS ?= 64
 # Main trunk level whose nodes clock the gate copies (leaves are level 0)
 export TOP_GATE_NODE_LEVEL ?= 3
+# A node's loads of one gate take two copies where a gap in y is wider (um)
+export TOP_GATE_SPLIT_GAP ?= 250
 # Scan chain ends that arrive this much before the mean get a delay cell
 # (scan_ends.tcl)
 export TOP_SCAN_END_WINDOW ?= 0.25

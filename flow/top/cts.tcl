@@ -279,72 +279,79 @@ proc is_gate {inst} {
   return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
 }
 
-# The nodes under which a gate's registers stand
-# A gate behind another gate would put its registers behind two gates and
-# two trees, which the insertion delay limit doesn't allow.
-proc gate_nodes {gate nodes} {
-  set found {}
-  foreach load [input_pins [[$gate findITerm GCLK] getNet]] {
-    if {[is_gate [$load getInst]]} {
-      error "cts: [[$load getInst] getName] is clocked behind [$gate getName]"
+# Split one node's loads of a gate where they stand far apart in y
+# A node's loads span the core's height, and the registers of one gate
+# can stand in two bands. A copy at their centre then reaches both through
+# long wires: on run top-14, 9 of the 34 registers of an a-priori buffer's
+# copy stood at the south edge and 25 in the capture band, and that tree of
+# five levels put them at 3.67 ns.
+proc split_by_gap {loads} {
+  set sorted [lsort -real -index 1 [lmap load $loads {list $load [lindex [centre_of $load] 1]}]]
+  set gap 0.0
+  set cut 0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set step [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
     }
-    dict set found [nearest_node $nodes $load] 1
   }
-  return [lsort -integer [dict keys $found]]
+  set groups [list [lmap entry $sorted {lindex $entry 0}]]
+  if {$gap > $::env(TOP_GATE_SPLIT_GAP)} {
+    set groups [list [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 0}] \
+      [lmap entry [lrange $sorted $cut end] {lindex $entry 0}]]
+  }
+  return $groups
 }
 
-# Copy a gate for every node that it serves, clock each copy from the
-# parent's net for that node, and hang the loads on the copies
+# Copy a gate for every group of loads, clock each copy from the parent's
+# net for that group's node, and hang the loads on the copies
 proc copy_gate {gate nodes parents} {
   set block [ord::get_db_block]
   set gated [[$gate findITerm GCLK] getNet]
-  set loads [input_pins $gated]
-  set outputs {}
+  set by_node {}
+  foreach load [input_pins $gated] {
+    # A gate behind another gate would put its registers behind two gates
+    # and two trees, which the insertion delay limit doesn't allow.
+    if {[is_gate [$load getInst]]} {
+      error "cts: [[$load getInst] getName] is clocked behind [$gate getName]"
+    }
+    dict lappend by_node [nearest_node $nodes $load] $load
+  }
   set copy 0
-  foreach index [gate_nodes $gate $nodes] {
-    if {$copy == 0} {
-      set cell $gate
-      set net $gated
-    } else {
-      set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
-      foreach pin {GATE SCE} {
-        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  foreach index [lsort -integer [dict keys $by_node]] {
+    foreach group [split_by_gap [dict get $by_node $index]] {
+      if {$copy == 0} {
+        set cell $gate
+        set net $gated
+      } else {
+        set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+        foreach pin {GATE SCE} {
+          [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
+        [$cell findITerm GCLK] connect $net
       }
-      set net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
-      [$cell findITerm GCLK] connect $net
+      [$cell findITerm CLK] disconnect
+      [$cell findITerm CLK] connect [dict get $parents $index]
+
+      # Move the group's loads and place the copy at their centre
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        if {[$load getNet] ne $net} {
+          $load disconnect
+          $load connect $net
+        }
+        lassign [centre_of $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      place_clock_cell $cell [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      puts [format "cts: %s at the node at %.1f um drives %d loads" [$cell getName] \
+        [lindex $nodes $index 1] [llength $group]]
+      incr copy
     }
-    [$cell findITerm CLK] disconnect
-    [$cell findITerm CLK] connect [dict get $parents $index]
-    dict set outputs $index [list $cell $net]
-    incr copy
-  }
-  set parts {}
-  foreach load $loads {
-    set index [nearest_node $nodes $load]
-    lassign [dict get $outputs $index] cell net
-    if {[$load getNet] ne $net} {
-      $load disconnect
-      $load connect $net
-    }
-    dict lappend parts $index $load
-  }
-  # Place each copy at the centre of what it drives
-  dict for {index entry} $outputs {
-    lassign $entry cell net
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach load [input_pins $net] {
-      lassign [centre_of $load] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-    if {$count} {
-      place_clock_cell $cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    }
-    puts [format "cts: %s at the node at %.1f um drives %d loads" [$cell getName] \
-      [lindex $nodes $index 1] $count]
   }
 }
 
