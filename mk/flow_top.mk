@@ -153,6 +153,25 @@ top-sram-capture:
 	  > $(TOP_OUT)/sram_capture.log 2>&1 || { tail -30 $(TOP_OUT)/sram_capture.log; exit 1; }
 	@grep -A40 "^macro " $(TOP_OUT)/sram_capture.rpt
 
+# Time each reset pin to its request register and to the other domain's reset synchronizer
+RESET_REACH_REPORT ?= $(TOP_OUT)/reset_reach.rpt
+top-reset-reach:
+	@mkdir -p $(TOP_OUT)
+	TOP_STAGE_DB=6_final.odb TOP_STAGE_SDC=6_final.sdc TOP_REPORT=$(abspath $(RESET_REACH_REPORT)) \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/reset_reach.tcl) RUN_LOG_NAME_STEM=reset_reach \
+	  > $(RESET_REACH_REPORT:.rpt=.log) 2>&1 || { tail -30 $(RESET_REACH_REPORT:.rpt=.log); exit 1; }
+	@cat $(RESET_REACH_REPORT)
+	@grep -q "^reset_reach: 2 passed" $(RESET_REACH_REPORT)
+
+# Show that the reset reach check fails when the allowed lag is taken away
+top-reset-reach-selftest:
+	rm -f $(TOP_OUT)/reset_reach_bad.rpt
+	if $(MAKE) --no-print-directory top-reset-reach RESET_REACH_MARGIN=30 RESET_REACH_REPORT=$(TOP_OUT)/reset_reach_bad.rpt; then \
+	  echo "FAIL top-reset-reach-selftest: the check passed with no lag allowed"; exit 1; fi
+	@grep -q "^reset_reach: 2 failed" $(TOP_OUT)/reset_reach_bad.rpt \
+	  || { echo "FAIL top-reset-reach-selftest: the check did not judge both pins"; exit 1; }
+	@echo "PASS top-reset-reach-selftest"
+
 # Report the decoder forward first, then the worst paths
 TOP_FORWARD_FROM ?= u_ldpc.forward_* u_post_array.u_sram_*.rd_data*
 TOP_FORWARD_TO ?= u_ldpc.g_lane*

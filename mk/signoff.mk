@@ -36,4 +36,5 @@ signoff-own:
 	$(MAKE) --no-print-directory top-place-def
 	$(MAKE) --no-print-directory netcheck check-floorplan trace-compare flow-result-lane flow-result-top
 	$(MAKE) --no-print-directory check-floorplan TOP_STAGE=finish
+	$(MAKE) --no-print-directory top-reset-reach top-reset-reach-selftest
 	$(MAKE) --no-print-directory top-clock-check TOP_STAGE=finish TOP_CLOCK_SIGNOFF=$(BUILD)/signoff/paroquet_rx
