@@ -176,9 +176,11 @@ module prx_bench #(
   realtime core_release_time;
   realtime fabric_release_time;
 
+  // Count from 2 in the test mode, where scan_mode bypasses the
+  // synchronizers and a domain leaves reset at the pin
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_edges_since_release <= 0;
+      core_edges_since_release <= scan_mode ? 2 : 0;
     end else if (core_edges_since_release < NEVER) begin
       core_edges_since_release <= core_edges_since_release + 1;
     end
@@ -186,7 +188,7 @@ module prx_bench #(
 
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      fabric_edges_since_release <= 0;
+      fabric_edges_since_release <= scan_mode ? 2 : 0;
     end else if (fabric_edges_since_release < NEVER) begin
       fabric_edges_since_release <= fabric_edges_since_release + 1;
     end
@@ -1846,7 +1848,8 @@ module prx_bench #(
   // Core and fabric resets that overlap, with the fabric release moved in
   // 4 ns steps against the core release. Beats are dropped while the fabric
   // is in reset, so a status copy kept from before the fabric reset shows
-  // as a count that is too old in the first read after the release.
+  // as a count that is too old in the first read after the release. Last,
+  // a core reset pulse in the test mode.
   task automatic run_reset_release();
     watchdog_cycles = 4 * BUDGET_CYCLES;
     power_up();
@@ -1893,6 +1896,100 @@ module prx_bench #(
     end
     queue_burst(INPUT_VECTORS, 3);
     wait_blocks(1);
+    read_counters();
+    scan_mode_pulse();
+  endtask
+
+  // Reads of BURSTS after the test-mode pulse, one a fabric cycle, with the
+  // first one sampled at the second fabric edge. The core's first status
+  // round after the pulse waits its 20 cycles (154 ns) and passes three
+  // flops, so it reaches no read sampled up to edge 8.
+  localparam real SCAN_PULSE_START = 5.0;
+  localparam real SCAN_PULSE_END = 13.0;
+  localparam int SCAN_READS = 24;
+  localparam int SCAN_FIRST_EDGE = 2;
+  localparam int SCAN_STALE_EDGES = 8;
+
+  // A core reset pulse that lies between two fabric edges, with scan_mode
+  // high. Every reset synchronizer passes its pin straight on, so the core
+  // clears at once and the fabric never samples the pulse. The fabric then
+  // keeps its last status copy, where a synchronizer that is not bypassed
+  // holds the core reset for two fabric edges and shows the reset values.
+  task automatic scan_mode_pulse();
+    logic [31:0] kept;
+    logic [31:0] value;
+    int ids [SCAN_READS];
+    int clear_edge;
+    int last_stale;
+    int first_clear;
+    realtime pulse_edge;
+    string trace;
+
+    // Enter the test mode with both clocks running
+    scan_mode = 1'b1;
+    wait_cycles(10);
+    ahb_read(ADDR_BURSTS, kept);
+    if (kept[15:0] == 16'd0) begin
+      fail("bench fault: BURSTS reads 0 before the test-mode pulse, so a kept copy cannot show");
+    end
+    $display("scan mode: BURSTS %0d before a core reset pulse from %0.1f to %0.1f ns after a fabric edge",
+             kept, SCAN_PULSE_START, SCAN_PULSE_END);
+
+    // Hold reads back until the pulse has ended
+    ahb_hold = 1'b1;
+    for (int read = 0; read < SCAN_READS; read++) begin
+      ids[read] = ahb_issue(1'b0, ADDR_BURSTS, 32'd0);
+    end
+
+    // Pulse the core reset between two fabric edges
+    @(posedge fabric_clk);
+    pulse_edge = $realtime;
+    #(SCAN_PULSE_START);
+    core_reset_assert();
+    #(pulse_edge + SCAN_PULSE_END - $realtime);
+    core_reset_release();
+    ahb_hold = 1'b0;
+    ahb_wait(ids[SCAN_READS - 1]);
+
+    // Reads a round after the release show the cleared counters
+    clear_edge = int'($ceil((SCAN_PULSE_END + ROUND_CYCLES * core_period) / FABRIC_PERIOD));
+
+    // Check each read by the fabric edge that sampled it
+    last_stale = 0;
+    first_clear = 0;
+    trace = "";
+    for (int read = 0; read < SCAN_READS; read++) begin
+      int sampled;
+      sampled = SCAN_FIRST_EDGE + read;
+      value = ahb_result[ids[read]];
+      trace = {trace, $sformatf(" %0d", value)};
+      if (value === kept && first_clear == 0) begin
+        last_stale = sampled;
+      end else if (value === 32'd0) begin
+        if (first_clear == 0) begin
+          first_clear = sampled;
+        end
+      end else begin
+        fail($sformatf("BURSTS read 0x%08x at fabric edge %0d after the test-mode pulse, expected %0d up to the first 0, then 0",
+                       value, sampled, kept));
+      end
+      if (sampled <= SCAN_STALE_EDGES && value !== kept) begin
+        fail($sformatf("BURSTS read 0x%08x at fabric edge %0d after the test-mode pulse, expected the kept %0d",
+                       value, sampled, kept));
+      end
+      if (sampled >= clear_edge && value !== 32'd0) begin
+        fail($sformatf("BURSTS read 0x%08x at fabric edge %0d after the test-mode pulse, expected the cleared 0",
+                       value, sampled));
+      end
+    end
+    $display("scan mode: BURSTS at fabric edges %0d to %0d after the pulse:%s", SCAN_FIRST_EDGE,
+             SCAN_FIRST_EDGE + SCAN_READS - 1, trace);
+    $display("scan mode: kept copy through edge %0d, cleared counters from edge %0d (bounds %0d and %0d)",
+             last_stale, first_clear, SCAN_STALE_EDGES, clear_edge);
+
+    // Leave the test mode once every synchronizer holds 1 again
+    scan_mode = 1'b0;
+    wait_cycles(10);
     read_counters();
   endtask
 
