@@ -414,11 +414,14 @@ proc nearest_net {level x} {
 }
 set node_list {}
 set node_nets {}
+set node_levels {}
+set trunk_ys [dict create main $main_y north $north_y]
 foreach {trunk region} {main main north north} {
   foreach node [dict get $::nodes $trunk.1] {
     lassign $node net x
     set level [expr {$trunk eq "main" ? $::env(TOP_GATE_NODE_LEVEL) : 2}]
     dict set node_nets [llength $node_list] [nearest_net $trunk.$level $x]
+    dict set node_levels [nearest_net $trunk.$level $x] [list $trunk $level]
     lappend node_list [list $net $x $region]
   }
 }
@@ -470,14 +473,31 @@ foreach parent [lsort -unique [dict values $node_nets]] {
   }
   set x [expr {$sum_x / [llength $gate_pins]}]
   set y [expr {$sum_y / [llength $gate_pins]}]
-  set net [clock_buffer gates_[llength $gate_nets] $parent $x $y \
+
+  # Take the branch from the node one level up, through a buffer beside it
+  # The branch's own tree adds three or four levels ahead of the gates. From
+  # the node itself, on run top-15, 127 gates got their clock at 2.4 to 2.5 ns
+  # and their registers up to 3.15 ns. The node one level up is a trunk
+  # stage (about 0.45 ns) earlier. Its wire to the gates' centre must not
+  # load the trunk: hung on it directly (run top-16), it made every register
+  # below 0.2 ns later.
+  set source $parent
+  lassign [dict get $node_levels $parent] trunk level
+  if {[dict exists $::nodes $trunk.[expr {$level + 1}]]} {
+    set upper [nearest_net $trunk.[expr {$level + 1}] $x]
+    if {[llength [input_pins $upper]] < 8} {
+      set upper_x [lindex [lsearch -inline -index 0 [dict get $::nodes $trunk.[expr {$level + 1}]] $upper] 1]
+      set source [clock_buffer gates_[llength $gate_nets]_feed $upper $upper_x [dict get $trunk_ys $trunk]]
+    }
+  }
+  set net [clock_buffer gates_[llength $gate_nets] $source $x $y \
     [[ord::get_db] findMaster $::env(TOP_CLOCK_SPLIT_CELL)]]
   foreach iterm $gate_pins {
     $iterm disconnect
     $iterm connect $net
   }
   lappend gate_nets $net
-  puts [format "cts: %d gates at %.1f %.1f on a branch of %s" [llength $gate_pins] $x $y [$parent getName]]
+  puts [format "cts: %d gates at %.1f %.1f on a branch of %s" [llength $gate_pins] $x $y [$source getName]]
 }
 
 # Give the port registers branches of their own
