@@ -1926,8 +1926,10 @@ module prx_bench #(
     string trace;
 
     // Enter the test mode with both clocks running
+    // Wait out a status round first, since the last block can still be on
+    // its way to the fabric's copy (a gate-level run read 0 after ten cycles).
     scan_mode = 1'b1;
-    wait_cycles(10);
+    wait_cycles(100);
     ahb_read(ADDR_BURSTS, kept);
     if (kept[15:0] == 16'd0) begin
       fail("bench fault: BURSTS reads 0 before the test-mode pulse, so a kept copy cannot show");
