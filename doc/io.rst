@@ -189,8 +189,11 @@ reset reaches the destination's logic one flop earlier than the forced
 toggle, so the capture is always closed before that toggle can arrive.
 This needs the reset to clear the destination's reset synchronizer less
 than one destination cycle after it clears the request. Both paths start
-at the reset pin and are held within one core period by the constraints,
-and no simulation can show a fault here, so the margin rests on timing.
+at the reset pin and are held within one core period by the constraints.
+No simulation can show a fault here, so ``make top-reset-reach`` times
+both paths on the routed top: on run top-17 each synchronizer is cleared
+before its request (by 2.082 ns for the core reset and 0.079 ns for the
+fabric reset), against a lag of 20 and 7.692 ns that would be allowed.
 The destination keeps the last word that it copied. While the fabric sees
 the core in reset, it loads the core's reset values (BUSY 0, FULL 0, the
 configuration copy PASSES 6 and LLR_SCALE 0x40, every counter 0) as its

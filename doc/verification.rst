@@ -250,7 +250,11 @@ Plusargs                     What it does                                       
                              ns before to 60 ns after the core's in 4 ns steps;
                              DROPPED_BEATS and STATUS are read in the first
                              fabric cycles after the release, so a status copy
-                             from before the fabric reset shows as too old
+                             from before the fabric reset shows as too old;
+                             last, in test mode, a core reset pulse between
+                             two fabric edges, which the fabric half must not
+                             see, so BURSTS keeps its copy until the core's
+                             first round after the reset
 ===========================  ====================================================  ==========
 
 PASSES 6 at LLR_SCALE 0x40 is covered by every run but ``passes``.
@@ -369,11 +373,12 @@ from seeds 1 to 40 and from all ones. Gate simulation run 01 gives the
 faults that these starts found.
 
 The re-estimator that weights the bins by the tone probabilities updates
-hop 0 five cycles later, 30 cycles after ``pass_start``. With it, sign-off's
-design and bench pass (16 of 16 items), ``crafted`` passes in the
-four-state simulator, ``make smoke`` passes every run in both simulators
-and ``make test-lanes6`` passes. The figures below come from these runs.
-Gate simulation, coverage, mutants and the random starts were not run
+hop 0 five cycles later, 30 cycles after ``pass_start``. With it, the
+whole sign-off run of run top-17 passes its bench, gate simulation,
+coverage (98.9% of lines, 97.8% of branches) and mutants checks, ``make
+smoke`` passes every run in both simulators and ``make test-lanes6``
+passes. The figures below come from the bench and ``make
+test-lanes6``. The random starts of the RTL (seeds 1 to 40) were not run
 again.
 
 ==========================  ===============  ==========  =========
@@ -410,6 +415,18 @@ demapper's inner clock gates take the free clock, with the bench that ends
 on that RTL, one of them with the bench before those bursts, drew the same
 50 mutants with the same verdicts, and the same seven survive as before.
 
+The RTL of the register crossing mend and the soft re-estimator draws
+another set. On run top-14 the check caught 25 of 30, under the bar: the
+test-mode bypass of the core reset's new synchronizer in the fabric
+domain, stuck off, survived, because no run set ``scan_mode``. The
+test-mode check at the end of ``reset_release`` catches it, and the whole
+sign-off run of run top-17 catches 26 of 30 over all modules and 18 of 20
+in control logic. Six survive, each with its argument below: the
+re-estimator's ``running`` in its clock gate enable, ``hit_ahead`` of
+parity 0 at position 6, the two parking space mutants, lane 1's clock
+enable held on and ``first_1`` without reset. The argument for the copy of
+the old estimate is kept, though that mutant is not in the new draw.
+
 One earlier check read an intermediate state of that clock gate change and
 drew a different set, with a mutant that every run passed: the +127 limit
 of the demapper's a-priori left out at position 10 (bit 2 of symbol 2 of a
@@ -425,7 +442,7 @@ check's mutated design with the new bench fails ``passes`` at block 11
 (vector 0, beat 0 expected 896db6ce, seen 09f324ff). The mutant is not in
 the draw of the committed RTL, so no mutants check has shown it caught.
 
-The seven survivors change nothing that the ports can show at LANES 4.
+The survivors below change nothing that the ports can show at LANES 4.
 The check cannot prove that within its time, because each rests on an
 invariant of the reachable states, so each stays a listed miss. None of
 output backpressure, a reset of either domain in mid-pass, CONFIG

@@ -49,4 +49,8 @@ top-12           top    GDS         +0.516    0         +0.100     1,580     0  
 eco-08           top    ECO, GDS    +0.464    0         +0.100     n/a       0    1,747,900
 top-13           top    GDS         +0.180    0         +0.101     96        0    1,734,100
 eco-09           top    ECO, GDS    +0.308    0         +0.102     n/a       0    1,736,200
+top-14           top    GDS         +0.141    0         +0.098     459       0    1,796,000
+top-15           top    GDS         n/a       n/a       n/a        439       0    n/a
+top-16           top    GDS         +0.466    0         +0.101     n/a       0    n/a
+top-17           top    GDS         +0.196    0         +0.095     787       0    1,799,500
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========

@@ -1,20 +1,20 @@
 name,figure,value
-paroquet_rx,bench_burst_cycles,7591
+paroquet_rx,bench_burst_cycles,7611
 paroquet_rx,bench_lanes,4
-paroquet_rx,burst_budget_margin_cycles,777
-paroquet_rx,cell_area_um2,1.73923e+06
+paroquet_rx,burst_budget_margin_cycles,757
+paroquet_rx,cell_area_um2,1.7995e+06
 paroquet_rx,core_area_um2,6.18666e+06
 paroquet_rx,die_area_um2,6.3238e+06
-paroquet_rx,excepted_endpoints,2814
+paroquet_rx,excepted_endpoints,2850
 paroquet_rx,exceptions,10
-paroquet_rx,hold_slack_ns,0.101444
+paroquet_rx,hold_slack_ns,0.094526
 paroquet_rx,max_delays_ns,47.692
 paroquet_rx,period_ns,7.692
-paroquet_rx,power_mw,125.748
-paroquet_rx,setup_slack_ns,0.18008
-paroquet_rx,synth_cells,71747
-paroquet_rx,timed_endpoints,65264
-paroquet_rx,wire_length_um,1.05585e+07
+paroquet_rx,power_mw,127.356
+paroquet_rx,setup_slack_ns,0.195742
+paroquet_rx,synth_cells,74919
+paroquet_rx,timed_endpoints,66692
+paroquet_rx,wire_length_um,1.08004e+07
 paroquet_rx_eco,bench_burst_cycles,7591
 paroquet_rx_eco,bench_lanes,4
 paroquet_rx_eco,burst_budget_margin_cycles,777
