@@ -191,6 +191,7 @@ eco-repair:
 	  REPAIR_SPEF_FAST=$(abspath $(ECO_PARASITICS_OUT))/parasitics/fast_1p32V_m40C.spef \
 	  REPAIR_REPORT=$(abspath $(ECO_REPORTS))/signoff_repair.rpt REPAIR_REPORTS=$(abspath $(ECO_REPORTS)) \
 	  TOP_REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) REPAIR_KEEP_CELLS=1 \
+	  REPAIR_KEEP_FROM=$(abspath $(ECO_BASE_RESULTS))/$(ECO_BASE_STAGE).def \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/top/signoff_repair.tcl) RUN_LOG_NAME_STEM=signoff_repair \
 	  > $(ECO_DIR)/repair.log 2>&1 || { tail -30 $(ECO_DIR)/repair.log; exit 1; }
 	cp -p $(ECO_RESULTS)/6_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -27,8 +27,13 @@ signoff-top:
 	signoff run signoff/paroquet_rx.toml -j $(SIGNOFF_JOBS)
 
 # ECO revision: patched RTL and vectors, ECO on the routed base, repair, equivalence, sign-off
+# A second repair round mends what the first round's own buffers leave
+# once routed: on ECO run 10 one of them drove 300.5 fF on sign-off's
+# extraction, over the 300 fF limit.
 signoff-eco:
-	$(MAKE) --no-print-directory eco-rtl eco-vectors eco-design eco-synth eco eco-final eco-repair eco-equiv
+	$(MAKE) --no-print-directory eco-rtl eco-vectors eco-design eco-synth eco eco-final eco-repair
+	$(MAKE) --no-print-directory eco-repair
+	$(MAKE) --no-print-directory eco-equiv
 	signoff run signoff/paroquet_rx_eco.toml -j $(SIGNOFF_JOBS)
 
 # Own checks for what sign-off does not measure

@@ -73,9 +73,36 @@ global_route -start_incremental
 # With REPAIR_KEEP_CELLS set (the ECO revision, whose existing cells may
 # not move), every cell that is not yet dont-touch becomes so for the
 # repair, so that it only adds buffers, and is freed again after it.
+# With REPAIR_KEEP_FROM naming the base's DEF, only the base's cells are
+# kept, and the ECO's own cells and earlier rounds' buffers may be resized:
+# kept too, a buffer that the first round had left on a wire that the
+# router took round the capture band drove 300.5 fF on sign-off's
+# extraction, and the second round could only hang another buffer of the
+# same size behind it, which drove 316.3 fF (ECO run 10).
 set kept {}
 if {[info exists ::env(REPAIR_KEEP_CELLS)] && $::env(REPAIR_KEEP_CELLS)} {
+  set base_cells {}
+  if {[info exists ::env(REPAIR_KEEP_FROM)] && $::env(REPAIR_KEEP_FROM) ne ""} {
+    set channel [open $::env(REPAIR_KEEP_FROM)]
+    set inside 0
+    while {[gets $channel line] >= 0} {
+      if {[string match "COMPONENTS *" $line]} {
+        set inside 1
+      } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+      } elseif {$inside && [regexp {^\s*- (\S+) } $line -> name]} {
+        dict set base_cells $name 1
+      }
+    }
+    close $channel
+    if {![dict size $base_cells]} {
+      error "signoff_repair: no components in $::env(REPAIR_KEEP_FROM)"
+    }
+  }
   foreach inst [$block getInsts] {
+    if {[dict size $base_cells] && ![dict exists $base_cells [$inst getName]]} {
+      continue
+    }
     if {![$inst isDoNotTouch] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
       $inst setDoNotTouch 1
       lappend kept $inst
