@@ -53,4 +53,5 @@ top-14           top    GDS         +0.141    0         +0.098     459       0  
 top-15           top    GDS         n/a       n/a       n/a        439       0    n/a
 top-16           top    GDS         +0.466    0         +0.101     n/a       0    n/a
 top-17           top    GDS         +0.196    0         +0.095     787       0    1,799,500
+eco-10           top    ECO, GDS    +0.305    0         +0.095     n/a       0    1,801,700
 ===============  =====  ==========  ========  ========  =========  ========  ===  ==========

@@ -15,22 +15,22 @@ paroquet_rx,setup_slack_ns,0.195742
 paroquet_rx,synth_cells,74919
 paroquet_rx,timed_endpoints,66692
 paroquet_rx,wire_length_um,1.08004e+07
-paroquet_rx_eco,bench_burst_cycles,7591
+paroquet_rx_eco,bench_burst_cycles,7611
 paroquet_rx_eco,bench_lanes,4
-paroquet_rx_eco,burst_budget_margin_cycles,777
-paroquet_rx_eco,cell_area_um2,1.74084e+06
+paroquet_rx_eco,burst_budget_margin_cycles,757
+paroquet_rx_eco,cell_area_um2,1.80174e+06
 paroquet_rx_eco,core_area_um2,6.18666e+06
 paroquet_rx_eco,die_area_um2,6.3238e+06
-paroquet_rx_eco,excepted_endpoints,2814
+paroquet_rx_eco,excepted_endpoints,2850
 paroquet_rx_eco,exceptions,10
-paroquet_rx_eco,hold_slack_ns,0.089467
+paroquet_rx_eco,hold_slack_ns,0.094526
 paroquet_rx_eco,max_delays_ns,47.692
 paroquet_rx_eco,period_ns,7.692
-paroquet_rx_eco,power_mw,125.61
-paroquet_rx_eco,setup_slack_ns,0.380912
-paroquet_rx_eco,synth_cells,71747
-paroquet_rx_eco,timed_endpoints,65264
-paroquet_rx_eco,wire_length_um,1.05683e+07
+paroquet_rx_eco,power_mw,127.206
+paroquet_rx_eco,setup_slack_ns,0.305427
+paroquet_rx_eco,synth_cells,74769
+paroquet_rx_eco,timed_endpoints,66692
+paroquet_rx_eco,wire_length_um,1.08093e+07
 prx_fft_lane,bench_burst_cycles,7591
 prx_fft_lane,bench_lanes,4
 prx_fft_lane,cell_area_um2,149955
