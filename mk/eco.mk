@@ -178,6 +178,9 @@ eco-final:
 # cell may be resized, so the round repairs setup to 0.3 ns.
 ECO_PARASITICS_OUT = $(BUILD)/signoff/eco-parasitics
 ECO_REPAIR_SETUP_MARGIN ?= 0.3
+# Each round writes a report of its own, which the hand-off check adds up
+ECO_REPAIR_ROUND ?= 1
+ECO_REPAIR_REPORT = $(ECO_REPORTS)/signoff_repair$(if $(filter-out 1,$(ECO_REPAIR_ROUND)),_$(ECO_REPAIR_ROUND)).rpt
 eco-repair:
 	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-repair: no routed ECO revision"; exit 1; }
 	signoff run signoff/paroquet_rx_eco.toml --only parasitics -j $(TOP_REPAIR_JOBS) --out $(ECO_PARASITICS_OUT) \
@@ -185,18 +188,18 @@ eco-repair:
 	cp -p $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_routed_eco.odb
 	cp -p $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_routed.sdc
 	cp -p $(TOP_SDC) $(ECO_RESULTS)/6_repair.sdc
-	echo "ECO repair" > $(ECO_REPORTS)/signoff_repair.rpt
+	echo "ECO repair, round $(ECO_REPAIR_ROUND)" > $(ECO_REPAIR_REPORT)
 	REPAIR_BASE_DB=6_routed_eco.odb REPAIR_BASE_SDC=6_repair.sdc \
 	  REPAIR_SPEF_SLOW=$(abspath $(ECO_PARASITICS_OUT))/parasitics/slow_1p08V_125C.spef \
 	  REPAIR_SPEF_FAST=$(abspath $(ECO_PARASITICS_OUT))/parasitics/fast_1p32V_m40C.spef \
-	  REPAIR_REPORT=$(abspath $(ECO_REPORTS))/signoff_repair.rpt REPAIR_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  REPAIR_REPORT=$(abspath $(ECO_REPAIR_REPORT)) REPAIR_REPORTS=$(abspath $(ECO_REPORTS)) \
 	  TOP_REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) REPAIR_KEEP_CELLS=1 \
 	  REPAIR_KEEP_FROM=$(abspath $(ECO_BASE_RESULTS))/$(ECO_BASE_STAGE).def \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/top/signoff_repair.tcl) RUN_LOG_NAME_STEM=signoff_repair \
 	  > $(ECO_DIR)/repair.log 2>&1 || { tail -30 $(ECO_DIR)/repair.log; exit 1; }
 	cp -p $(ECO_RESULTS)/6_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(MAKE) --no-print-directory eco-final
-	@cat $(ECO_REPORTS)/signoff_repair.rpt
+	@cat $(ECO_REPAIR_REPORT)
 
 # Judge the ECO revision
 eco-signoff:

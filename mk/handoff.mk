@@ -20,7 +20,8 @@ HANDOFF_RUN = taskset -c $(HANDOFF_CPUS)
 HANDOFF_TOLERANCE_PS ?= 20
 HANDOFF_CHAINS ?= 32
 HANDOFF_ECO_INSTANCES ?= 32
-HANDOFF_ECO_REPORTS ?= $(addprefix $(BUILD)/eco/reports/ihp-sg13g2/paroquet_rx/eco/,eco.rpt signoff_repair.rpt)
+HANDOFF_ECO_REPORTS ?= $(BUILD)/eco/reports/ihp-sg13g2/paroquet_rx/eco/eco.rpt \
+  $(sort $(wildcard $(BUILD)/eco/reports/ihp-sg13g2/paroquet_rx/eco/signoff_repair*.rpt))
 
 # Inputs of the views that the sign-off run must have read as they are now
 HANDOFF_SIGNED_INPUTS = --also $(HANDOFF_SDC) $(foreach corner,slow fast,--also $(HANDOFF_LANE_VIEWS)/prx_fft_lane_$(corner).lib)

@@ -32,7 +32,7 @@ signoff-top:
 # extraction, over the 300 fF limit.
 signoff-eco:
 	$(MAKE) --no-print-directory eco-rtl eco-vectors eco-design eco-synth eco eco-final eco-repair
-	$(MAKE) --no-print-directory eco-repair
+	$(MAKE) --no-print-directory eco-repair ECO_REPAIR_ROUND=2
 	$(MAKE) --no-print-directory eco-equiv
 	signoff run signoff/paroquet_rx_eco.toml -j $(SIGNOFF_JOBS)
 
